@@ -1,0 +1,614 @@
+Chuuk-PSW specification
+=======================
+
+Chuuk-PSW is one slice of the line card's fabric egress. It receives 80-byte
+cells from four fabric links, two for each of the two fabric planes, and plays
+out the 128 ODU0 tributary slots of the slice towards the ODU mapper. Every
+slot is fed over both planes. The block stores both copies of each cell,
+aligned by slot and sequence number, and switches a slot to the other plane
+without a gap when its active plane faults or loses a cell.
+
+The design has two levels. The link partition ``psw_link`` is hardened once
+and placed four times (``u_link0`` to ``u_link3``). The top ``psw_top`` holds
+the playout logic, eleven SRAM macros and the four partitions. Links 0 and 1
+form plane A, links 2 and 3 form plane B. Within a plane, the link with the
+lower number is the plane's first link.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Slot rate
+     - 1.24416 Gb/s
+     - ODU0
+   * - Cell period of one slot
+     - 411.52 ns (2.4300 M cells/s)
+     - 512 payload bits at the slot rate
+   * - Output cell rate
+     - 311.04 M cells/s, one cell per 3.416 core cycles
+     - 128 slots
+   * - Link capacity
+     - 166.0 M cells/s
+     - 830.08 MHz over five words a cell
+   * - Link load at the full slice rate
+     - 93.7 %
+     - 155.5 M cells/s on each link (64 slots per link)
+   * - Core period
+     - 941.18 ps
+     - 1.0625 GHz
+   * - Recovered clock period
+     - 1204.58 ps
+     - 830.08 MHz at the fast end of 100 ppm
+   * - Turn spacing of one slot
+     - 384 core cycles, 361.41 ns
+     - 128 slots, one turn per three-cycle frame
+   * - Plane buffer depth
+     - 4 cells per slot, 1646 ns
+     - 512 cells per plane in four 256x256 macros
+
+Cell format
+-----------
+
+A cell is 80 bytes, carried as five 128-bit words. Byte 0 is sent first. Within
+a word, byte 0 of the word occupies bits 127 to 120 and bit 127 is sent first.
+Word 0 of a cell holds bytes 0 to 15, and word 4 holds bytes 64 to 79.
+
+.. list-table:: Cell bytes
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Content
+   * - 0
+     - slot byte
+     - bit 7 is the idle flag, bits 6 to 0 are the slot number
+   * - 1 to 2
+     - sequence
+     - 16-bit sequence number of the cell within its slot, most significant byte first
+   * - 3 to 6
+     - send time
+     - 32-bit fabric time of day at which the cell was sent, most significant byte first
+   * - 7 to 11
+     - spare
+     - 40 bits, sent as zero, covered by the CRC and otherwise ignored
+   * - 12 to 75
+     - payload
+     - 64 bytes, payload byte k is cell byte 12 + k
+   * - 76 to 79
+     - CRC
+     - CRC-32 over bytes 0 to 75, most significant byte first
+
+The 96 header bits, in the order sent, are therefore idle (1), slot (7),
+sequence (16), send time (32) and spare (40). At the partition's cell port,
+payload byte k occupies ``cell_payload[511-8k:504-8k]``, so that the payload
+keeps the byte order of the cell. An idle cell (idle flag set) carries no
+slot data and is discarded by the partition after its CRC has been checked.
+Idle cells count towards delineation like any other cell.
+
+The CRC uses the IEEE 802.3 generator polynomial 0x04C11DB7, without bit
+reflection, with an initial remainder of 0xFFFFFFFF and no final inversion
+(the parameter set known as CRC-32/MPEG-2). Its check value over the ASCII
+string ``123456789`` is 0x0376E6E7. With the CRC appended most significant
+byte first, the same computation over all 80 bytes of a good cell gives zero.
+An all-zero window therefore never passes the check.
+
+.. list-table:: CRC test vectors
+   :header-rows: 1
+
+   * - Input
+     - CRC
+   * - ASCII ``123456789``
+     - 0x0376E6E7
+   * - 76 bytes of zero
+     - see the reference model, ``crc_vectors``
+   * - idle cell, bytes 1 to 75 zero
+     - see the reference model, ``crc_vectors``
+
+Scrambling
+~~~~~~~~~~
+
+The link is scrambled with the self-synchronous polynomial x^43 + 1 over the
+serial bit stream in the order sent. For scrambled bits s(n) the descrambled
+bit is d(n) = s(n) xor s(n-43). Over a 128-bit word, bit 127 is the earliest
+bit, so the descrambler keeps the 43 last-sent bits (bits 42 to 0) of the
+previous word. The descrambler needs 43 bits of history and is correct from
+the second word after any gap. The transmit scrambler of the test bench is
+t(n) = d(n) xor t(n-43).
+
+Link partition
+--------------
+
+The partition has two clock domains. The recovered clock ``rx_clk`` runs the
+port registers, the descrambler, the delineator and the write side of the
+crossing FIFO. The core clock ``core_clk`` runs the read side of the FIFO, the
+assembler, the holding register and the monitor.
+
+.. list-table:: Units of psw_link
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``link_input``
+     - rx
+     - port registers for ``rx_data`` and ``rx_lock``, lane check
+   * - ``link_descramble``
+     - rx
+     - x^43 + 1 descrambler
+   * - ``link_delineate``
+     - rx
+     - windowed CRC-32, HUNT, PRESYNC and SYNC, word flags
+   * - ``link_fifo``
+     - rx and core
+     - crossing FIFO with Gray pointers and the flush handshake
+   * - ``link_assemble``
+     - core
+     - five words into a cell, drops idle and bad cells, arrival time stamp
+   * - ``link_output``
+     - core
+     - holding register for one cell towards the top
+   * - ``link_monitor``
+     - core
+     - link fault, link sync and event pulses
+
+Lane check
+~~~~~~~~~~
+
+The PHY word carries two lanes. Lane 0 is ``rx_data[63:0]`` with lock bit
+``rx_lock[0]``, lane 1 is ``rx_data[127:64]`` with ``rx_lock[1]``. A lane is
+lost in every cycle in which its registered lock bit is low. While either lane
+is lost, the delineator is held in HUNT and no word is written to the FIFO.
+
+Delineation
+~~~~~~~~~~~
+
+The delineator computes, for every word position n, the CRC check of the
+five-word window that ends at word n. The check is computed afresh from the
+window's own words at every position. Each word w(i) is first reduced to a
+32-bit partial remainder p(i) = w(i) mod G. The window's remainder is the sum
+(exclusive or) of p(n-k) multiplied by x^(128k) modulo G, for k from 0 to 4,
+added to the constant contribution of the initial remainder. The window is
+good when that sum equals the remainder of a good cell. Because no state is
+carried from one window to the next beyond the last five partial remainders, a
+wrong value caused by an upset, a lane fault or a clock that stopped and
+restarted leaves the check after five words. A recursive form, which adds the
+new word and removes the leaving one from the previous window's remainder,
+would keep such an error for ever, because x^128 is a unit modulo G.
+
+.. list-table:: Delineation states
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Left
+   * - HUNT
+     - after reset, on lane loss, from PRESYNC on one bad cell, from SYNC after
+       7 consecutive bad cells
+     - when any window is good, to PRESYNC, with the cell boundary at that window
+   * - PRESYNC
+     - from HUNT
+     - to SYNC when the cell found in HUNT and the next 5 cells at the expected
+       positions (6 in all) are good, to HUNT when one of them is bad
+   * - SYNC
+     - from PRESYNC
+     - to HUNT after 7 consecutive bad cells, or at once on lane loss
+
+In PRESYNC and SYNC, a cell ends every fifth word, at the position fixed when
+HUNT was left. Words are written to the FIFO only in SYNC, starting with the
+first word of the cell that follows the sixth good cell. Each written word
+carries three flags: start (first word of a cell), end (fifth word) and good
+(on the fifth word, the window check of that cell). A bad cell in SYNC is
+written with good clear, and the assembler drops it and pulses
+``bad_crc_pulse``.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+The FIFO holds ``FIFO_DEPTH`` entries (8 to 14, even, 12 by default) of 131
+bits: the word and the start, end and good flags. The write and read pointers
+count modulo 2 x ``FIFO_DEPTH`` in a cyclic Gray code, taken from the middle
+of the reflected binary Gray code of the next power of two. For a cycle of
+length 2D taken from the reflected code of width m, the code of count c is the
+reflected code of c + 2^(m-1) - D. Neighbouring codes, including the wrap from
+the last to the first, differ in one bit. Each pointer crosses through a
+two-flop synchronizer. Each entry's storage has its own clock gate (``ICGx1``),
+enabled only in the cycle that writes the entry. The read side takes the word
+from the entry that its pointer selects, which is stable because the Gray
+pointer is seen only after the word's write.
+
+A cell that meets a full FIFO is cut short. The word that finds the FIFO full
+and the rest of that cell are discarded, and ``overflow_pulse`` is raised once
+in the core domain. Writing resumes at the next start word. The assembler sees
+a cell without five words and a good end and drops it with ``drop_pulse``.
+
+The read side runs 1.28 times faster than the write side and reads one word in
+every cycle in which the FIFO is not empty and the assembler can take it. The
+FIFO fills only while the top holds back a cell.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+A reset of either side flushes both sides through a request and acknowledge
+handshake, so that both pointers restart at zero together.
+
+.. list-table:: Flush handshake
+   :header-rows: 1
+
+   * - Side
+     - States
+     - Rule
+   * - read (core)
+     - IDLE, REQUEST, RELEASE
+     - core reset enters REQUEST. IDLE enters REQUEST when the write side's
+       busy flag is seen. REQUEST enters RELEASE when the acknowledge is seen.
+       RELEASE enters IDLE when the acknowledge is seen low. The request is
+       high in REQUEST. Outside IDLE the read pointer is held at zero and the
+       FIFO reads as empty.
+   * - write (rx)
+     - IDLE, WAIT, ACK
+     - rx reset enters WAIT. WAIT and IDLE enter ACK when the request is seen.
+       ACK enters IDLE when the request is seen low. The busy flag is high in
+       WAIT and the acknowledge in ACK. Outside IDLE the write pointer is held
+       at zero and no word is written.
+
+Every signal of the handshake crosses through a two-flop synchronizer. The
+acknowledge and the write pointer cross through synchronizers of equal depth,
+and the write pointer has been zero since the acknowledge rose, so the read
+side sees a zero write pointer before it leaves RELEASE. While the handshake
+is open the link is faulted. A recovered clock that stops leaves the write side
+where it was. The read side then drains the FIFO and reports it empty, and the
+monitor raises ``link_fault``.
+
+Assembler and holding register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assembler collects five words from a start word. A start word in the
+middle of a cell restarts the collection, and the partial cell is dropped
+(``drop_pulse``). A cell is complete when its fifth word carries the end flag.
+If the end word's good flag is clear, the cell is dropped with
+``bad_crc_pulse``. A good idle cell is discarded without an event. A good
+data cell is stamped with its arrival time, which is the partition's ``tod``
+input in the cycle that reads its fifth word, and moves to the holding
+register when the holding register is empty or is being emptied in that cycle.
+While a complete cell waits for the holding register, the assembler reads no
+word.
+
+The holding register presents the cell on ``cell_valid``, ``cell_payload``,
+``cell_slot``, ``cell_seq``, ``cell_send_time`` and ``cell_arrival_time``. A
+cell is transferred in a cycle in which ``cell_valid`` and ``cell_ready`` are
+both high. ``cell_valid`` stays high and the fields stay constant until then.
+
+Monitor
+~~~~~~~
+
+``link_fault`` is high while any of the following holds in the core domain: a
+lane is lost, the delineator is not in SYNC, the recovered clock has stopped,
+the rx side is in reset, or the flush handshake is open. A write-side
+heartbeat toggles every second ``rx_clk`` cycle, crosses through a two-flop
+synchronizer, and the recovered clock counts as stopped when the heartbeat has
+not changed for 64 core cycles. ``link_sync`` is the synchronized SYNC state.
+The three event outputs ``bad_crc_pulse``, ``drop_pulse`` and
+``overflow_pulse`` are one core cycle high for each event. Overflow events
+cross from the rx domain as toggles.
+
+Top
+---
+
+The top writes each plane's cells into that plane's buffer by slot and
+sequence. It reads both buffers at the playout point, selects a plane for each
+slot, and sends one cell at a time to the ODU mapper. Its units are listed
+below.
+
+.. list-table:: Units of psw_top
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``psw_clock_root``
+     - test clock muxes of every tree, core and reg reset synchronizers
+   * - ``psw_west_in``
+     - port registers for ``plane_fault`` and ``tod``, tod pipeline to the partitions
+   * - ``psw_write`` (one for each plane)
+     - takes cells from the plane's two links, checks the sequence window, writes the plane buffer
+   * - ``psw_plane_buffer`` (one for each plane)
+     - four ``fakeram7_256x256``, two banks of a low and a high half
+   * - ``psw_plane_state`` (one for each plane)
+     - plane state of every slot in one ``fakeregfile_128x64``
+   * - ``psw_schedule``
+     - frame counter, calendar, phase accumulators, rate loop, slot configuration in one ``fakeram7_128x64``
+   * - ``psw_playout``
+     - buffer read, bank and plane select, output register, active plane and pending flags, retry register
+   * - ``psw_registers``
+     - register port, its crossing into the core domain, status and counters
+
+Buffer addressing
+~~~~~~~~~~~~~~~~~
+
+A cell of slot s with sequence q is stored in entry q[1:0] of the slot. Its
+bank is q[0] and its macro address is {s, q[1]}. Each bank is a pair of
+macros, the low one holding payload bits 255 to 0 and the high one bits 511
+to 256. Both planes store the same cell at the same address.
+
+Plane state word
+~~~~~~~~~~~~~~~~
+
+Each plane keeps one 64-bit word for each slot. Both planes keep a copy of the
+next sequence, and the two copies are always written together.
+
+.. list-table:: Plane state word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``next_seq``
+     - sequence of the next cell to play (same in both planes)
+   * - 31:16
+     - ``high_seq``
+     - highest sequence accepted on this plane
+   * - 35:32
+     - ``present``
+     - entry e holds an unplayed cell of this plane
+   * - 36
+     - ``link``
+     - link of the plane that last delivered the slot (0 first, 1 second)
+   * - 37
+     - ``acquire``
+     - the slot is acquiring (same in both planes)
+   * - 38
+     - ``reported``
+     - this plane has delivered a cell since acquisition began
+   * - 39
+     - ``outside``
+     - the last arrival on this plane lay outside the window
+   * - 55:40
+     - ``latency``
+     - arrival time less send time of the last accepted cell, saturated to 16 bits
+   * - 63:56
+     - reserved
+     - written as zero
+
+Slot configuration word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot configuration memory holds one 64-bit word for each slot.
+
+.. list-table:: Slot configuration word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``enable``
+     - the slot is played out
+   * - 2:1
+     - ``target``
+     - centering target in entries (default 2)
+   * - 10:3
+     - ``slew_limit``
+     - largest change of the rate adjustment in one turn, in LSB of the accumulator (default 16)
+   * - 22:11
+     - ``rate_limit``
+     - largest magnitude of the rate adjustment, in units of 8 LSB (default 250, 2000 LSB)
+   * - 38:23
+     - ``rate_adjust``
+     - current rate adjustment, two's complement, in LSB of the accumulator
+   * - 63:39
+     - ``accumulator``
+     - phase accumulator, one integer bit and 24 fraction bits
+
+The three-cycle frame
+~~~~~~~~~~~~~~~~~~~~~
+
+Every core cycle belongs to one of three phases, counted by a free-running
+counter that starts at phase 0 in the first cycle after the initialization
+sweep. Each memory does one fixed job in each phase, so no arbiter is needed.
+
+.. list-table:: Memory use by phase
+   :header-rows: 1
+
+   * - Phase
+     - Plane buffer (each plane)
+     - Plane state read port
+     - Plane state write port
+     - Slot configuration
+   * - 0
+     - write from the plane's first link
+     - turn t
+     - first link's update
+     - read for turn t
+   * - 1
+     - read for turn t-1, both planes
+     - first link's arrival
+     - second link's update
+     - idle
+   * - 2
+     - write from the plane's second link
+     - second link's arrival
+     - retire queue
+     - write for turn t-1
+
+The cycle-by-cycle pipeline, its bypasses and the retire queue are specified
+in the section on the plane state pipeline.
+
+Arrivals
+~~~~~~~~
+
+The top asserts a link's ``cell_ready`` only in that link's arrival phase,
+and only after the initialization sweep. A cell transferred in that phase is
+checked against the plane state of its slot, read in the same phase with the
+pipeline's bypasses applied. The arrival's update is written two cycles later.
+Its payload is written to the plane buffer in the first link's case in the
+same cycle as the update and in the second link's case one cycle after it.
+
+While the slot is not acquiring, a cell with sequence q is accepted if
+(q - next_seq) mod 2^16 is 0 to 3. An accepted cell sets ``present[q[1:0]]``,
+raises ``high_seq`` to q if q is later (within the window), records the link
+and the latency, and clears ``outside``. A cell outside the window is dropped,
+sets ``outside`` and is counted for its link. While the slot is acquiring, a
+cell is always accepted and written. It sets its present bit, sets
+``high_seq`` to q, sets ``reported`` and records the link and the latency.
+A cell with the idle flag never reaches the top.
+
+Two links of one plane may deliver cells of the same slot. Both are handled in
+their own phases like any other arrival, and the later update wins for
+``link``, ``latency`` and ``high_seq`` as above.
+
+Playout
+~~~~~~~
+
+The calendar gives one turn to each slot in order, one turn a frame, so a slot
+has a turn every 384 cycles. At each turn of an enabled slot that is not
+acquiring, the slot's accumulator a is increased by the increment
+
+  inc = NOMINAL + rate_adjust,
+
+where NOMINAL = 14734264 (0xE0D3B8) is 384 x 2.43 / 1062.5 with 24 fraction
+bits. The slot has a credit when a + inc is at least one. The accumulator
+saturates at two less one LSB.
+
+The entry e = next_seq[1:0] is present on plane p if ``present[e]`` is set in
+plane p's word and plane p's registered fault is low. Plane p is healthy for
+the slot if its registered ``plane_fault`` bit is low and the link that last
+delivered the slot on plane p (its ``link`` field) has no ``link_fault``.
+
+At the turn, in this order:
+
+1. If the slot matches the cell in the output register or an entry of the retire
+   queue, the turn does nothing. It keeps the credit in the accumulator and
+   sets no pending flag.
+2. If the slot matches the retry register, the turn issues the held read in its
+   own read phase, spends no credit and clears the retry register.
+3. The active plane moves to the other plane if the other plane is healthy and
+   either the active plane is not healthy or the cell is present only on the
+   other plane. Otherwise it stays. The switch is not revertive.
+4. If the slot has a credit or its pending flag, the next cell is played. If it
+   is present on the active plane, a read is issued in the turn's read phase
+   and the pending flag is cleared. If it is present on neither plane, the
+   sequence is skipped and counted as a slip. A credit is spent (the
+   accumulator loses one) unless the pending flag paid for the cell.
+
+A read carries the slot, the sequence, both planes' present bits as found at
+the turn, the plane chosen and the slot's rate adjustment. In the cycle in
+which its data arrives, the plane select takes the slot's active plane at that
+cycle, corrected by the registered plane faults. If the carried present bit of
+the selected plane is clear, nothing is loaded, the sequence is retired and a
+slip is counted. Otherwise the output register loads the cell, unless it is
+full and ``out_ready`` is low. In that case the data is dropped and the read
+is held in the one-entry retry register, which issues it again in the first
+read phase whose turn issues no read. A read dropped while the retry register
+is full sets the slot's pending flag, because its credit was already spent.
+
+A cell is retired when the output register's cell is taken (``out_valid`` and
+``out_ready`` high). Retiring writes ``next_seq`` + 1 and clears the entry's
+present bit in both planes through the retire queue. A read never changes
+state, so an entry cannot be overwritten while its cell waits.
+
+Rate loop
+~~~~~~~~~
+
+The slot's position in its window is
+
+  P = (high_A + high_B + 1) / 2 - next_seq + 1 - (a + inc),
+
+computed at the turn with the accumulator fraction included, where high_p is
+taken modulo 2^16 relative to ``next_seq``. The late plane's copy of a cell
+must have arrived before the cell is played, and the early plane's copy of the
+cell four sequences on must not have arrived. With a skew of s cells this
+confines P to a window of 4 - s cells, whose center is P = 2 for either sign
+of s. At 0.8 us of skew (1.94 cells) the window is 846 ns wide. The turn
+spacing of 361 ns takes up part of it, which leaves 242 ns on each side of the
+center.
+
+While one plane is not healthy, or its ``high_seq`` is behind ``next_seq``,
+the healthy plane's ``high_seq`` stands in for the mean, corrected by half
+the last latency difference of the two planes converted to cells (latency in
+tod units of 1 ns, 411.52 ns to a cell). The error is P less the slot's
+target. The rate target is the error times 2^11 LSB per cell, limited to the
+slot's rate limit. The rate adjustment moves towards the rate target by at
+most the slew limit in each turn. It is held while neither plane is healthy
+and while the slot acquires. Each output cell carries its slot's rate
+adjustment, as read at its turn, on ``out_rate_adj``.
+
+Acquisition
+~~~~~~~~~~~
+
+A slot acquires after a core reset, when it is enabled, and when at its turn
+nothing is present on either plane while ``outside`` is set on a healthy
+plane. While it acquires the accumulator is held, no cell is played and no
+slip is counted. The turn ends acquisition once both planes have reported,
+or once one has reported and eight turns have passed (the accumulator counts
+them). It sets
+
+  next_seq = (high_A + high_B + 1) / 2 + 1 - target,
+
+with only the reporting plane's ``high_seq`` if one reported, clears the
+present bits of entries whose implied sequence high_p - ((high_p - e) mod 4)
+lies outside the new window, clears ``acquire`` and ``reported``, and writes
+both planes through the retire queue. The accumulator restarts at zero.
+
+Plane faults and the switchover bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``plane_fault`` inputs are registered once at the west edge. That register
+drives the plane select directly. In the cycle after a bit rises, every slot
+whose active plane is the faulted one moves to the other plane, if the other
+plane's registered fault is low. A cell waiting in the output register whose
+plane has faulted is read again from the other plane in the next read phase.
+The re-read keeps ``out_valid`` high, is exempt from the drop rule, and is
+cancelled if the waiting cell is taken first. The turn whose read phase it
+takes sets its pending flag. If the other plane lacks the cell, the waiting
+cell is dropped and counted as a slip.
+
+Every cell taken six or more core cycles after a rising edge of
+``plane_fault`` comes from the surviving plane. The bound is counted edge by
+edge in the section on the plane state pipeline.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Each reset is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. Every other flip-flop uses the synchronized reset synchronously. In
+scan shift, ``scan_mode`` holds the synchronizers' outputs inactive.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 144 core cycles (135.5 ns)
+     - The top stops the calendar and holds every ``cell_ready`` low while it
+       writes an acquiring, empty word into both plane state memories and the
+       default word into the slot configuration memory, one slot a cycle for
+       128 cycles. The output register, retry register, retire queue, active
+       plane and pending flags are cleared. The partitions' read sides clear
+       their assembler and holding register and flush their FIFOs by the
+       handshake. The core side of the register crossing is cleared, and
+       ``reg_ack`` stays low. The sweep starts with the reset and, if the reset
+       is shorter than the minimum, completes after it.
+   * - ``rxN_rst_n``
+     - 8 cycles of ``rxN_clk`` (9.7 ns)
+     - Link N's input registers, descrambler and delineator return to HUNT and
+       its FIFO is flushed by the handshake. The link is faulted until it is in
+       SYNC again. The top and the other links are not affected.
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk`` (16 ns)
+     - The register port's reg side is cleared and ``reg_ack`` falls. The reset
+       is synchronized into the core domain and clears the core side of the
+       crossing, including a configuration access that waits for its slot's
+       turn. Playout is not affected.
+
+The minimum lengths cover the two synchronizer edges, one edge of every
+pipeline stage behind them, the initialization sweep of the core domain, and
+the capture of the reg reset by the core domain's synchronizer. The flush
+handshake and the sweep need no reset to stay asserted once started.
