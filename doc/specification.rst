@@ -612,3 +612,148 @@ The minimum lengths cover the two synchronizer edges, one edge of every
 pipeline stage behind them, the initialization sweep of the core domain, and
 the capture of the reg reset by the core domain's synchronizer. The flush
 handshake and the sweep need no reset to stay asserted once started.
+
+Floorplan
+---------
+
+The outline is about three times as wide as it is tall. Its long south edge
+faces the fabric SerDes and its long north edge the ODU mapper, so that data
+enters at the bottom and leaves at the top. The four partitions form the south
+row, from ``u_link0`` in the west to ``u_link3`` in the east, 6 um above the
+south edge and 10 um apart. Each link's ports lie on the south edge below its
+partition, and ``core_clk`` and ``core_rst_n`` lie between ``u_link1`` and
+``u_link2``. The plane buffers form the north row, plane A in the west above
+links 0 and 1 and plane B in the east above links 2 and 3. A 10 um channel
+between the rows carries the ``tod`` pipeline, the partition outputs turning
+north and the core clock trunk. The output register, the plane select, the
+schedule, the three small SRAMs and the register port's core side lie in the
+middle of the north row, under the ``out_*`` ports. The register port and the
+scan ports lie on the east edge, the ``plane_fault`` and ``tod`` ports on the
+west edge.
+
+.. list-table:: Macro row of one plane, west to east
+   :header-rows: 1
+
+   * - Position
+     - Macro
+     - Orientation
+   * - 1
+     - bank 0, low half
+     - mirrored, pins facing east
+   * - 2
+     - pin channel of the low half
+     -
+   * - 3
+     - bank 1, low half
+     - pins facing west
+   * - 4
+     - bank 0, high half
+     - mirrored, pins facing east
+   * - 5
+     - pin channel of the high half
+     -
+   * - 6
+     - bank 1, high half
+     - pins facing west
+
+Each ``fakeram7_256x256`` is 33.25 um wide and 84.0 um tall with all its pins
+on one long edge, so each pair of a half faces one channel. The channel holds
+that half's write data fan-out and its bank select, and only 512 bits for each
+plane travel to the middle. Plane B is the mirror image of plane A. The macros
+sit flush with the north edge of the core, so that no short row loses its
+taps, and they block M1 to M4, so the top routes over them on M5 to M7.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Partition
+     - about 109 x 50 um in the first floorplan
+     - synthesized cell area at 58 % utilization, four partitions and three
+       10 um gaps across the width
+   * - North row
+     - 84 um tall
+     - height of a 256x256 macro
+   * - Outline
+     - about 466 x 155 um in the first floorplan
+     - 6 um + partition + 10 um channel + north row, and the partitions'
+       width
+   * - Farthest read wire
+     - about 280 um
+     - from the outer channel of a plane to the output register
+   * - Farthest write wire
+     - about 275 um
+     - from ``u_link1``'s holding register to plane A's outer channel
+
+The final outline follows the synthesized areas of both levels.
+
+The read path from a plane buffer to the output register is the fixed path
+of the design. At the slow corner it takes the macro's access time with its
+10 % derate (240 ps), about 170 ps of buffered wire from the farthest
+channel, 60 ps for the bank and plane select, and 80 ps for setup,
+uncertainty and derate, 550 ps in all against the 941 ps period. The
+partitions' holding registers reach their plane's write channels in one cycle
+with about 170 ps of wire.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 941.18 ps
+     - partition read sides and all of the top but the register port's reg side
+   * - ``rx0_clk`` to ``rx3_clk`` (``rx_clk`` in the partition)
+     - 1204.58 ps
+     - partition input stage, descrambler, delineator and FIFO write side
+   * - ``reg_clk``
+     - 4 ns
+     - register port's reg side
+   * - ``scan_clk``
+     - 10 ns
+     - every tree, in scan shift only
+
+The recovered clocks and ``reg_clk`` are asynchronous to ``core_clk`` and to
+each other. In scan shift a clock mux at the root of each of the top's trees
+(core, reg, rx0 to rx3) selects ``scan_clk`` under ``scan_mode``, so one clock
+drives every tree. The partitions have no mux of their own.
+
+The core root lies at the south center, and its trunk runs along the channel
+between the rows in both directions. Each partition builds its own core and
+rx trees on M4 and M5, and the top balances the partitions' core pins against
+its own flip-flops by the latency of their timing views. The SRAM clock pins
+hang on the register tree with no deliberate offset, and the macros' 50 ps
+hold checks (55 ps with the 10 % derate) are met by delay cells on the inputs
+that nearby registers drive. Each recovered tree is shallow, with its mux
+beside the partition's ``rx_clk`` pin.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Skew within a partition, each domain
+     - 80 ps
+   * - Skew of ``core_clk`` across both levels
+     - 100 ps
+   * - Insertion delay of a recovered clock, with the top's mux and wire
+     - 350 ps
+   * - Insertion delay of ``core_clk`` at partition flip-flops
+     - 595 ps
+
+Scan
+----
+
+Every flip-flop but the reset synchronizers is replaced by ``SDFHx1`` and
+stitched by placement. Each partition has four chains, two in each of its
+clock domains, and the top has four of its own in the core and reg domains.
+No chain leaves its clock domain or its level, and none ends on a
+synchronizer's first stage. The top brings each of the twenty chains to its
+own pair of east ports. The clock gates are ``ICGx1`` behind a wrapper, with
+their test enable on ``scan_en``.
