@@ -16,24 +16,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "rx_clk", "period_ns": 1.20458, "target_ns": 1.20458}
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.20458,
+      "target_ns": 1.20458
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rx_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "psw_link_tb",
-    "files": ["tb/psw_link_tb.sv"],
+    "files": [
+      "tb/psw_link_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/link_cells.hex"
+    ],
     "seconds": 15,
-    "plusargs": ["+test=traffic"]
+    "plusargs": [
+      "+test=normal",
+      "+test=normal +ppm=100",
+      "+test=normal +ppm=-100",
+      "+test=bad_crc",
+      "+test=lane_loss",
+      "+test=clock_stop",
+      "+test=overflow",
+      "+test=rx_reset",
+      "+test=core_reset",
+      "+test=both_reset",
+      "+test=upset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cells.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/psw_link.func.sdc", "constraints/psw_link.shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/psw_link.func.sdc",
+      "constraints/psw_link.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

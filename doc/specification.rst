@@ -296,6 +296,36 @@ The three event outputs ``bad_crc_pulse``, ``drop_pulse`` and
 ``overflow_pulse`` are one core cycle high for each event. Overflow events
 cross from the rx domain as toggles.
 
+Link details
+~~~~~~~~~~~~
+
+The following rules complete the link partition's behaviour.
+
+- A lane loss is marked on each word at the port register and travels with
+  the word. The lock bits reset to zero, so both lanes count as lost during an
+  rx reset.
+- After a reset, during a flush and after a cell has been cut short, the write
+  side waits for a start word before it writes again.
+- A partial cell left in the FIFO by a lane loss, an rx reset or a loss of
+  SYNC gives ``drop_pulse`` when the next start word reaches the assembler. A
+  word without a start flag while no cell is being collected is ignored. An
+  end flag before the fifth word, or a fifth word without one, gives
+  ``drop_pulse``.
+- A cell cut after its first word gives ``overflow_pulse`` and later
+  ``drop_pulse``. A cell whose start word finds the FIFO full gives only
+  ``overflow_pulse``. Overflow toggles that arrive while the write side is
+  busy with a flush are ignored, so an overflow just before an rx reset may
+  go uncounted.
+- The FIFO has a one-word output register on the read side. The arrival time
+  is ``tod`` in the cycle in which the assembler takes the fifth word from it.
+- The assembler reads the next word only while no complete cell waits or the
+  holding register is empty. It needs 5 to 6 core cycles for a cell, against
+  6.4 core cycles between cells at the full link rate.
+- ``link_sync`` is the synchronized SYNC state alone, so it can be high while
+  ``link_fault`` is high, for example while the flush after a core reset is
+  open. After a reset ``link_fault`` is 1 and ``link_sync`` is 0.
+- The stopped-clock counter restarts at zero on a core reset.
+
 Top
 ---
 
@@ -586,16 +616,17 @@ scan shift, ``scan_mode`` holds the synchronizers' outputs inactive.
      - Minimum length
      - Effect of this reset alone
    * - ``core_rst_n``
-     - 144 core cycles (135.5 ns)
-     - The top stops the calendar and holds every ``cell_ready`` low while it
-       writes an acquiring, empty word into both plane state memories and the
-       default word into the slot configuration memory, one slot a cycle for
-       128 cycles. The output register, retry register, retire queue, active
-       plane and pending flags are cleared. The partitions' read sides clear
-       their assembler and holding register and flush their FIFOs by the
-       handshake. The core side of the register crossing is cleared, and
-       ``reg_ack`` stays low. The sweep starts with the reset and, if the reset
-       is shorter than the minimum, completes after it.
+     - 16 core cycles (15.1 ns)
+     - The output register, retry register, retire queue, active plane and
+       pending flags are cleared, the calendar stops and every
+       ``cell_ready`` is low. In the 128 cycles after the synchronized reset
+       falls, the top writes an acquiring, empty word into both plane state
+       memories and the default word into the slot configuration memory, one
+       slot a cycle. Only then do the calendar, ``cell_ready`` and the
+       register port resume. The partitions' read sides clear their assembler
+       and holding register and flush their FIFOs by the handshake. The core
+       side of the register crossing is cleared, and ``reg_ack`` stays low
+       until the sweep has finished.
    * - ``rxN_rst_n``
      - 8 cycles of ``rxN_clk`` (9.7 ns)
      - Link N's input registers, descrambler and delineator return to HUNT and
@@ -609,9 +640,12 @@ scan shift, ``scan_mode`` holds the synchronizers' outputs inactive.
        turn. Playout is not affected.
 
 The minimum lengths cover the two synchronizer edges, one edge of every
-pipeline stage behind them, the initialization sweep of the core domain, and
-the capture of the reg reset by the core domain's synchronizer. The flush
-handshake and the sweep need no reset to stay asserted once started.
+pipeline stage behind them, and the capture of the reg reset by the core
+domain's synchronizer, with margin. The initialization sweep runs from a
+cleared counter after the release, because a counter that the reset clears
+cannot count during the reset. The sweep and the flush handshake complete
+after the release without the reset, and no port accepts a transfer until
+they have.
 
 Floorplan
 ---------
