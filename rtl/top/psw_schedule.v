@@ -1,0 +1,460 @@
+module psw_schedule (
+    input  wire        core_clk,
+    input  wire        core_rst,
+
+    output reg  [2:0]  phase,
+    output reg         running,
+    output reg         sweep,
+    output reg  [6:0]  sweep_slot,
+    output wire        turn_read,
+    output wire [6:0]  turn_slot,
+
+    // the turn uses only some fields of each plane's word
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [63:0] state_word_a,
+    input  wire [63:0] state_word_b,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output wire [6:0]  match_slot,
+    input  wire        match_busy,
+    input  wire        match_retry,
+    input  wire        match_active,
+    input  wire        match_pending,
+
+    input  wire [1:0]  plane_fault_q,
+    input  wire [3:0]  link_fault,
+
+    input  wire        cfg_req,
+    input  wire [6:0]  cfg_slot,
+    input  wire        cfg_write,
+    input  wire        cfg_status,
+    input  wire [22:0] cfg_wdata,
+    output reg         cfg_done,
+    output reg  [31:0] cfg_rdata,
+
+    output wire        entry_valid,
+    output wire [1:0]  entry_kind,
+    output wire [6:0]  entry_slot,
+    output wire [15:0] entry_seq,
+    output wire [3:0]  entry_discard_a,
+    output wire [3:0]  entry_discard_b,
+    output wire        active_write,
+    output wire [6:0]  active_slot,
+    output wire        active_value,
+    output wire        pending_clear,
+    output wire        skip_slip,
+
+    output reg         read_valid,
+    output reg  [6:0]  read_slot,
+    output reg  [15:0] read_seq,
+    output reg  [1:0]  read_present,
+    output reg  [15:0] read_rate
+);
+
+    localparam [25:0] ONE = 26'h100_0000;
+    localparam [25:0] NOMINAL = 26'd14734264;
+    localparam [25:0] ACCUMULATOR_MAX = 26'h1ff_ffff;
+    localparam [63:0] DEFAULT_CONFIG = {25'd0, 16'd0, 12'd250, 8'd16, 2'd2, 1'b1};
+    localparam signed [27:0] LATENCY_GAIN = 28'sd20384;
+
+    localparam [1:0] KIND_RETIRE = 2'd0;
+    localparam [1:0] KIND_START = 2'd1;
+    localparam [1:0] KIND_END = 2'd2;
+
+    localparam [2:0] ACTION_NONE = 3'd0;
+    localparam [2:0] ACTION_READ = 3'd1;
+    localparam [2:0] ACTION_SKIP = 3'd2;
+    localparam [2:0] ACTION_START = 3'd3;
+    localparam [2:0] ACTION_END = 3'd4;
+
+    // sweep, frame and calendar
+    reg [6:0] frame_slot;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            sweep <= 1'b1;
+            sweep_slot <= 7'd0;
+            running <= 1'b0;
+            phase <= 3'b001;
+            frame_slot <= 7'd0;
+        end else begin
+            if (sweep) begin
+                sweep_slot <= sweep_slot + 7'd1;
+                if (sweep_slot == 7'd127) begin
+                    sweep <= 1'b0;
+                    running <= 1'b1;
+                end
+            end
+            if (running) begin
+                phase <= {phase[1:0], phase[2]};
+                if (phase[2]) begin
+                    frame_slot <= frame_slot + 7'd1;
+                end
+            end
+        end
+    end
+
+    assign turn_read = running & phase[0];
+    assign turn_slot = frame_slot;
+
+    // stage valid flags, one turn per frame
+    reg       stage1_valid;
+    reg       stage2_valid;
+    reg       stage3_valid;
+    reg       stage4_valid;
+    reg       stage5_valid;
+    reg [6:0] stage1_slot;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
+            stage4_valid <= 1'b0;
+            stage5_valid <= 1'b0;
+        end else begin
+            stage1_valid <= turn_read;
+            stage2_valid <= stage1_valid;
+            stage3_valid <= stage2_valid;
+            stage4_valid <= stage3_valid;
+            stage5_valid <= stage4_valid;
+        end
+        stage1_slot <= frame_slot;
+    end
+
+    assign match_slot = stage1_slot;
+
+    // configuration memory, read in phase 0 and written in phase 2
+    reg  [6:0]  stage5_slot;
+    reg  [63:0] stage5_config;
+    wire [63:0] config_word;
+    wire        config_enable = sweep | turn_read | stage5_valid;
+    wire        config_write = sweep | stage5_valid;
+    wire [6:0]  config_address = sweep ? sweep_slot : (turn_read ? frame_slot : stage5_slot);
+    wire [63:0] config_data = sweep ? DEFAULT_CONFIG : stage5_config;
+
+    psw_config_ram u_config (
+        .core_clk   (core_clk),
+        .enable     (config_enable),
+        .write      (config_write),
+        .address    (config_address),
+        .write_data (config_data),
+        .read_data  (config_word)
+    );
+
+    // stage 1: merge the register access
+    wire        cfg_take = stage1_valid & cfg_req & (cfg_slot == stage1_slot);
+    wire        cfg_store = cfg_take & cfg_write & ~cfg_status;
+    wire [63:0] merged_config = cfg_store ? {config_word[63:23], cfg_wdata} : config_word;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            cfg_done <= 1'b0;
+        end else begin
+            cfg_done <= cfg_take;
+        end
+        if (cfg_take) begin
+            if (cfg_status) begin
+                cfg_rdata <= {13'd0, state_word_a[37], match_pending, match_active, config_word[38:23]};
+            end else begin
+                cfg_rdata <= {9'd0, config_word[22:0]};
+            end
+        end
+    end
+
+    reg [6:0]  stage2_slot;
+    reg [63:0] stage2_config;
+    reg        stage2_enable_rise;
+    reg        stage2_busy;
+    reg        stage2_retry;
+    reg        stage2_active;
+    reg        stage2_pending;
+    reg [15:0] stage2_next_seq;
+    reg [15:0] stage2_high_a;
+    reg [15:0] stage2_high_b;
+    reg [3:0]  stage2_present_a;
+    reg [3:0]  stage2_present_b;
+    reg        stage2_link_a;
+    reg        stage2_link_b;
+    reg        stage2_acquire;
+    reg        stage2_reported_a;
+    reg        stage2_reported_b;
+    reg        stage2_outside_a;
+    reg        stage2_outside_b;
+    reg [15:0] stage2_latency_a;
+    reg [15:0] stage2_latency_b;
+
+    always @(posedge core_clk) begin
+        stage2_slot <= stage1_slot;
+        stage2_config <= merged_config;
+        stage2_enable_rise <= cfg_store & ~config_word[0] & cfg_wdata[0];
+        stage2_busy <= match_busy;
+        stage2_retry <= match_retry;
+        stage2_active <= match_active;
+        stage2_pending <= match_pending;
+        stage2_next_seq <= state_word_a[15:0];
+        stage2_high_a <= state_word_a[31:16];
+        stage2_high_b <= state_word_b[31:16];
+        stage2_present_a <= state_word_a[35:32];
+        stage2_present_b <= state_word_b[35:32];
+        stage2_link_a <= state_word_a[36];
+        stage2_link_b <= state_word_b[36];
+        stage2_acquire <= state_word_a[37];
+        stage2_reported_a <= state_word_a[38];
+        stage2_reported_b <= state_word_b[38];
+        stage2_outside_a <= state_word_a[39];
+        stage2_outside_b <= state_word_b[39];
+        stage2_latency_a <= state_word_a[55:40];
+        stage2_latency_b <= state_word_b[55:40];
+    end
+
+    // stage 2: decision
+    wire        enable = stage2_config[0];
+    wire [1:0]  target = stage2_config[2:1];
+    wire [15:0] rate = stage2_config[38:23];
+    wire [24:0] accumulator = stage2_config[63:39];
+
+    wire [25:0] total = {1'b0, accumulator} + NOMINAL + {{10{rate[15]}}, rate};
+    wire [24:0] total_limited = (total > ACCUMULATOR_MAX) ? ACCUMULATOR_MAX[24:0] : total[24:0];
+    wire [24:0] total_spent = total[24:0] + ~ONE[24:0] + 25'd1;
+    wire        credit = total >= ONE;
+
+    wire        healthy_a = ~plane_fault_q[0] & ~link_fault[{1'b0, stage2_link_a}];
+    wire        healthy_b = ~plane_fault_q[1] & ~link_fault[{1'b1, stage2_link_b}];
+    wire [1:0]  entry = stage2_next_seq[1:0];
+    wire        found_a = stage2_present_a[entry] & ~plane_fault_q[0];
+    wire        found_b = stage2_present_b[entry] & ~plane_fault_q[1];
+
+    // active flag as the fault rule leaves it in this cycle
+    wire        active_now = stage2_active ^ (plane_fault_q[stage2_active] & ~plane_fault_q[~stage2_active]);
+    wire        healthy_active = active_now ? healthy_b : healthy_a;
+    wire        healthy_other = active_now ? healthy_a : healthy_b;
+    wire        found_active = active_now ? found_b : found_a;
+    wire        found_other = active_now ? found_a : found_b;
+    wire        switch_plane = healthy_other & (~healthy_active | (found_other & ~found_active));
+    wire        new_active = active_now ^ switch_plane;
+    wire        found_new = switch_plane ? found_other : found_active;
+
+    // acquisition
+    wire [24:0] acquire_count = accumulator + 25'd1;
+    wire        reported_any = stage2_reported_a | stage2_reported_b;
+    wire        reported_both = stage2_reported_a & stage2_reported_b;
+    wire        acquire_end = reported_both | (reported_any & (acquire_count >= 25'd8));
+    wire [15:0] high_difference = stage2_high_b - stage2_high_a;
+    wire [15:0] half_difference = {high_difference[15], high_difference[15:1]} + {15'd0, high_difference[0]};
+    wire [15:0] mean_both = stage2_high_a + half_difference;
+    wire [15:0] mean = reported_both ? mean_both : (stage2_reported_a ? stage2_high_a : stage2_high_b);
+    wire [15:0] acquired_seq = mean + 16'd1 - {14'd0, target};
+    wire        watched = (stage2_outside_a & healthy_a) | (stage2_outside_b & healthy_b);
+    wire        start_acquire = ~found_a & ~found_b & watched;
+
+    // position inputs
+    wire [15:0] offset_a = stage2_high_a - stage2_next_seq;
+    wire [15:0] offset_b = stage2_high_b - stage2_next_seq;
+    wire        usable_a = healthy_a & ~offset_a[15];
+    wire        usable_b = healthy_b & ~offset_b[15];
+    wire [16:0] latency_difference = {1'b0, stage2_latency_a} - {1'b0, stage2_latency_b};
+
+    reg [2:0]  action;
+    reg [24:0] new_accumulator;
+    reg        steer;
+    reg        switch_write;
+    reg        clear_pending;
+
+    always @(*) begin
+        action = ACTION_NONE;
+        new_accumulator = accumulator;
+        steer = 1'b0;
+        switch_write = 1'b0;
+        clear_pending = 1'b0;
+        if (!enable) begin
+            action = ACTION_NONE;
+        end else if (stage2_enable_rise) begin
+            action = ACTION_START;
+            new_accumulator = 25'd0;
+        end else if (stage2_busy) begin
+            new_accumulator = total_limited;
+            steer = 1'b1;
+        end else if (stage2_acquire) begin
+            if (acquire_end) begin
+                action = ACTION_END;
+                new_accumulator = 25'd0;
+            end else begin
+                new_accumulator = acquire_count;
+            end
+        end else if (stage2_retry) begin
+            new_accumulator = total_limited;
+            steer = 1'b1;
+        end else if (start_acquire) begin
+            action = ACTION_START;
+            new_accumulator = 25'd0;
+        end else begin
+            steer = 1'b1;
+            switch_write = switch_plane;
+            if (credit | stage2_pending) begin
+                clear_pending = stage2_pending;
+                action = found_new ? ACTION_READ : ACTION_SKIP;
+                new_accumulator = stage2_pending ? total_limited : total_spent;
+            end else begin
+                new_accumulator = total[24:0];
+            end
+        end
+    end
+
+    // stage 3 registers
+    reg [2:0]  stage3_action;
+    reg [6:0]  stage3_slot;
+    reg [15:0] stage3_next_seq;
+    reg [15:0] stage3_acquired_seq;
+    reg [15:0] stage3_high_a;
+    reg [15:0] stage3_high_b;
+    reg [1:0]  stage3_found;
+    reg        stage3_switch;
+    reg        stage3_active;
+    reg        stage3_clear_pending;
+    reg [15:0] stage3_rate;
+    reg [24:0] stage3_accumulator;
+    reg [22:0] stage3_settings;
+    reg        stage3_steer;
+    reg [1:0]  stage3_usable;
+    reg [15:0] stage3_offset_a;
+    reg [15:0] stage3_offset_b;
+    reg [16:0] stage3_latency_difference;
+    reg [25:0] stage3_total;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            stage3_action <= ACTION_NONE;
+            stage3_switch <= 1'b0;
+            stage3_clear_pending <= 1'b0;
+        end else begin
+            stage3_action <= stage2_valid ? action : ACTION_NONE;
+            stage3_switch <= stage2_valid & switch_write;
+            stage3_clear_pending <= stage2_valid & clear_pending;
+        end
+        stage3_slot <= stage2_slot;
+        stage3_next_seq <= stage2_next_seq;
+        stage3_acquired_seq <= acquired_seq;
+        stage3_high_a <= stage2_high_a;
+        stage3_high_b <= stage2_high_b;
+        stage3_found <= {found_b, found_a};
+        stage3_active <= new_active;
+        stage3_rate <= rate;
+        stage3_accumulator <= new_accumulator;
+        stage3_settings <= stage2_config[22:0];
+        stage3_steer <= steer & (usable_a | usable_b);
+        stage3_usable <= {usable_b, usable_a};
+        stage3_offset_a <= offset_a;
+        stage3_offset_b <= offset_b;
+        stage3_latency_difference <= latency_difference;
+        stage3_total <= total;
+    end
+
+    // stage 3: queue entry and read descriptor
+    wire [15:0] skip_seq = stage3_next_seq + 16'd1;
+    wire [3:0]  skip_bit = 4'b0001 << stage3_next_seq[1:0];
+    wire [3:0]  discard_a;
+    wire [3:0]  discard_b;
+
+    psw_schedule_discard u_discard_a (
+        .high_seq (stage3_high_a),
+        .next_seq (stage3_acquired_seq),
+        .discard  (discard_a)
+    );
+
+    psw_schedule_discard u_discard_b (
+        .high_seq (stage3_high_b),
+        .next_seq (stage3_acquired_seq),
+        .discard  (discard_b)
+    );
+
+    wire stage3_end = (stage3_action == ACTION_END);
+    wire stage3_start = (stage3_action == ACTION_START);
+    wire stage3_skip = (stage3_action == ACTION_SKIP);
+
+    assign entry_valid = stage3_end | stage3_start | stage3_skip;
+    assign entry_kind = stage3_end ? KIND_END : (stage3_start ? KIND_START : KIND_RETIRE);
+    assign entry_slot = stage3_slot;
+    assign entry_seq = stage3_end ? stage3_acquired_seq : skip_seq;
+    assign entry_discard_a = stage3_end ? discard_a : (stage3_start ? 4'b1111 : skip_bit);
+    assign entry_discard_b = stage3_end ? discard_b : (stage3_start ? 4'b1111 : skip_bit);
+    assign active_write = stage3_switch;
+    assign active_slot = stage3_slot;
+    assign active_value = stage3_active;
+    assign pending_clear = stage3_clear_pending;
+    assign skip_slip = stage3_skip;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            read_valid <= 1'b0;
+        end else begin
+            read_valid <= (stage3_action == ACTION_READ);
+        end
+        read_slot <= stage3_slot;
+        read_seq <= stage3_next_seq;
+        read_present <= stage3_found;
+        read_rate <= stage3_rate;
+    end
+
+    // stage 3: position error in units of 2^-24 cells
+    wire signed [16:0] latency_signed = stage3_latency_difference;
+    wire signed [12:0] latency_limited = (latency_signed > 17'sd4095) ? 13'sd4095 :
+                                         ((latency_signed < -17'sd4095) ? -13'sd4095 : latency_signed[12:0]);
+    wire signed [43:0] correction = latency_limited * LATENCY_GAIN;
+    wire signed [43:0] offset_a_wide = {{28{stage3_offset_a[15]}}, stage3_offset_a};
+    wire signed [43:0] offset_b_wide = {{28{stage3_offset_b[15]}}, stage3_offset_b};
+    wire signed [43:0] half = 44'sd8388608;
+    reg  signed [43:0] twice_mean;
+
+    always @(*) begin
+        if (stage3_usable == 2'b11) begin
+            twice_mean = (offset_a_wide + offset_b_wide + 44'sd1) <<< 23;
+        end else if (stage3_usable[0]) begin
+            twice_mean = (offset_a_wide <<< 24) + half + correction;
+        end else begin
+            twice_mean = (offset_b_wide <<< 24) + half - correction;
+        end
+    end
+
+    wire signed [43:0] position = twice_mean + 44'sd16777216 - $signed({18'd0, stage3_total});
+    wire signed [43:0] error = position - $signed({18'd0, stage3_settings[2:1], 24'd0});
+
+    reg signed [43:0] stage4_error;
+    reg               stage4_steer;
+    reg [15:0]        stage4_rate;
+    reg [24:0]        stage4_accumulator;
+    reg [22:0]        stage4_settings;
+    reg [6:0]         stage4_slot;
+
+    always @(posedge core_clk) begin
+        stage4_error <= error;
+        stage4_steer <= stage3_steer;
+        stage4_rate <= stage3_rate;
+        stage4_accumulator <= stage3_accumulator;
+        stage4_settings <= stage3_settings;
+        stage4_slot <= stage3_slot;
+    end
+
+    // stage 4: rate target and slew, the gain truncates towards zero
+    wire signed [43:0] error_magnitude = stage4_error[43] ? -stage4_error : stage4_error;
+    wire signed [43:0] goal_magnitude = error_magnitude >>> 13;
+    wire signed [17:0] limit = $signed({3'd0, stage4_settings[22:11], 3'd0});
+    wire signed [17:0] goal_limited_magnitude = (goal_magnitude > {{26{1'b0}}, limit}) ? limit : goal_magnitude[17:0];
+    wire signed [17:0] goal = stage4_error[43] ? -goal_limited_magnitude : goal_limited_magnitude;
+    wire signed [17:0] slew = $signed({10'd0, stage4_settings[10:3]});
+    wire signed [17:0] rate_now = {{2{stage4_rate[15]}}, stage4_rate};
+    wire signed [17:0] step_wanted = goal - rate_now;
+    wire signed [17:0] step = (step_wanted > slew) ? slew : ((step_wanted < -slew) ? -slew : step_wanted);
+    // the new rate lies between the old rate and the goal, so 16 bits hold it
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [17:0] rate_sum = rate_now + step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0]        rate_next = rate_sum[15:0];
+    wire [15:0]        new_rate = stage4_steer ? rate_next : stage4_rate;
+
+    always @(posedge core_clk) begin
+        stage5_slot <= stage4_slot;
+        stage5_config <= {stage4_accumulator, new_rate, stage4_settings};
+    end
+
+endmodule

@@ -1,0 +1,205 @@
+module psw_write (
+    input  wire         core_clk,
+    input  wire         core_rst,
+    input  wire [2:0]   phase,
+    input  wire         running,
+    input  wire         scan_en,
+
+    input  wire         first_valid,
+    output reg          first_ready,
+    input  wire [511:0] first_payload,
+    input  wire [6:0]   first_slot,
+    input  wire [15:0]  first_seq,
+    input  wire [31:0]  first_send_time,
+    input  wire [31:0]  first_arrival_time,
+
+    input  wire         second_valid,
+    output reg          second_ready,
+    input  wire [511:0] second_payload,
+    input  wire [6:0]   second_slot,
+    input  wire [15:0]  second_seq,
+    input  wire [31:0]  second_send_time,
+    input  wire [31:0]  second_arrival_time,
+
+    output wire         arrival_read,
+    output wire [6:0]   arrival_slot,
+    // only the sequences and the acquire flag decide an arrival
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [63:0]  merged_word,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output reg          update_valid,
+    output reg  [6:0]   update_slot,
+    output reg  [63:0]  update_mask,
+    output reg  [63:0]  update_data,
+    output reg  [15:0]  update_seq,
+    output reg          update_set,
+
+    output wire         buffer_write,
+    output wire [6:0]   buffer_slot,
+    output wire [1:0]   buffer_entry,
+    output wire [511:0] buffer_data,
+
+    output reg  [1:0]   window_drop
+);
+
+    // ready only in the link's own arrival phase
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            first_ready <= 1'b0;
+            second_ready <= 1'b0;
+        end else begin
+            first_ready <= running & phase[0];
+            second_ready <= running & phase[1];
+        end
+    end
+
+    wire first_take = first_valid & first_ready;
+    wire second_take = second_valid & second_ready;
+
+    assign arrival_read = first_take | second_take;
+    assign arrival_slot = first_take ? first_slot : second_slot;
+
+    // captured cells
+    reg         first_held;
+    reg [6:0]   first_held_slot;
+    reg [15:0]  first_held_seq;
+    reg [31:0]  first_held_latency;
+    reg [511:0] first_held_payload;
+    reg         second_held;
+    reg [6:0]   second_held_slot;
+    reg [15:0]  second_held_seq;
+    reg [31:0]  second_held_latency;
+    reg [511:0] second_held_payload;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            first_held <= 1'b0;
+            second_held <= 1'b0;
+        end else begin
+            first_held <= first_take;
+            second_held <= second_take;
+        end
+    end
+
+    // payloads and fields are held in gated registers
+    wire first_clock;
+    wire second_clock;
+
+    psw_icg u_first_gate (
+        .clock       (core_clk),
+        .enable      (first_take),
+        .test_enable (scan_en),
+        .gated_clock (first_clock)
+    );
+
+    psw_icg u_second_gate (
+        .clock       (core_clk),
+        .enable      (second_take),
+        .test_enable (scan_en),
+        .gated_clock (second_clock)
+    );
+
+    always @(posedge first_clock) begin
+        first_held_slot <= first_slot;
+        first_held_seq <= first_seq;
+        first_held_latency <= first_arrival_time - first_send_time;
+        first_held_payload <= first_payload;
+    end
+
+    always @(posedge second_clock) begin
+        second_held_slot <= second_slot;
+        second_held_seq <= second_seq;
+        second_held_latency <= second_arrival_time - second_send_time;
+        second_held_payload <= second_payload;
+    end
+
+    // the arrival being checked, first link in phase 2 and second link in phase 0
+    wire        check_valid = phase[2] ? first_held : second_held;
+    wire        check_link = ~phase[2];
+    wire [6:0]  check_slot = phase[2] ? first_held_slot : second_held_slot;
+    wire [15:0] check_seq = phase[2] ? first_held_seq : second_held_seq;
+    wire [31:0] check_difference = phase[2] ? first_held_latency : second_held_latency;
+
+    // latency saturated to 16 bits, negative differences read as zero
+    reg [15:0] check_latency;
+
+    always @(*) begin
+        if (check_difference[31]) begin
+            check_latency = 16'd0;
+        end else if (|check_difference[30:16]) begin
+            check_latency = 16'hffff;
+        end else begin
+            check_latency = check_difference[15:0];
+        end
+    end
+
+    // window check
+    wire [15:0] next_seq = merged_word[15:0];
+    wire [15:0] high_seq = merged_word[31:16];
+    wire        acquiring = merged_word[37];
+    wire [15:0] seq_offset = check_seq - next_seq;
+    wire [15:0] high_offset = high_seq - next_seq;
+    wire        in_window = (seq_offset[15:2] == 14'd0);
+    wire        later = high_offset[15] | (high_offset < seq_offset);
+    wire        accept = acquiring | in_window;
+    wire        raise_high = acquiring | later;
+    wire [3:0]  entry_bit = 4'b0001 << check_seq[1:0];
+
+    reg [63:0] new_mask;
+    reg [63:0] new_data;
+
+    always @(*) begin
+        new_mask = 64'd0;
+        new_data = 64'd0;
+        if (accept) begin
+            new_mask[35:32] = entry_bit;
+            new_data[35:32] = entry_bit;
+            new_mask[31:16] = {16{raise_high}};
+            new_data[31:16] = check_seq;
+            new_mask[36] = 1'b1;
+            new_data[36] = check_link;
+            new_mask[38] = acquiring;
+            new_data[38] = 1'b1;
+            new_mask[39] = 1'b1;
+            new_mask[55:40] = 16'hffff;
+            new_data[55:40] = check_latency;
+        end else begin
+            new_mask[39] = 1'b1;
+            new_data[39] = 1'b1;
+        end
+    end
+
+    // update, written in the cycle after the check
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            update_valid <= 1'b0;
+            window_drop <= 2'b00;
+        end else begin
+            update_valid <= check_valid & (phase[2] | phase[0]);
+            window_drop <= {check_valid & phase[0] & ~accept, check_valid & phase[2] & ~accept};
+        end
+        update_slot <= check_slot;
+        update_mask <= new_mask;
+        update_data <= new_data;
+        update_seq <= check_seq;
+        update_set <= accept;
+    end
+
+    // buffer write, first link with its update and second link one cycle later
+    reg second_accepted;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            second_accepted <= 1'b0;
+        end else if (phase[1]) begin
+            second_accepted <= update_valid & update_set;
+        end
+    end
+
+    assign buffer_write = phase[0] ? (update_valid & update_set) : (phase[2] & second_accepted);
+    assign buffer_slot = phase[0] ? first_held_slot : second_held_slot;
+    assign buffer_entry = phase[0] ? first_held_seq[1:0] : second_held_seq[1:0];
+    assign buffer_data = phase[0] ? first_held_payload : second_held_payload;
+
+endmodule
