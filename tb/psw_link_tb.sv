@@ -383,6 +383,13 @@ module psw_link_tb;
   logic [31:0] held_arrival;
   logic [511:0] held_payload;
 
+  // the read side leaves reset at the third edge and can enter RELEASE there, then the falling
+  // request and the falling acknowledge each pass two flops and act one edge later, so more than
+  // two rx and two core periods pass before it is back in IDLE
+  function automatic int flush_close_edge();
+    return 3 + int'($floor((2.0 * rx_period + 2.0 * core_period) / core_period)) + 1;
+  endfunction
+
   task automatic take_cell();
     expected_cell_t entry;
     bit found;
@@ -437,7 +444,7 @@ module psw_link_tb;
         release_edges++;
       if (release_edges <= 3 && cell_valid)
         fail("cell_valid in the first cycles after core reset");
-      if (release_edges <= 2 && !link_fault)
+      if (release_edges <= flush_close_edge() && !link_fault)
         fail("link_fault low before the flush handshake can close");
       if (steady && (link_fault || !link_sync))
         fail($sformatf("link_fault %b link_sync %b in steady traffic", link_fault, link_sync));
