@@ -14,6 +14,59 @@ sdc = ["constraints/psw_link.func.sdc"]
 name = "shift"
 sdc = ["constraints/psw_link.shift.sdc"]
 
+# south: phy word, 40% of the recovered period
+[[timing.port]]
+name = ["rx_data", "rx_lock"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+# north: cell port and status towards the top, 60% of the core period outside
+[[timing.port]]
+name = ["cell_valid", "cell_payload", "cell_slot", "cell_seq", "cell_send_time", "cell_arrival_time", "link_fault", "link_sync", "bad_crc_pulse", "drop_pulse", "overflow_pulse"]
+modes = ["func"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["cell_ready"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["tod"]
+modes = ["func"]
+input_pct = [0, 60]
+
+# scan ports on their chains' clocks
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_pct = [0, 50]
+
+# every port in scan shift: half the scan period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps flip-flops for scan flip-flops and stitches the chains after placement"
+
 # the crossing FIFO at both ends of its accepted depth range
 [[extra_bench]]
 top = "psw_link_tb"

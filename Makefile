@@ -1,0 +1,86 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+YOSYS ?= yosys
+OPENROAD ?= openroad -exit -no_init -threads 8
+SIGNOFF ?= signoff
+
+.PHONY: all model ci-link link-synth link-floorplan link-pdn link-place link-check-floorplan test-check-floorplan FORCE
+
+all: link-place
+
+model:
+	$(MAKE) -C model/murphi
+
+# link partition
+LINK ?= build/psw_link
+LINK_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/psw_link.json"))["files"]))')
+LINK_ENV = BLOCK=psw_link BUILD=$(LINK)
+LINK_CONFIG = flow/psw_link/config.tcl
+LINK_SDC = constraints/psw_link.func.sdc constraints/psw_link.shift.sdc
+LINK_SIGNOFF ?= signoff/psw_link.toml
+
+link-synth: $(LINK)/1_synth.v
+link-floorplan: $(LINK)/2_floorplan.odb
+link-pdn: $(LINK)/3_pdn.odb
+link-place: $(LINK)/4_place.odb
+
+# A stamp holds the digest of a stage's inputs and is rewritten only when
+# that digest changes, so a checkout laid anew over a kept build folder
+# reruns only the stages whose inputs differ in content.
+$(LINK)/stamps/%: FORCE
+	@mkdir -p $(@D) $(LINK)/logs $(LINK)/reports
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(FLOW_HOME)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(LINK)/stamps/synth: $(LINK_RTL) flow/synth.tcl $(LINK_CONFIG)
+$(LINK)/stamps/floorplan: $(LINK)/1_synth.v flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/psw_link/pins.tcl $(LINK_CONFIG) $(LINK_SDC)
+$(LINK)/stamps/pdn: $(LINK)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl $(LINK_CONFIG)
+$(LINK)/stamps/place: $(LINK)/3_pdn.odb flow/setup.tcl flow/scan.tcl flow/place.tcl flow/report.tcl $(LINK_CONFIG) $(LINK_SDC)
+
+# run a stage, keep its log and its run time
+stage = /usr/bin/time -f "$(2) %e s" -a -o $(LINK)/logs/times.txt $(1) 2>&1 | tee $(LINK)/logs/$(2).log
+
+$(LINK)/1_synth.v: $(LINK)/stamps/synth
+	$(call stage,env $(LINK_ENV) RTL_FILES="$(LINK_RTL)" $(YOSYS) -c flow/synth.tcl,1_synth)
+
+$(LINK)/2_floorplan.odb: $(LINK)/stamps/floorplan
+	$(call stage,env $(LINK_ENV) $(OPENROAD) flow/floorplan.tcl,2_floorplan)
+
+$(LINK)/3_pdn.odb: $(LINK)/stamps/pdn
+	$(call stage,env $(LINK_ENV) $(OPENROAD) flow/pdn.tcl,3_pdn)
+
+$(LINK)/4_place.odb: $(LINK)/stamps/place
+	$(call stage,env $(LINK_ENV) $(OPENROAD) flow/place.tcl,4_place)
+
+# clock tree, routing and ECO stages of the partition follow placement here
+
+# floorplan and scan targets on the placed partition
+link-check-floorplan: $(LINK)/4_place.odb
+	env $(LINK_ENV) DATABASE=$(LINK)/4_place.odb CHAINS=$(LINK)/4_scan_chains.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LINK)/logs/check_floorplan.log
+
+# the floorplan check must reject a database with known faults
+test-check-floorplan: $(LINK)/4_place.odb
+	mkdir -p $(LINK)/tests
+	env $(LINK_ENV) DATABASE=$(LINK)/4_place.odb CHAINS=$(LINK)/4_scan_chains.txt \
+	  $(OPENROAD) tests/cases/check_floorplan_faults.tcl > $(LINK)/tests/faults.log 2>&1
+	if env $(LINK_ENV) DATABASE=$(LINK)/tests/faults.odb CHAINS=$(LINK)/tests/faults_chains.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LINK)/tests/check.log 2>&1; then \
+	  echo "check_floorplan passed a faulty database"; exit 1; fi
+	for fault in "pin rx_clk" "chain 1 mixes" "chain 3 ends on" "utilization"; do \
+	  grep -q "FAIL $$fault" $(LINK)/tests/check.log || { echo "missed: $$fault"; exit 1; }; done
+	echo "check_floorplan caught every planted fault"
+
+# constraints in both modes, supplies and macros on the placed partition
+ci-link: link-check-floorplan
+	for mode in func shift; do \
+	  env $(LINK_ENV) MODE=$$mode DATABASE=$(LINK)/4_place.odb $(OPENROAD) flow/check_design.tcl \
+	    2>&1 | tee $(LINK)/logs/check_$$mode.log; done
+	if grep -E 'STA-[0-9]+.*not found' $(LINK)/logs/{2_floorplan,4_place,check_func,check_shift}.log; then \
+	  echo "a constraint matches nothing"; exit 1; fi
+	$(SIGNOFF) run $(LINK_SIGNOFF) --early $(LINK)/4_place.odb --out $(LINK)/early
+
+FORCE:

@@ -1,0 +1,44 @@
+source /opt/signoff/sdc.tcl
+
+set scan_period 10000
+
+# scan clock on both trees, which the top's muxes feed from scan_clk
+create_clock -name scan_clk -period $scan_period [get_ports {rx_clk core_clk}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# shift mode
+# scan_mode holds the reset synchronizers' outputs inactive throughout test
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en is high while shifting, so every scan flop takes its chain input
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# every data port at half the scan period
+set data_inputs [get_ports {rx_data[*] rx_lock[*] tod[*] cell_ready scan_in[*]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max [expr {0.50 * $scan_period}] $data_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $data_inputs
+set data_outputs [all_outputs]
+set_output_delay {*}[at_mean_arrival scan_clk] -max [expr {0.50 * $scan_period}] $data_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $data_outputs
+
+# asynchronous resets
+# the resets reach only the synchronizers, which scan_mode overrides, so
+# only their delay is bounded, within one scan period
+set_input_delay {*}[at_mean_arrival scan_clk] 0 [get_ports {rx_rst_n core_rst_n}]
+set_max_delay -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}] $scan_period
+# no hold relation exists for an asynchronous assertion
+set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
