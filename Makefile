@@ -84,3 +84,8 @@ ci-link: link-check-floorplan
 	$(SIGNOFF) run $(LINK_SIGNOFF) --early $(LINK)/4_place.odb --out $(LINK)/early
 
 FORCE:
+
+# landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -70,8 +70,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/psw_link.func.sdc",
-      "constraints/psw_link.shift.sdc"
+      "constraints/psw_link.func.sdc"
     ]
   },
   "goal": {

@@ -118,8 +118,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/psw_top.func.sdc",
-      "constraints/psw_top.shift.sdc"
+      "constraints/psw_top.func.sdc"
     ]
   },
   "goal": {
