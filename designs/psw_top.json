@@ -104,7 +104,17 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=switch +skew_ns=800",
+      "+test=switch +skew_ns=-800",
+      "+test=acquire",
+      "+test=stalls",
+      "+test=faults",
+      "+test=pulses",
+      "+test=switchover",
+      "+test=resets",
+      "+test=links",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

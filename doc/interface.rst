@@ -360,7 +360,7 @@ address returns zero.
    * - 0x008
      - ``SLIPS``
      - RO
-     - bits 15:0 slips, bits 31:16 plane switches of any slot, both wrapping
+     - bits 15:0 slips, bits 31:16 plane switch events, both wrapping. A switch event is a slot moved at its turn, or every slot of a plane moved at once in the cycle after a ``plane_fault`` rise
    * - 0x010 + 4N
      - ``LINK_ERRORS``
      - RO

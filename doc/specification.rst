@@ -546,16 +546,23 @@ Rate loop
 
 The slot's position in its window is
 
-  P = (high_A + high_B + 1) / 2 - next_seq + 1 - (a + inc),
+  P = (high_A + high_B + 1) / 2 - next_seq + 1 - a,
 
-computed at the turn with the accumulator fraction included, where high_p is
-taken modulo 2^16 relative to ``next_seq``. The late plane's copy of a cell
-must have arrived before the cell is played, and the early plane's copy of the
-cell four sequences on must not have arrived. With a skew of s cells this
-confines P to a window of 4 - s cells, whose center is P = 2 for either sign
-of s. At 0.8 us of skew (1.94 cells) the window is 846 ns wide. The turn
-spacing of 361 ns takes up part of it, which leaves 242 ns on each side of the
-center.
+computed exactly in units of 2^-24 cell at the turn, with the accumulator a
+as read before the turn's increment, where high_p is taken modulo 2^16
+relative to ``next_seq``. The late plane's copy of a cell must have arrived
+before the cell is played, and the early plane's copy of the cell four
+sequences on must not have arrived before the cell is retired. With a skew of
+s cells (early plane's copy at time q, late plane's at q + s) cell q may
+therefore be played from q + s to q + 4, a window of 4 - s cells. At 0.8 us
+of skew (1.94 cells) the window is 846 ns wide. A cell is played at the first
+turn after its accumulator reaches one, so its play time spreads over one turn
+spacing (361 ns) behind the accumulator's crossing, and the crossing is
+placed half a turn spacing ahead of the window's center. With the
+accumulator read before the increment, P equals 2 at that point for either
+sign of s, which leaves 242 ns on each side of the spread. The arrival phase
+of the newest cells moves P by up to one cell between turns, and the loop
+averages it out.
 
 While one plane is not healthy, or its ``high_seq`` is behind ``next_seq``,
 the healthy plane's ``high_seq`` stands in for the mean, corrected by half
@@ -575,14 +582,21 @@ nothing is present on either plane while ``outside`` is set on a healthy
 plane. While it acquires the accumulator is held, no cell is played and no
 slip is counted. The turn ends acquisition once both planes have reported,
 or once one has reported and eight turns have passed (the accumulator counts
-them). It sets
+them). It computes the start point
 
-  next_seq = (high_A + high_B + 1) / 2 + 1 - target,
+  X = (high_A + high_B + 1) / 2 + 1 - target + NOMINAL / 2,
 
-with only the reporting plane's ``high_seq`` if one reported, clears the
-present bits of entries whose implied sequence high_p - ((high_p - e) mod 4)
-lies outside the new window, clears ``acquire`` and ``reported``, and writes
-both planes through the retire queue. The accumulator restarts at zero.
+with (2 high_p + 1) / 2 of the reporting plane alone if only one reported,
+exactly in units of 2^-24 cell. ``next_seq`` becomes the integer part of X and
+the accumulator its fraction, so that the next play falls at the center of the
+window as the rate loop defines it. The turn then clears the present bits of
+entries whose implied sequence high_p - ((high_p - e) mod 4) lies outside the
+new window, clears ``acquire`` and ``reported``, and writes both planes
+through the retire queue. Because the newest cells' arrival phases are not
+known, the start lies within half a cell of the center. At 0.8 us of skew the
+reference model's slot runs keep at least 52 ns from either edge of the window
+over eight turn phases. At a skew near zero the first sequence after
+acquisition may never have been stored, and it is then skipped as a slip.
 
 Plane faults and the switchover bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -83,8 +83,11 @@ module psw_playout (
     reg [127:0] pending;
 
     // read phase: re-read, turn read, retry, in this order
+    // a fault that falls again before the next read phase still moves the
+    // waiting cell, so the fault on its plane is remembered until the re-read
+    reg  out_stale;
     wire out_faulted = plane_fault_q[out_plane] & ~plane_fault_q[~out_plane];
-    wire reread = read_phase & out_valid & out_faulted;
+    wire reread = read_phase & out_valid & (out_faulted | out_stale);
     wire turn_issue = read_phase & read_valid;
     wire retry_issue = read_phase & retry_valid & ~read_valid & ~reread;
     wire displaced = turn_issue & reread;
@@ -93,7 +96,9 @@ module psw_playout (
     wire [15:0] issue_seq = reread ? out_seq : (read_valid ? read_seq : retry_seq);
     wire [1:0]  issue_present = reread ? out_present : (read_valid ? read_present : retry_present);
     wire [15:0] issue_rate = reread ? out_rate_adj : (read_valid ? read_rate : retry_rate);
-    wire        issue_select = reread ? ~out_plane : active[issue_slot];
+    wire        issue_active = active[issue_slot];
+    wire        issue_moved = plane_fault_q[issue_active] & ~plane_fault_q[~issue_active];
+    wire        issue_select = reread ? ~out_plane : (issue_active ^ issue_moved);
 
     assign buffer_read = reread | turn_issue | retry_issue;
     assign buffer_read_slot = issue_slot;
@@ -157,6 +162,13 @@ module psw_playout (
             out_valid <= 1'b1;
         end else if (reread_slip | take) begin
             out_valid <= 1'b0;
+        end
+        if (core_rst) begin
+            out_stale <= 1'b0;
+        end else if (load | reread) begin
+            out_stale <= 1'b0;
+        end else if (out_valid & out_faulted) begin
+            out_stale <= 1'b1;
         end
         if (load) begin
             out_plane <= select;

@@ -241,10 +241,19 @@ module psw_schedule (
     wire        reported_both = stage2_reported_a & stage2_reported_b;
     wire        acquire_end = reported_both | (reported_any & (acquire_count >= 25'd8));
     wire [15:0] high_difference = stage2_high_b - stage2_high_a;
-    wire [15:0] half_difference = {high_difference[15], high_difference[15:1]} + {15'd0, high_difference[0]};
-    wire [15:0] mean_both = stage2_high_a + half_difference;
-    wire [15:0] mean = reported_both ? mean_both : (stage2_reported_a ? stage2_high_a : stage2_high_b);
-    wire [15:0] acquired_seq = mean + 16'd1 - {14'd0, target};
+    wire [15:0] high_base = (reported_both | stage2_reported_a) ? stage2_high_a : stage2_high_b;
+    wire [16:0] twice_offset = reported_both ? ({high_difference[15], high_difference} + 17'd1) : 17'd1;
+
+    // the start point is placed half an increment early, because a cell is
+    // played at the first turn after its accumulator crossing, on average
+    // half an increment late
+    wire [39:0] twice_offset_wide = {{23{twice_offset[16]}}, twice_offset};
+    wire [39:0] start_point = (twice_offset_wide << 23)
+                              + 40'h100_0000
+                              - {14'd0, target, 24'd0}
+                              + {15'd0, NOMINAL[25:1]};
+    wire [15:0] acquired_seq = high_base + start_point[39:24];
+    wire [24:0] acquired_accumulator = {1'b0, start_point[23:0]};
     wire        watched = (stage2_outside_a & healthy_a) | (stage2_outside_b & healthy_b);
     wire        start_acquire = ~found_a & ~found_b & watched;
 
@@ -278,7 +287,7 @@ module psw_schedule (
         end else if (stage2_acquire) begin
             if (acquire_end) begin
                 action = ACTION_END;
-                new_accumulator = 25'd0;
+                new_accumulator = acquired_accumulator;
             end else begin
                 new_accumulator = acquire_count;
             end
@@ -320,7 +329,7 @@ module psw_schedule (
     reg [15:0] stage3_offset_a;
     reg [15:0] stage3_offset_b;
     reg [16:0] stage3_latency_difference;
-    reg [25:0] stage3_total;
+    reg [24:0] stage3_accumulator_read;
 
     always @(posedge core_clk) begin
         if (core_rst) begin
@@ -347,7 +356,7 @@ module psw_schedule (
         stage3_offset_a <= offset_a;
         stage3_offset_b <= offset_b;
         stage3_latency_difference <= latency_difference;
-        stage3_total <= total;
+        stage3_accumulator_read <= accumulator;
     end
 
     // stage 3: queue entry and read descriptor
@@ -416,7 +425,7 @@ module psw_schedule (
         end
     end
 
-    wire signed [43:0] position = twice_mean + 44'sd16777216 - $signed({18'd0, stage3_total});
+    wire signed [43:0] position = twice_mean + 44'sd16777216 - $signed({19'd0, stage3_accumulator_read});
     wire signed [43:0] error = position - $signed({18'd0, stage3_settings[2:1], 24'd0});
 
     reg signed [43:0] stage4_error;

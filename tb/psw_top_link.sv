@@ -1,0 +1,205 @@
+  // cells on the four links
+  localparam real SPACING_NS = CELL_NS / 64.0;
+  localparam real RESYNC_NS = 400.0;
+
+  bit traffic_on = 1'b0;
+  real traffic_start_ns = 0.0;
+  real plane_delay_ns [2] = '{300.0, 300.0};
+  logic [15:0] seq_base [SLOTS];
+  int unsigned next_index [4] = '{0, 0, 0, 0};
+  logic [31:0] payload_key = 32'h6d2b79f5;
+
+  // impairments
+  logic [1:0] lane_down [4] = '{2'b00, 2'b00, 2'b00, 2'b00};
+  int corrupt_cells [4] = '{0, 0, 0, 0};
+  int bad_crc_sent [4] = '{0, 0, 0, 0};
+  real impaired_until_ns [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  // copies that may legitimately be lost, by plane, slot and sequence
+  logic [16:0] risk_seq [2][SLOTS][64];
+
+  function automatic logic [31:0] crc32(input logic [607:0] bytes);
+    logic [31:0] crc;
+    logic feedback;
+    crc = 32'hFFFFFFFF;
+    for (int i = 607; i >= 0; i--) begin
+      feedback = crc[31] ^ bytes[i];
+      crc = {crc[30:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 32'h04C11DB7;
+    end
+    return crc;
+  endfunction
+
+  // bit 127 goes first, and history[42] is the bit sent 43 bits earlier
+  function automatic logic [127:0] scramble(input logic [127:0] plain, input logic [42:0] history);
+    logic [127:0] sent;
+    logic [42:0] shift;
+    shift = history;
+    for (int i = 127; i >= 0; i--) begin
+      sent[i] = plain[i] ^ shift[42];
+      shift = {shift[41:0], sent[i]};
+    end
+    return sent;
+  endfunction
+
+  // the plane tag is the first payload byte, the only difference between the two copies
+  function automatic logic [7:0] plane_tag(input int plane);
+    return plane == 0 ? 8'hA1 : 8'hB2;
+  endfunction
+
+  function automatic logic [511:0] payload_of(input int plane, input int slot, input logic [15:0] seq);
+    logic [511:0] payload;
+    logic [31:0] state;
+    payload[511:504] = plane_tag(plane);
+    payload[503:496] = 8'(slot);
+    payload[495:480] = seq;
+    state = {8'(slot), seq, 8'h5C} ^ payload_key;
+    for (int k = 0; k < 15; k++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      payload[479 - 32 * k -: 32] = state;
+    end
+    return payload;
+  endfunction
+
+  function automatic logic [639:0] build_cell(input bit idle, input int slot, input logic [15:0] seq,
+                                              input logic [31:0] send_time, input logic [511:0] payload);
+    logic [639:0] cell_bits;
+    cell_bits[639:632] = {idle, 7'(slot)};
+    cell_bits[631:616] = seq;
+    cell_bits[615:584] = send_time;
+    cell_bits[583:544] = 40'd0;
+    cell_bits[543:32] = payload;
+    cell_bits[31:0] = crc32(cell_bits[639:32]);
+    return cell_bits;
+  endfunction
+
+  function automatic bit link_impaired(input int n);
+    return lane_down[n] != 2'b00 || !rx_running[n] || !rx_rst_n[n] || $realtime < impaired_until_ns[n];
+  endfunction
+
+  function automatic void mark_risk(input int plane, input int slot, input logic [15:0] seq);
+    risk_seq[plane][slot][seq[5:0]] = {1'b1, seq};
+  endfunction
+
+  function automatic bit at_risk(input int plane, input int slot, input logic [15:0] seq);
+    return risk_seq[plane][slot][seq[5:0]] == {1'b1, seq};
+  endfunction
+
+  function automatic real origin_ns(input int n, input int unsigned index);
+    return traffic_start_ns + index * SPACING_NS + (n % 2) * SPACING_NS / 2.0;
+  endfunction
+
+  // next cell of link n: the oldest cell due, else an idle cell
+  function automatic logic [639:0] next_link_cell(input int n);
+    int plane;
+    int slot;
+    logic [15:0] seq;
+    real origin;
+    logic [639:0] cell_bits;
+    plane = n / 2;
+    origin = origin_ns(n, next_index[n]);
+    if (traffic_on && origin + plane_delay_ns[plane] <= $realtime) begin
+      slot = 2 * (next_index[n] % 64) + n % 2;
+      seq = seq_base[slot] + 16'(next_index[n] / 64);
+      cell_bits = build_cell(1'b0, slot, seq, 32'($rtoi(origin)), payload_of(plane, slot, seq));
+      next_index[n]++;
+      if (link_impaired(n))
+        mark_risk(plane, slot, seq);
+      if (corrupt_cells[n] > 0) begin
+        cell_bits[0] = ~cell_bits[0];
+        corrupt_cells[n]--;
+        bad_crc_sent[n]++;
+        mark_risk(plane, slot, seq);
+      end
+      return cell_bits;
+    end
+    cell_bits = build_cell(1'b1, 0, 16'd0, 32'd0, 512'd0);
+    cell_bits[639:632] = 8'h80;
+    if (corrupt_cells[n] > 0) begin
+      cell_bits[100] = ~cell_bits[100];
+      corrupt_cells[n]--;
+      bad_crc_sent[n]++;
+    end
+    return cell_bits;
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : link
+    logic [127:0] data = 128'd0;
+    logic [1:0] lock = 2'b00;
+    logic [639:0] cell_bits;
+    logic [127:0] sent = 128'd0;
+    int word_index = 0;
+
+    // the last 43 bits sent are the next word's history
+    always @(posedge rx_clk[n]) begin
+      if (word_index == 0)
+        cell_bits = next_link_cell(n);
+      sent = scramble(cell_bits[639 - 128 * word_index -: 128], sent[42:0]);
+      data <= sent;
+      lock <= ~lane_down[n];
+      word_index = word_index == 4 ? 0 : word_index + 1;
+    end
+  end
+
+  // start of traffic, plane B later than plane A by skew_ns
+  task automatic start_traffic(input real skew_ns, input bit random_sequence);
+    for (int s = 0; s < SLOTS; s++) begin
+      seq_base[s] = random_sequence ? 16'($urandom) : 16'(s * 7);
+      for (int k = 0; k < 64; k++) begin
+        risk_seq[0][s][k] = 17'd0;
+        risk_seq[1][s][k] = 17'd0;
+      end
+    end
+    plane_delay_ns[0] = 300.0 + (skew_ns < 0.0 ? -skew_ns : 0.0);
+    plane_delay_ns[1] = 300.0 + (skew_ns > 0.0 ? skew_ns : 0.0);
+    traffic_start_ns = $realtime - 300.0;
+    for (int n = 0; n < 4; n++)
+      next_index[n] = 0;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic impair_end(input int n);
+    impaired_until_ns[n] = $realtime + RESYNC_NS;
+  endtask
+
+  // the builder against the reference model's vectors
+  task automatic builder_self_check();
+    logic [639:0] cell_bits;
+    logic [511:0] payload;
+    logic [127:0] sent;
+    logic [127:0] expected [5];
+    for (int k = 0; k < 64; k++)
+      payload[511 - 8 * k -: 8] = 8'(k);
+    cell_bits = build_cell(1'b0, 5, 16'h1234, 32'h89ABCDEF, payload);
+    if (cell_bits[639:512] != 128'h05123489abcdef000000000000010203 || cell_bits[127:0] != 128'h3435363738393a3b3c3d3e3f79c3b4fc)
+      fail("cell_bits builder against the model's example cell_bits");
+    expected = '{128'h05123489abcd4d46913579a9a8d324ac, 128'h31301c639d8f2c08807ebfea91011dc4,
+                 128'he9473634a08432fdda890e997f9a7302, 128'hf70ad5694877cb71810420d65e0112b7,
+                 128'h2efef6156edce5e5fe90e5a3c57c66e0};
+    sent = 128'd0;
+    for (int w = 0; w < 5; w++) begin
+      sent = scramble(cell_bits[639 - 128 * w -: 128], sent[42:0]);
+      if (sent != expected[w])
+        fail($sformatf("scrambler word %0d against the model", w));
+    end
+    if (crc_of_text() != 32'h0376E6E7)
+      fail("crc check value");
+  endtask
+
+  function automatic logic [31:0] crc_of_text();
+    logic [31:0] crc;
+    logic [71:0] text;
+    logic feedback;
+    text = "123456789";
+    crc = 32'hFFFFFFFF;
+    for (int i = 71; i >= 0; i--) begin
+      feedback = crc[31] ^ text[i];
+      crc = {crc[30:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 32'h04C11DB7;
+    end
+    return crc;
+  endfunction

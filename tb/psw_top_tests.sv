@@ -1,0 +1,705 @@
+  // runs selected by +test=NAME
+  localparam int CORE_RESET_CYCLES = 144;
+  localparam int RX_RESET_CYCLES = 8;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int SWEEP_CYCLES = 128;
+
+  real skew_ns = 200.0;
+  real acquisition_worst_ns = 0.0;
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(input real time_ns);
+    #(time_ns);
+  endtask
+
+  // the reference model's acquisition bound
+  function automatic real acquisition_bound_ns(input real skew);
+    real turn_ns;
+    turn_ns = TURN_CYCLES * core_period_ns;
+    return (CORE_RESET_CYCLES + SWEEP_CYCLES + 5) * core_period_ns + (skew < 0.0 ? -skew : skew)
+           + 2.0 * CELL_NS + 4.0 * turn_ns;
+  endfunction
+
+  task automatic power_up();
+    default_slot_limits();
+    forget_slots();
+    wait_cycles(CORE_RESET_CYCLES + 20);
+    for (int n = 0; n < 4; n++)
+      rx_rst_n[n] = 1'b1;
+    @(posedge reg_clk);
+    #0.3;
+    reg_rst_n = 1'b1;
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    expect_register(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID after power-up");
+    expect_register(ADDRESS_STATUS, 32'h400, 32'h400, "STATUS initialization done");
+    wait_ns(600.0);
+  endtask
+
+  // every enabled slot plays within the bound
+  task automatic check_acquired(input real since_ns, input string when);
+    real bound_ns;
+    real worst_ns;
+    bound_ns = acquisition_bound_ns(skew_ns);
+    if ($realtime < since_ns + bound_ns)
+      wait_ns(since_ns + bound_ns - $realtime);
+    worst_ns = 0.0;
+    for (int s = 0; s < SLOTS; s++)
+      if (disabled_from[s] < 0) begin
+        if (!have_last[s])
+          fail($sformatf("slot %0d not played %0.0f ns after %s", s, bound_ns, when));
+      end
+    for (int s = 0; s < SLOTS; s++)
+      if (have_last[s] && first_output_cycle[s] * core_period_ns - since_ns > worst_ns)
+        worst_ns = first_output_cycle[s] * core_period_ns - since_ns;
+    if (worst_ns > acquisition_worst_ns)
+      acquisition_worst_ns = worst_ns;
+  endtask
+
+  task automatic start_run(input real skew, input bit random_sequence);
+    skew_ns = skew;
+    power_up();
+    start_traffic(skew, random_sequence);
+    check_acquired($realtime, "traffic start");
+  endtask
+
+  // a sequence skipped while a plane held it is only possible if that plane dropped it as late
+  task automatic expect_no_losses(input counters_t earlier, input counters_t later, input string when);
+    int outside [2];
+    for (int p = 0; p < 2; p++)
+      outside[p] = field_delta(later.drops[2 * p], earlier.drops[2 * p], 1'b1)
+                   + field_delta(later.drops[2 * p + 1], earlier.drops[2 * p + 1], 1'b1);
+    for (int p = 0; p < 2; p++) begin
+      if (unexplained_gaps[p] > outside[p])
+        fail($sformatf("%0d sequences skipped %s while plane %0d held them", unexplained_gaps[p], when, p));
+      unexplained_gaps[p] = 0;
+    end
+    if (field_delta(later.slips, earlier.slips, 1'b0) != 0)
+      fail($sformatf("%0d slips %s", field_delta(later.slips, earlier.slips, 1'b0), when));
+    for (int n = 0; n < 4; n++) begin
+      if (field_delta(later.drops[n], earlier.drops[n], 1'b1) != 0)
+        fail($sformatf("link %0d dropped %0d cells as late or early %s", n,
+                       field_delta(later.drops[n], earlier.drops[n], 1'b1), when));
+      if (field_delta(later.drops[n], earlier.drops[n], 1'b0) != 0)
+        fail($sformatf("link %0d overflowed %s", n, when));
+    end
+  endtask
+
+  function automatic void print_drops(input counters_t earlier, input counters_t later, input string name);
+    $display("FIGURE %s_slips %0d", name, field_delta(later.slips, earlier.slips, 1'b0));
+    $display("FIGURE %s_switches %0d", name, field_delta(later.slips, earlier.slips, 1'b1));
+    for (int n = 0; n < 4; n++)
+      $display("FIGURE %s_outside_link%0d %0d", name, n, field_delta(later.drops[n], earlier.drops[n], 1'b1));
+  endfunction
+
+  // bits 31:16 of SLIPS count switch events: a slot moved at its turn, or
+  // every slot of a plane moved at once by a plane fault
+  task automatic expect_switches(input counters_t earlier, input counters_t later, input int events, input string when);
+    int switches;
+    switches = field_delta(later.slips, earlier.slips, 1'b1);
+    if (switches < events)
+      fail($sformatf("%0d plane switch events counted %s, at least %0d expected", switches, when, events));
+  endtask
+
+  // a slot may go back to a plane that faulted only for a cell that the survivor dropped
+  task automatic expect_no_reverts(input counters_t earlier, input counters_t later, input int survivor, input string when);
+    int outside;
+    $display("FIGURE reverts_to_plane%0d %0d", 1 - survivor, reverts);
+
+    // a later survivor may still lack a cell that the faulted plane holds
+    if ((survivor == 1 && skew_ns > 0.0) || (survivor == 0 && skew_ns < 0.0)) begin
+      reverts = 0;
+      return;
+    end
+    outside = 0;
+    for (int n = 2 * survivor; n < 2 * survivor + 2; n++)
+      outside += field_delta(later.drops[n], earlier.drops[n], 1'b1);
+    if (reverts != 0 && outside == 0)
+      fail($sformatf("%0d cells from the faulted plane %s, with no cell missing on plane %0d", reverts, when, survivor));
+    reverts = 0;
+  endtask
+
+  // entries held on each plane beyond next_seq, for a few slots
+  task automatic print_fill();
+    logic [31:0] low [2];
+    logic [31:0] high [2];
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        reg_read(plane_state_address(p, 32 * s, 1'b0), low[p]);
+        reg_read(plane_state_address(p, 32 * s, 1'b1), high[p]);
+      end
+      $display("FIGURE slot%0d_high_a_ahead %0d", 32 * s, $signed(16'(low[0][31:16] - low[0][15:0])));
+      $display("FIGURE slot%0d_high_b_ahead %0d", 32 * s, $signed(16'(low[1][31:16] - low[1][15:0])));
+      $display("FIGURE slot%0d_present_a %0d", 32 * s, $countones(high[0][3:0]));
+      $display("FIGURE slot%0d_present_b %0d", 32 * s, $countones(high[1][3:0]));
+    end
+  endtask
+
+  // sustained load at the full slice rate
+  task automatic test_workload();
+    counters_t earlier;
+    counters_t later;
+    longint first_cell;
+    longint first_cycle;
+    int gaps_before;
+    ready_mode = 1;
+    ready_percent = 97;
+    explain_by_outside = 1'b1;
+    start_run(800.0, 1'b0);
+    wait_ns(3000.0);
+    read_counters(earlier);
+    gaps_before = gaps;
+    first_cell = taken_cells;
+    first_cycle = cycle;
+    wait_ns(24000.0);
+    $display("FIGURE cycles_per_kcell %0d", (cycle - first_cycle) * 1000 / (taken_cells - first_cell));
+    $display("FIGURE rate_adj_mean %0d", rate_count == 0 ? 0 : rate_sum / rate_count);
+    read_counters(later);
+    print_drops(earlier, later, "workload");
+    print_fill();
+    expect_no_losses(earlier, later, "in steady state");
+    if (gaps != gaps_before)
+      fail("sequences skipped in steady state");
+    for (int n = 0; n < 4; n++)
+      if (later.errors[n] != earlier.errors[n])
+        fail($sformatf("link %0d counted errors", n));
+  endtask
+
+  // plane A, then plane B faulted, with the given skew
+  task automatic test_switch();
+    counters_t earlier;
+    counters_t middle;
+    counters_t later;
+    int moved;
+    ready_mode = 1;
+    ready_percent = 97;
+    explain_by_outside = 1'b1;
+    start_run(skew_ns, 1'b0);
+    wait_ns(2000.0);
+    read_counters(earlier);
+    reverts = 0;
+    moved = slots_on(0);
+    set_plane_fault(2'b01);
+    wait_ns(4000.0);
+    set_plane_fault(2'b00);
+    wait_ns(2500.0);
+    read_counters(middle);
+    print_drops(earlier, middle, "switch_to_b");
+    expect_switches(earlier, middle, (moved > 0) ? 1 : 0, "for a fault of plane A");
+    expect_no_reverts(earlier, middle, 1, "after plane A recovered");
+    moved = slots_on(1);
+    set_plane_fault(2'b10);
+    wait_ns(4000.0);
+    set_plane_fault(2'b00);
+    wait_ns(2500.0);
+    read_counters(later);
+    print_drops(middle, later, "switch_to_a");
+    expect_switches(middle, later, (moved > 0) ? 1 : 0, "for a fault of plane B");
+    expect_no_reverts(middle, later, 0, "after plane B recovered");
+    expect_no_losses(earlier, later, "across two switches");
+  endtask
+
+  // random start sequences and core resets in mid traffic
+  task automatic core_reset_pulse(input real offset_ns, input int length);
+    @(posedge core_clk);
+    #(offset_ns);
+    core_rst_n = 1'b0;
+    forget_slots();
+    default_slot_limits();
+    repeat (length) @(posedge core_clk);
+    #(offset_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic test_acquire();
+    logic [31:0] slips_after;
+    logic [31:0] slips_later;
+    counters_t counters;
+    real reset_ns;
+    start_run(300.0, 1'b1);
+    for (int round = 0; round < 3; round++) begin
+      wait_ns(2500.0 + 211.0 * round);
+      reset_ns = $realtime;
+      core_reset_pulse(0.13 + 0.27 * round, CORE_RESET_CYCLES);
+      expect_register(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID in the first cycle after a core reset");
+      check_acquired(reset_ns, "a core reset");
+      reg_read(ADDRESS_SLIPS, slips_after);
+      if (slips_after[15:0] > SLOTS)
+        fail($sformatf("%0d slips at acquisition, more than one a slot", slips_after[15:0]));
+      wait_ns(6000.0);
+      reg_read(ADDRESS_SLIPS, slips_later);
+      if (slips_later[15:0] != slips_after[15:0])
+        fail($sformatf("%0d slips after acquisition", slips_later[15:0] - slips_after[15:0]));
+      $display("FIGURE acquisition_slips_%0d %0d", round, slips_after[15:0]);
+    end
+    $display("FIGURE acquisition_ns %0.0f", acquisition_worst_ns);
+    $display("FIGURE acquisition_bound_ns %0.0f", acquisition_bound_ns(skew_ns));
+    read_counters(counters);
+    for (int n = 0; n < 4; n++)
+      $display("FIGURE acquire_outside_link%0d %0d", n, counters.drops[n][31:16]);
+  endtask
+
+  // long and random out_ready stalls
+  task automatic test_stalls();
+    counters_t earlier;
+    counters_t middle;
+    counters_t later;
+    ready_mode = 0;
+    explain_by_outside = 1'b1;
+    start_run(0.0, 1'b0);
+    wait_ns(2000.0);
+    read_counters(earlier);
+    for (int stall = 0; stall < 3; stall++) begin
+      ready_mode = 2;
+      @(posedge core_clk);
+      #0.3;
+      out_ready = 1'b0;
+      wait_cycles(400 + 37 * stall);
+      #0.3;
+      out_ready = 1'b1;
+      ready_mode = 0;
+      wait_ns(2000.0);
+    end
+    // a stall of a round leaves about 130 cells to catch up at 12 % of
+    // headroom, which takes about 3 us, so late slots lose cells here; the
+    // scoreboard still holds every cell to once and in order
+    read_counters(middle);
+    print_drops(earlier, middle, "long_stalls");
+
+    // takes moved through every phase of the frame, then random stalls
+    ready_mode = 2;
+    for (int period = 4; period <= 8; period++) begin
+      repeat (600) begin
+        @(posedge core_clk);
+        #0.3;
+        out_ready = (cycle % period) != 0;
+      end
+    end
+    ready_mode = 1;
+    ready_percent = 80;
+    wait_ns(5000.0);
+    ready_mode = 0;
+    wait_ns(1500.0);
+    read_counters(later);
+    print_drops(middle, later, "random_stalls");
+    expect_no_losses(middle, later, "with random stalls");
+  endtask
+
+  // a link fault with plane_fault on the other plane, and both planes out
+  task automatic test_faults();
+    counters_t earlier;
+    counters_t later;
+    logic [31:0] status_first [4];
+    logic [31:0] status_again [4];
+    int gaps_before;
+    ready_mode = 0;
+    sticky_switch = 1'b0;
+    start_run(200.0, 1'b0);
+    wait_ns(2000.0);
+
+    // even slots lose plane B's link, then plane A faults
+    read_counters(earlier);
+    gaps_before = gaps;
+    lane_down[2] = 2'b11;
+    wait_ns(2000.0);
+    set_plane_fault(2'b01);
+    wait_ns(4000.0);
+    set_plane_fault(2'b00);
+    wait_ns(500.0);
+    lane_down[2] = 2'b00;
+    impair_end(2);
+    forbidden_plane = -1;
+    wait_ns(4000.0);
+    read_counters(later);
+    print_drops(earlier, later, "link_and_plane");
+    if (field_delta(later.slips, earlier.slips, 1'b0) != gaps - gaps_before)
+      fail($sformatf("%0d slips counted for %0d skipped sequences", field_delta(later.slips, earlier.slips, 1'b0),
+                     gaps - gaps_before));
+    if (gaps == gaps_before)
+      fail("no slip while even slots had no healthy plane");
+
+    // both planes faulted: no slot changes plane and rates hold
+    read_counters(earlier);
+    set_plane_fault(2'b11);
+    wait_ns(500.0);
+    for (int k = 0; k < 4; k++)
+      reg_read(slot_status_address(4 * k + 1), status_first[k]);
+    wait_ns(1500.0);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(slot_status_address(4 * k + 1), status_again[k]);
+      if (status_again[k][16] != status_first[k][16] || status_again[k][15:0] != status_first[k][15:0])
+        fail($sformatf("slot %0d changed plane or rate with both planes faulted", 4 * k + 1));
+    end
+    read_counters(later);
+    if (field_delta(later.slips, earlier.slips, 1'b1) != 0)
+      fail($sformatf("%0d plane switches with both planes faulted", field_delta(later.slips, earlier.slips, 1'b1)));
+    set_plane_fault(2'b00);
+    forbidden_plane = -1;
+    wait_ns(3000.0);
+
+    // one link down on each plane, both carrying the even slots
+    read_counters(earlier);
+    lane_down[0] = 2'b10;
+    lane_down[2] = 2'b01;
+    wait_ns(500.0);
+    for (int k = 0; k < 4; k++)
+      reg_read(slot_status_address(4 * k + 2), status_first[k]);
+    wait_ns(1500.0);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(slot_status_address(4 * k + 2), status_again[k]);
+      if (status_again[k][16] != status_first[k][16] || status_again[k][15:0] != status_first[k][15:0])
+        fail($sformatf("slot %0d changed plane or rate with no healthy plane", 4 * k + 2));
+    end
+    read_counters(later);
+    if (field_delta(later.slips, earlier.slips, 1'b1) != 0)
+      fail($sformatf("%0d plane switches with one link down on each plane", field_delta(later.slips, earlier.slips, 1'b1)));
+    lane_down[0] = 2'b00;
+    lane_down[2] = 2'b00;
+    impair_end(0);
+    impair_end(2);
+    wait_ns(4000.0);
+  endtask
+
+  // short plane_fault pulses move every slot
+  task automatic test_pulses();
+    counters_t earlier;
+    counters_t later;
+    logic [31:0] status;
+    ready_mode = 0;
+    start_run(200.0, 1'b0);
+    wait_ns(2000.0);
+    read_counters(earlier);
+    reverts = 0;
+    set_plane_fault(2'b01);
+    set_plane_fault(2'b00);
+    wait_ns(3000.0);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(slot_status_address(37 * k + 7), status);
+      if (!status[16])
+        fail($sformatf("slot %0d left on plane A after a one-cycle pulse", 37 * k + 7));
+    end
+    read_counters(later);
+    expect_switches(earlier, later, 1, "for a one-cycle pulse");
+    expect_no_reverts(earlier, later, 1, "after a one-cycle pulse");
+    expect_no_losses(earlier, later, "across a one-cycle pulse");
+
+    read_counters(earlier);
+    set_plane_fault(2'b10);
+    wait_cycles(99);
+    set_plane_fault(2'b00);
+    wait_ns(3000.0);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(slot_status_address(37 * k + 8), status);
+      if (status[16])
+        fail($sformatf("slot %0d left on plane B after a 100-cycle pulse", 37 * k + 8));
+    end
+    read_counters(later);
+    expect_switches(earlier, later, 1, "for a 100-cycle pulse");
+    expect_no_reverts(earlier, later, 0, "after a 100-cycle pulse");
+    expect_no_losses(earlier, later, "across a 100-cycle pulse");
+  endtask
+
+  // a cell waits in the output register across the fault, in each phase of cycle 0
+  task automatic test_switchover();
+    int plane;
+    int phase;
+    int release_edge;
+    longint edge0;
+    int last_edge [3] = '{2, 4, 3};
+    int moved = 0;
+    counters_t earlier;
+    counters_t later;
+    sticky_switch = 1'b0;
+    explain_by_outside = 1'b1;
+    start_run(200.0, 1'b0);
+    wait_ns(2000.0);
+    read_counters(earlier);
+    ready_mode = 2;
+    for (int trial = 0; trial < 12; trial++) begin
+      plane = trial % 2;
+      phase = trial % 3;
+      release_edge = 1 + trial / 2;
+      @(posedge core_clk);
+      #0.3;
+      out_ready = 1'b0;
+      do
+        @(posedge core_clk);
+      while (!out_valid);
+
+      // the load edge starts phase 0, and the fault is registered two edges from here
+      while ((cycle - shown_since) % 3 != phase)
+        @(posedge core_clk);
+      if (tag_plane(out_data[511:504]) != plane)
+        fail($sformatf("waiting cell is not from plane %0d before its fault", plane));
+      moved += slots_on(plane);
+      set_plane_fault(plane == 0 ? 2'b01 : 2'b10);
+      edge0 = fault_edge[plane];
+      while (cycle < edge0 + release_edge - 1)
+        @(posedge core_clk);
+      #0.3;
+      out_ready = 1'b1;
+      @(posedge core_clk);
+      if (out_valid && tag_plane(out_data[511:504]) == plane && cycle - edge0 > last_edge[phase])
+        fail($sformatf("faulted copy taken at E%0d, phase %0d of cycle 0 allows E%0d", cycle - edge0, phase,
+                       last_edge[phase]));
+      wait_ns(500.0);
+      set_plane_fault(2'b00);
+      wait_ns(800.0);
+    end
+    ready_mode = 0;
+    wait_ns(2000.0);
+    read_counters(later);
+    print_drops(earlier, later, "switchover");
+    $display("FIGURE switchover_latest_faulted_edge %0d", latest_faulted_take);
+    expect_switches(earlier, later, 12, "for 12 faults");
+    expect_no_losses(earlier, later, "across the switchover trials");
+  endtask
+
+  task automatic rx_reset_pulse(input int n, input real offset_ns);
+    @(posedge rx_clk[n]);
+    #(offset_ns);
+    rx_rst_n[n] = 1'b0;
+    repeat (RX_RESET_CYCLES) @(posedge rx_clk[n]);
+    #(offset_ns);
+    rx_rst_n[n] = 1'b1;
+    impair_end(n);
+  endtask
+
+  task automatic reg_reset_pulse(input real offset_ns);
+    @(posedge reg_clk);
+    #(offset_ns);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #(offset_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // a configuration write left waiting for its slot's turn when reg resets
+  task automatic abandoned_write(input int slot, input int delay);
+    logic [31:0] data;
+    @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = slot_config_address(slot);
+    reg_wdata = slot_config_word(1'b1, 2, 16, 125);
+    repeat (delay) @(posedge reg_clk);
+    reg_reset_pulse(0.2);
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_ID;
+    reg_read(ADDRESS_ID, data);
+    if (data != ID_VALUE)
+      fail($sformatf("first read after a reg reset returned 0x%08x", data));
+    reg_read(slot_config_address(slot), data);
+    if (data[22:0] != slot_config_word(1'b1, 2, 16, 250) && data[22:0] != slot_config_word(1'b1, 2, 16, 125))
+      fail($sformatf("SLOT_CONFIG of slot %0d reads 0x%08x after an abandoned write", slot, data));
+    rate_limit_lsb[slot] = 8 * 250;
+  endtask
+
+  task automatic test_resets();
+    counters_t earlier;
+    counters_t later;
+    real reset_ns;
+    logic [31:0] status;
+    ready_mode = 0;
+    start_run(200.0, 1'b0);
+    wait_ns(2000.0);
+
+    // each rx reset alone, with a cell offered in the first cycle after it
+    read_counters(earlier);
+    rx_reset_pulse(0, 0.1);
+    wait_ns(1500.0);
+    rx_reset_pulse(3, 0.5);
+    wait_ns(1500.0);
+    rx_reset_pulse(1, 0.9);
+    wait_ns(2000.0);
+    expect_register(ADDRESS_STATUS, 32'hFF, 32'hF0, "STATUS links in SYNC after rx resets");
+    read_counters(later);
+    expect_no_losses(earlier, later, "across rx resets");
+
+    // reg reset alone during a waiting configuration access, at three points of it
+    for (int k = 0; k < 3; k++)
+      abandoned_write(20 + k, 1 + 2 * k);
+    for (int k = 0; k < 3; k++)
+      rate_limit_lsb[20 + k] = 8 * 250;
+
+    // core reset alone, at two phases against the other clocks
+    for (int round = 0; round < 2; round++) begin
+      reset_ns = $realtime;
+      core_reset_pulse(0.21 + 0.4 * round, CORE_RESET_CYCLES);
+      expect_register(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID in the first cycle after a core reset");
+      check_acquired(reset_ns, "a core reset");
+      wait_ns(1000.0);
+    end
+
+    // every reset together, each at its own minimum length
+    reset_ns = $realtime;
+    fork
+      core_reset_pulse(0.3, CORE_RESET_CYCLES);
+      rx_reset_pulse(0, 0.2);
+      rx_reset_pulse(1, 0.4);
+      rx_reset_pulse(2, 0.6);
+      rx_reset_pulse(3, 0.8);
+      reg_reset_pulse(1.1);
+    join
+    expect_register(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID in the first cycle after every reset");
+    check_acquired(reset_ns, "all resets");
+    wait_ns(2000.0);
+    reg_read(ADDRESS_STATUS, status);
+    if (status[10:0] != 11'h4F0)
+      fail($sformatf("STATUS 0x%08x after all resets", status));
+  endtask
+
+  // bad CRCs, lane loss, a stopped recovered clock, and the ends of the clock tolerance
+  task automatic test_links();
+    counters_t earlier;
+    counters_t later;
+    logic [31:0] status;
+    rx_period_ns[1] = RX_PERIOD_NS * 1.0002;
+    rx_period_ns[2] = RX_PERIOD_NS * 1.0001;
+    rx_period_ns[3] = RX_PERIOD_NS * 1.0002;
+    ready_mode = 1;
+    ready_percent = 95;
+    start_run(200.0, 1'b0);
+    wait_ns(2000.0);
+    read_counters(earlier);
+
+    corrupt_cells[1] = 3;
+    corrupt_cells[2] = 2;
+    wait_ns(1000.0);
+    read_counters(later);
+    if (field_delta(later.errors[1], earlier.errors[1], 1'b0) != 3 || field_delta(later.errors[2], earlier.errors[2], 1'b0) != 2)
+      fail($sformatf("bad CRC counts %0d and %0d for 3 and 2", field_delta(later.errors[1], earlier.errors[1], 1'b0),
+                     field_delta(later.errors[2], earlier.errors[2], 1'b0)));
+
+    // lane loss on link 0
+    lane_down[0] = 2'b01;
+    wait_ns(300.0);
+    reg_read(ADDRESS_STATUS, status);
+    if (!status[0] || status[4])
+      fail($sformatf("STATUS 0x%08x with a lane of link 0 lost", status));
+    lane_down[0] = 2'b00;
+    impair_end(0);
+    wait_ns(1500.0);
+
+    // recovered clock of link 3 stopped
+    rx_running[3] = 1'b0;
+    wait_ns(400.0);
+    reg_read(ADDRESS_STATUS, status);
+    if (!status[3])
+      fail($sformatf("STATUS 0x%08x with the clock of link 3 stopped", status));
+    rx_running[3] = 1'b1;
+    impair_end(3);
+    wait_ns(2000.0);
+    reg_read(ADDRESS_STATUS, status);
+    if (status[7:0] != 8'hF0)
+      fail($sformatf("STATUS 0x%08x after the links recovered", status));
+    wait_ns(3000.0);
+    read_counters(later);
+    print_drops(earlier, later, "links");
+    for (int n = 0; n < 4; n++)
+      if (field_delta(later.drops[n], earlier.drops[n], 1'b0) != 0)
+        fail($sformatf("link %0d overflowed", n));
+    if (field_delta(later.slips, earlier.slips, 1'b0) != 0)
+      fail("slips while the other plane held every cell");
+  endtask
+
+  // register map
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] low_a;
+    logic [31:0] low_b;
+    logic [31:0] high_a;
+    real enable_ns;
+    ready_mode = 0;
+    start_run(200.0, 1'b0);
+    wait_ns(1000.0);
+    expect_register(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    reg_write_word(ADDRESS_ID, 32'h12345678);
+    expect_register(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+    expect_register(ADDRESS_STATUS, 32'h7FF, 32'h4F0, "STATUS");
+    expect_register(12'h00C, 32'hFFFFFFFF, 32'h0, "reserved address");
+    reg_write_word(12'h00C, 32'hFFFFFFFF);
+    expect_register(12'h00C, 32'hFFFFFFFF, 32'h0, "reserved address after a write");
+
+    set_plane_fault(2'b10);
+    wait_cycles(4);
+    expect_register(ADDRESS_STATUS, 32'h300, 32'h200, "STATUS plane_fault");
+    set_plane_fault(2'b00);
+    forbidden_plane = -1;
+
+    expect_register(slot_config_address(9), 32'h7FFFFF, slot_config_word(1'b1, 2, 16, 250), "SLOT_CONFIG default");
+    reg_read(slot_status_address(9), data);
+    if (data[18] || data[16] || $signed(data[15:0]) > 2000 || $signed(data[15:0]) < -2000)
+      fail($sformatf("SLOT_STATUS of slot 9 reads 0x%08x", data));
+
+    // tighter limits on slot 9
+    reg_write_word(slot_config_address(9), slot_config_word(1'b1, 2, 2, 4));
+    slew_lsb[9] = 2;
+    rate_limit_lsb[9] = 32;
+    expect_register(slot_config_address(9), 32'h7FFFFF, slot_config_word(1'b1, 2, 2, 4), "SLOT_CONFIG written");
+
+    // plane state words of slot 11
+    reg_read(plane_state_address(0, 11, 1'b0), low_a);
+    reg_read(plane_state_address(0, 11, 1'b1), high_a);
+    reg_read(plane_state_address(1, 11, 1'b0), low_b);
+    if (int'(16'(low_a[15:0] - last_seq[11])) > 3)
+      fail($sformatf("plane A next_seq 0x%04x of slot 11, last played 0x%04x", low_a[15:0], last_seq[11]));
+    if (int'(16'(low_b[15:0] - low_a[15:0])) > 1)
+      fail($sformatf("next_seq 0x%04x and 0x%04x differ on the planes", low_a[15:0], low_b[15:0]));
+    if (high_a[5] || high_a[31:24] != 8'd0)
+      fail($sformatf("PLANE_A_HIGH of slot 11 reads 0x%08x", high_a));
+
+    // disable and enable slot 5
+    reg_write_word(slot_config_address(5), slot_config_word(1'b0, 2, 16, 250));
+    disabled_from[5] = cycle;
+    wait_ns(3000.0);
+    reg_write_word(slot_config_address(5), slot_config_word(1'b1, 2, 16, 250));
+    disabled_from[5] = -1;
+    have_last[5] = 1'b0;
+    enable_ns = $realtime;
+    wait_ns(acquisition_bound_ns(skew_ns));
+    if (!have_last[5])
+      fail("slot 5 not played after it was enabled");
+    reg_read(slot_status_address(5), data);
+    if (data[18])
+      fail("slot 5 still acquiring");
+    wait_ns(4000.0);
+  endtask
+
+  task automatic run_test();
+    void'($value$plusargs("skew_ns=%f", skew_ns));
+    case (test_name)
+      "workload": test_workload();
+      "switch": test_switch();
+      "acquire": test_acquire();
+      "stalls": test_stalls();
+      "faults": test_faults();
+      "pulses": test_pulses();
+      "switchover": test_switchover();
+      "resets": test_resets();
+      "links": test_links();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cells %0d", taken_cells);
+    $display("FIGURE skipped_sequences %0d", gaps);
+    $display("FIGURE skipped_with_both_copies_at_risk %0d", allowed_gaps);
+    $display("FIGURE plane_a_cells %0d", taken_from[0]);
+    $display("FIGURE plane_b_cells %0d", taken_from[1]);
+    if (errors == 0 && taken_cells == 0)
+      fail("no cell came out");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
