@@ -88,12 +88,15 @@ issued in a cycle is in the memory from the next cycle on.
      - retire queue head
 
 The buffer read in F+1.1 is one of three reads, in this priority: the
-plane-fault re-read of the cell in the output register, the read of turn t,
-and the held read in the retry register. The re-read is issued in every phase
-1 in which the output register holds a cell whose plane has its registered
-fault high while the other plane's is low. A turn read that it displaces sets
-the turn's pending flag at the end of that cycle. The retry register is cleared when
-its read is issued. The re-read and the turn read are decided from registers
+plane-fault re-read of the cell in the output register, the held read in the
+retry register, and the read of turn t. The re-read is issued in every phase
+1 in which the output register holds a cell whose plane has faulted (its
+registered fault high while the other plane's is low, or such a fault seen
+since the cell was loaded). A turn read that it displaces sets the turn's
+pending flag at the end of that cycle. A turn read that meets a retry issue
+takes the retry's place in the retry register, so the reads behind a dropped
+read are delayed by one frame until a turn issues no read. The retry register
+is otherwise cleared when its read is issued. The re-read and the turn read are decided from registers
 and the west-edge fault register in F+1.1 itself, with no register between
 them and the buffer address.
 

@@ -532,9 +532,12 @@ cycle, corrected by the registered plane faults. If the carried present bit of
 the selected plane is clear, nothing is loaded, the sequence is retired and a
 slip is counted. Otherwise the output register loads the cell, unless it is
 full and ``out_ready`` is low. In that case the data is dropped and the read
-is held in the one-entry retry register, which issues it again in the first
-read phase whose turn issues no read. A read dropped while the retry register
-is full sets the slot's pending flag, because its credit was already spent.
+is held in the one-entry retry register, which issues it again in the next
+read phase, ahead of that phase's turn read. The turn read then takes its
+place in the retry register, so a dropped read delays the reads behind it by
+one frame until a turn issues no read, rather than waiting up to a round for
+a free phase. A read dropped while the retry register is full sets the slot's
+pending flag, because its credit was already spent.
 
 A cell is retired when the output register's cell is taken (``out_valid`` and
 ``out_ready`` high). Retiring writes ``next_seq`` + 1 and clears the entry's
@@ -546,7 +549,7 @@ Rate loop
 
 The slot's position in its window is
 
-  P = (high_A + high_B + 1) / 2 - next_seq + 1 - a,
+  P = (high_A + high_B + 1) / 2 - next_seq + 1 - a - NOMINAL / 2,
 
 computed exactly in units of 2^-24 cell at the turn, with the accumulator a
 as read before the turn's increment, where high_p is taken modulo 2^16
@@ -559,8 +562,9 @@ of skew (1.94 cells) the window is 846 ns wide. A cell is played at the first
 turn after its accumulator reaches one, so its play time spreads over one turn
 spacing (361 ns) behind the accumulator's crossing, and the crossing is
 placed half a turn spacing ahead of the window's center. With the
-accumulator read before the increment, P equals 2 at that point for either
-sign of s, which leaves 242 ns on each side of the spread. The arrival phase
+accumulator read before the increment and half an increment taken off, P
+equals 2 at that point for either sign of s, which leaves 242 ns on each side
+of the spread. The arrival phase
 of the newest cells moves P by up to one cell between turns, and the loop
 averages it out.
 

@@ -143,7 +143,7 @@ class Slot:
             mean = high[good] + Fraction(1, 2) - Fraction(difference) / Fraction(CELL_PERIOD_NS) / 2
         else:
             return None
-        return mean + 1 - Fraction(accumulator, ONE)
+        return mean + 1 - Fraction(accumulator, ONE) - Fraction(NOMINAL // 2, ONE)
 
     def steer(self, position):
         config = self.config

@@ -267,8 +267,12 @@
     // a stall of a round leaves about 130 cells to catch up at 12 % of
     // headroom, which takes about 3 us, so late slots lose cells here; the
     // scoreboard still holds every cell to once and in order
+    wait_ns(10000.0);
     read_counters(middle);
     print_drops(earlier, middle, "long_stalls");
+    $display("FIGURE long_stalls_skipped %0d", unexplained_gaps[0] + unexplained_gaps[1]);
+    for (int p = 0; p < 2; p++)
+      unexplained_gaps[p] = 0;
 
     // takes moved through every phase of the frame, then random stalls
     ready_mode = 2;

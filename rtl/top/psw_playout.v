@@ -82,20 +82,23 @@ module psw_playout (
     reg [127:0] active;
     reg [127:0] pending;
 
-    // read phase: re-read, turn read, retry, in this order
+    // read phase: re-read, retry, turn read, in this order. A turn read that
+    // finds the retry issuing takes its place in the retry register, so a
+    // dropped read costs one frame rather than a round when every turn reads.
     // a fault that falls again before the next read phase still moves the
     // waiting cell, so the fault on its plane is remembered until the re-read
     reg  out_stale;
     wire out_faulted = plane_fault_q[out_plane] & ~plane_fault_q[~out_plane];
     wire reread = read_phase & out_valid & (out_faulted | out_stale);
-    wire turn_issue = read_phase & read_valid;
-    wire retry_issue = read_phase & retry_valid & ~read_valid & ~reread;
-    wire displaced = turn_issue & reread;
+    wire retry_issue = read_phase & retry_valid & ~reread;
+    wire turn_issue = read_phase & read_valid & ~reread & ~retry_valid;
+    wire deferred = read_phase & read_valid & retry_issue;
+    wire displaced = read_phase & read_valid & reread;
 
-    wire [6:0]  issue_slot = reread ? out_slot : (read_valid ? read_slot : retry_slot);
-    wire [15:0] issue_seq = reread ? out_seq : (read_valid ? read_seq : retry_seq);
-    wire [1:0]  issue_present = reread ? out_present : (read_valid ? read_present : retry_present);
-    wire [15:0] issue_rate = reread ? out_rate_adj : (read_valid ? read_rate : retry_rate);
+    wire [6:0]  issue_slot = reread ? out_slot : (retry_valid ? retry_slot : read_slot);
+    wire [15:0] issue_seq = reread ? out_seq : (retry_valid ? retry_seq : read_seq);
+    wire [1:0]  issue_present = reread ? out_present : (retry_valid ? retry_present : read_present);
+    wire [15:0] issue_rate = reread ? out_rate_adj : (retry_valid ? retry_rate : read_rate);
     wire        issue_active = active[issue_slot];
     wire        issue_moved = plane_fault_q[issue_active] & ~plane_fault_q[~issue_active];
     wire        issue_select = reread ? ~out_plane : (issue_active ^ issue_moved);
@@ -187,7 +190,7 @@ module psw_playout (
             retry_valid <= 1'b0;
         end else if (normal_drop & ~retry_valid) begin
             retry_valid <= 1'b1;
-        end else if (retry_issue) begin
+        end else if (retry_issue & ~deferred) begin
             retry_valid <= 1'b0;
         end
         if (normal_drop & ~retry_valid) begin
@@ -195,6 +198,11 @@ module psw_playout (
             retry_seq <= data_seq;
             retry_present <= data_present;
             retry_rate <= data_rate;
+        end else if (deferred) begin
+            retry_slot <= read_slot;
+            retry_seq <= read_seq;
+            retry_present <= read_present;
+            retry_rate <= read_rate;
         end
     end
 

@@ -425,7 +425,9 @@ module psw_schedule (
         end
     end
 
-    wire signed [43:0] position = twice_mean + 44'sd16777216 - $signed({19'd0, stage3_accumulator_read});
+    // measured half an increment early, where the acquisition places the slot
+    wire signed [43:0] position = twice_mean + 44'sd16777216 - $signed({19'd0, stage3_accumulator_read})
+                                  - $signed({19'd0, NOMINAL[25:1]});
     wire signed [43:0] error = position - $signed({18'd0, stage3_settings[2:1], 24'd0});
 
     reg signed [43:0] stage4_error;
