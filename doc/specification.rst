@@ -209,7 +209,7 @@ written with good clear, and the assembler drops it and pulses
 Crossing FIFO
 ~~~~~~~~~~~~~
 
-The FIFO holds ``FIFO_DEPTH`` entries (8 to 14, even, 12 by default) of 131
+The FIFO holds ``FIFO_DEPTH`` entries (8 to 14, even, 14 as built) of 131
 bits: the word and the start, end and good flags. The write and read pointers
 count modulo 2 x ``FIFO_DEPTH`` in a cyclic Gray code, taken from the middle
 of the reflected binary Gray code of the next power of two. For a cycle of

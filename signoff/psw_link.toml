@@ -67,7 +67,7 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow swaps flip-flops for scan flip-flops and stitches the chains after placement"
 
-# the crossing FIFO at both ends of its accepted depth range
+# the crossing FIFO at the low end of its accepted range and at its planned depth
 [[extra_bench]]
 top = "psw_link_tb"
 files = ["tb/psw_link_tb.sv"]
@@ -77,5 +77,5 @@ plusargs = ["+test=normal", "+test=overflow"]
 [[extra_bench]]
 top = "psw_link_tb"
 files = ["tb/psw_link_tb.sv"]
-defines = ["PSW_FIFO_DEPTH=14"]
+defines = ["PSW_FIFO_DEPTH=12"]
 plusargs = ["+test=normal", "+test=overflow"]

@@ -12,7 +12,7 @@ module psw_link_tb;
 `ifdef PSW_FIFO_DEPTH
   localparam int FIFO_DEPTH = `PSW_FIFO_DEPTH;
 `else
-  localparam int FIFO_DEPTH = 12;
+  localparam int FIFO_DEPTH = 14;
 `endif
 
   typedef struct {

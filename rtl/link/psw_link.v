@@ -1,5 +1,5 @@
 `ifndef PSW_FIFO_DEPTH
-`define PSW_FIFO_DEPTH 12
+`define PSW_FIFO_DEPTH 14
 `endif
 
 module psw_link #(
