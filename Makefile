@@ -85,6 +85,9 @@ ci-link: link-check-floorplan
 
 FORCE:
 
+# top level
+include flow/psw_top/top.mk
+
 # landing checks, as CI runs them
 .PHONY: ci
 ci:
