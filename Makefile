@@ -7,7 +7,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads 8
 SIGNOFF ?= signoff
 
-.PHONY: all model ci-link link-synth link-floorplan link-pdn link-place link-check-floorplan test-check-floorplan FORCE
+.PHONY: all model ci-link link-synth link-floorplan link-pdn link-place link-views link-check-floorplan test-check-floorplan FORCE
 
 all: link-place
 
@@ -54,6 +54,23 @@ $(LINK)/3_pdn.odb: $(LINK)/stamps/pdn
 
 $(LINK)/4_place.odb: $(LINK)/stamps/place
 	$(call stage,env $(LINK_ENV) $(OPENROAD) flow/place.tcl,4_place)
+
+# abstract and timing models for the top, one session for each corner
+LINK_VIEW_SOURCE ?= $(LINK)/4_place.odb
+LINK_VIEW_ENV = $(LINK_ENV) DATABASE=$(LINK_VIEW_SOURCE)
+
+link-views: $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.typical.lib $(LINK)/psw_link.fast.lib
+
+$(LINK)/stamps/views: $(LINK_VIEW_SOURCE) flow/views.tcl $(LINK_CONFIG) constraints/psw_link.func.sdc
+
+$(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib &: $(LINK)/stamps/views
+	$(call stage,env $(LINK_VIEW_ENV) CORNER=SS LIBERTY=$(LINK)/psw_link.slow.lib LEF=$(LINK)/psw_link.lef $(OPENROAD) flow/views.tcl,views_slow)
+
+$(LINK)/psw_link.typical.lib: $(LINK)/stamps/views
+	$(call stage,env $(LINK_VIEW_ENV) CORNER=TT LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_typical)
+
+$(LINK)/psw_link.fast.lib: $(LINK)/stamps/views
+	$(call stage,env $(LINK_VIEW_ENV) CORNER=FF LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_fast)
 
 # clock tree, routing and ECO stages of the partition follow placement here
 

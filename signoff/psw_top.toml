@@ -24,3 +24,9 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "psw_link"
+lef = "build/psw_link/psw_link.lef"
+gds = "build/psw_link/6_final.gds"
+lib = { slow = "build/psw_link/psw_link.slow.lib", typical = "build/psw_link/psw_link.typical.lib", fast = "build/psw_link/psw_link.fast.lib" }
