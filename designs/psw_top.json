@@ -122,7 +122,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeregfile_128x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "psw_link"
   ],
   "platform": "asap7",
   "flow": {

@@ -13,6 +13,26 @@
   logic [1:0] lane_down [4] = '{2'b00, 2'b00, 2'b00, 2'b00};
   int corrupt_cells [4] = '{0, 0, 0, 0};
   int bad_crc_sent [4] = '{0, 0, 0, 0};
+
+  // a pattern of cells to corrupt, one bit a cell with bit 0 first
+  logic [31:0] corrupt_pattern [4] = '{32'd0, 32'd0, 32'd0, 32'd0};
+  int pattern_cells [4] = '{0, 0, 0, 0};
+
+  // the next data cell of this slot is corrupted
+  int corrupt_slot [4] = '{-1, -1, -1, -1};
+
+  // slots of the data cells corrupted on each link, newest last
+  int corrupted_slot [4][$];
+
+  // send time moved back on one plane for one slot, to test the latency saturation
+  int early_send_slot = -1;
+  int early_send_plane = 1;
+  logic [31:0] early_send_ns = 32'd0;
+
+  // wire time of each link's newest data cell of a slot
+  real wire_ns [4][SLOTS];
+  logic [15:0] wire_seq [4][SLOTS];
+  logic [31:0] wire_send_time [4][SLOTS];
   real impaired_until_ns [4] = '{0.0, 0.0, 0.0, 0.0};
 
   // copies that may legitimately be lost, by plane, slot and sequence
@@ -92,11 +112,29 @@
     return traffic_start_ns + index * SPACING_NS + (n % 2) * SPACING_NS / 2.0;
   endfunction
 
+  // the pattern, while it lasts, decides alone which cells are corrupted
+  function automatic bit corrupt_next(input int n);
+    bit corrupt;
+    if (pattern_cells[n] > 0) begin
+      corrupt = corrupt_pattern[n][0];
+      corrupt_pattern[n] = corrupt_pattern[n] >> 1;
+      pattern_cells[n]--;
+      return corrupt;
+    end
+    if (corrupt_cells[n] > 0) begin
+      corrupt_cells[n]--;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // next cell of link n: the oldest cell due, else an idle cell
   function automatic logic [639:0] next_link_cell(input int n);
     int plane;
     int slot;
     logic [15:0] seq;
+    logic [31:0] send_time;
+    bit corrupt;
     real origin;
     logic [639:0] cell_bits;
     plane = n / 2;
@@ -104,23 +142,33 @@
     if (traffic_on && origin + plane_delay_ns[plane] <= $realtime) begin
       slot = 2 * (next_index[n] % 64) + n % 2;
       seq = seq_base[slot] + 16'(next_index[n] / 64);
-      cell_bits = build_cell(1'b0, slot, seq, 32'($rtoi(origin)), payload_of(plane, slot, seq));
+      send_time = 32'($rtoi(origin));
+      if (slot == early_send_slot && plane == early_send_plane)
+        send_time -= early_send_ns;
+      cell_bits = build_cell(1'b0, slot, seq, send_time, payload_of(plane, slot, seq));
       next_index[n]++;
+      wire_ns[n][slot] = $realtime;
+      wire_seq[n][slot] = seq;
+      wire_send_time[n][slot] = send_time;
       if (link_impaired(n))
         mark_risk(plane, slot, seq);
-      if (corrupt_cells[n] > 0) begin
+      corrupt = corrupt_next(n);
+      if (slot == corrupt_slot[n]) begin
+        corrupt = 1'b1;
+        corrupt_slot[n] = -1;
+      end
+      if (corrupt) begin
         cell_bits[0] = ~cell_bits[0];
-        corrupt_cells[n]--;
         bad_crc_sent[n]++;
+        corrupted_slot[n].push_back(slot);
         mark_risk(plane, slot, seq);
       end
       return cell_bits;
     end
     cell_bits = build_cell(1'b1, 0, 16'd0, 32'd0, 512'd0);
     cell_bits[639:632] = 8'h80;
-    if (corrupt_cells[n] > 0) begin
+    if (corrupt_next(n)) begin
       cell_bits[100] = ~cell_bits[100];
-      corrupt_cells[n]--;
       bad_crc_sent[n]++;
     end
     return cell_bits;

@@ -44,14 +44,22 @@
       waited++;
     end while (!reg_ack && waited < REG_TIMEOUT);
     read_data = reg_rdata;
-    if (waited >= REG_TIMEOUT)
+
+    // a port that never answers leaves nothing to test
+    if (waited >= REG_TIMEOUT) begin
       fail($sformatf("no acknowledge for address 0x%03x", address));
+      finish_run();
+    end
     #0.2;
     reg_req = 1'b0;
     waited = 0;
     while (reg_ack && waited < REG_TIMEOUT) begin
       @(posedge reg_clk);
       waited++;
+    end
+    if (waited >= REG_TIMEOUT) begin
+      fail($sformatf("acknowledge for address 0x%03x never falls", address));
+      finish_run();
     end
   endtask
 

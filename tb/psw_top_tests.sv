@@ -37,7 +37,22 @@
     core_rst_n = 1'b1;
     expect_register(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID after power-up");
     expect_register(ADDRESS_STATUS, 32'h400, 32'h400, "STATUS initialization done");
+    expect_counters_clear("after power-up");
     wait_ns(600.0);
+  endtask
+
+  // every counter reads zero after a core reset, before traffic
+  task automatic expect_counters_clear(input string when);
+    counters_t counters;
+    read_counters(counters);
+    if (counters.slips != 32'd0)
+      fail($sformatf("SLIPS reads 0x%08x %s", counters.slips, when));
+    for (int n = 0; n < 4; n++) begin
+      if (counters.errors[n] != 32'd0)
+        fail($sformatf("LINK_ERRORS of link %0d reads 0x%08x %s", n, counters.errors[n], when));
+      if (counters.drops[n] != 32'd0)
+        fail($sformatf("LINK_DROPS of link %0d reads 0x%08x %s", n, counters.drops[n], when));
+    end
   endtask
 
   // every enabled slot plays within the bound
@@ -241,6 +256,24 @@
     read_counters(counters);
     for (int n = 0; n < 4; n++)
       $display("FIGURE acquire_outside_link%0d %0d", n, counters.drops[n][31:16]);
+
+    // acquisition on plane B alone, with plane A faulted and plane B early, so that
+    // plane B holds cells beyond the first sequence played
+    traffic_on = 1'b0;
+    set_plane_fault(2'b01);
+    wait_ns(500.0);
+    skew_ns = -800.0;
+    reset_ns = $realtime;
+    core_reset_pulse(0.37, CORE_RESET_CYCLES);
+    start_traffic(skew_ns, 1'b1);
+    check_acquired(reset_ns, "a core reset with plane A faulted");
+    reg_read(ADDRESS_SLIPS, slips_after);
+    wait_ns(3000.0);
+    reg_read(ADDRESS_SLIPS, slips_later);
+    if (slips_later[15:0] != slips_after[15:0])
+      fail($sformatf("%0d slips after acquisition on plane B", slips_later[15:0] - slips_after[15:0]));
+    $display("FIGURE acquisition_slips_plane_b %0d", slips_after[15:0]);
+    set_plane_fault(2'b00);
   endtask
 
   // long and random out_ready stalls
@@ -463,12 +496,31 @@
     expect_no_losses(earlier, later, "across the switchover trials");
   endtask
 
-  task automatic rx_reset_pulse(input int n, input real offset_ns);
+  task automatic rx_reset_pulse(input int n, input real offset_ns, input logic [31:0] pattern = 32'd0,
+                                input int pattern_length = 0);
     @(posedge rx_clk[n]);
     #(offset_ns);
     rx_rst_n[n] = 1'b0;
     repeat (RX_RESET_CYCLES) @(posedge rx_clk[n]);
     #(offset_ns);
+    rx_rst_n[n] = 1'b1;
+    corrupt_pattern[n] = pattern;
+    pattern_cells[n] = pattern_length;
+    impair_end(n);
+  endtask
+
+  // an rx reset held long enough to read STATUS while it lasts
+  task automatic rx_reset_held(input int n, input real hold_ns);
+    logic [31:0] status;
+    @(posedge rx_clk[n]);
+    #0.3;
+    rx_rst_n[n] = 1'b0;
+    wait_ns(hold_ns);
+    reg_read(ADDRESS_STATUS, status);
+    if (!status[n] || status[4 + n])
+      fail($sformatf("STATUS 0x%08x during an rx reset of link %0d", status, n));
+    @(posedge rx_clk[n]);
+    #0.3;
     rx_rst_n[n] = 1'b1;
     impair_end(n);
   endtask
@@ -520,11 +572,20 @@
     wait_ns(1500.0);
     rx_reset_pulse(3, 0.5);
     wait_ns(1500.0);
-    rx_reset_pulse(1, 0.9);
+
+    // link 1 gets 4 bad cells to cover the reset, 6 good ones to reach SYNC, then 7 bad
+    // ones, the first of which is the first cell in SYNC, so all 7 are counted
+    rx_reset_pulse(1, 0.9, 32'h0001_FC0F, 17);
+    wait_ns(1500.0);
+    rx_reset_held(2, 300.0);
     wait_ns(2000.0);
     expect_register(ADDRESS_STATUS, 32'hFF, 32'hF0, "STATUS links in SYNC after rx resets");
     read_counters(later);
     expect_no_losses(earlier, later, "across rx resets");
+    for (int n = 0; n < 4; n++)
+      if (field_delta(later.errors[n], earlier.errors[n], 1'b0) != (n == 1 ? 7 : 0))
+        fail($sformatf("link %0d counted %0d bad CRC cells across rx resets, %0d expected", n,
+                       field_delta(later.errors[n], earlier.errors[n], 1'b0), n == 1 ? 7 : 0));
 
     // reg reset alone during a waiting configuration access, at three points of it
     for (int k = 0; k < 3; k++)
@@ -564,6 +625,9 @@
     counters_t earlier;
     counters_t later;
     logic [31:0] status;
+    logic [31:0] slips_before;
+    logic [31:0] slips_after;
+    bit lost_cell;
     rx_period_ns[1] = RX_PERIOD_NS * 1.0002;
     rx_period_ns[2] = RX_PERIOD_NS * 1.0001;
     rx_period_ns[3] = RX_PERIOD_NS * 1.0002;
@@ -581,6 +645,9 @@
       fail($sformatf("bad CRC counts %0d and %0d for 3 and 2", field_delta(later.errors[1], earlier.errors[1], 1'b0),
                      field_delta(later.errors[2], earlier.errors[2], 1'b0)));
 
+    // the last slot of the calendar loses one cell on plane A as well
+    corrupt_slot[1] = SLOTS - 1;
+
     // lane loss on link 0
     lane_down[0] = 2'b01;
     wait_ns(300.0);
@@ -590,6 +657,32 @@
     lane_down[0] = 2'b00;
     impair_end(0);
     wait_ns(1500.0);
+
+    // a cell lost on plane A moves its own slot to plane B at its turn, and no other odd slot
+    if (corrupted_slot[1].size() < 2 || corrupted_slot[1][corrupted_slot[1].size() - 1] != SLOTS - 1)
+      fail("data cells not corrupted on link 1 as planned");
+    for (int s = 1; s < SLOTS; s += 2) begin
+      lost_cell = 1'b0;
+      foreach (corrupted_slot[1][k])
+        if (corrupted_slot[1][k] == s)
+          lost_cell = 1'b1;
+      if (last_plane[s] != int'(lost_cell))
+        fail($sformatf("slot %0d played from plane %0d, %0s", s, last_plane[s],
+                       lost_cell ? "after its cell was lost on plane A" : "though it lost no cell"));
+    end
+    reg_read(slot_status_address(SLOTS - 1), status);
+    if (!status[16])
+      fail($sformatf("SLOT_STATUS 0x%08x of slot %0d after its cell was lost on plane A", status, SLOTS - 1));
+
+    // a pause of 45 ns in link 1's recovered clock is shorter than 64 core cycles and no fault
+    reg_read(ADDRESS_SLIPS, slips_before);
+    rx_running[1] = 1'b0;
+    wait_ns(45.0);
+    rx_running[1] = 1'b1;
+    wait_ns(800.0);
+    reg_read(ADDRESS_SLIPS, slips_after);
+    if (field_delta(slips_after, slips_before, 1'b1) != 0)
+      fail($sformatf("%0d plane switches across a 45 ns pause of link 1's clock", field_delta(slips_after, slips_before, 1'b1)));
 
     // recovered clock of link 3 stopped
     rx_running[3] = 1'b0;
@@ -619,6 +712,8 @@
     logic [31:0] low_a;
     logic [31:0] low_b;
     logic [31:0] high_a;
+    logic [31:0] high_b;
+    int latency_gap;
     real enable_ns;
     ready_mode = 0;
     start_run(200.0, 1'b0);
@@ -658,6 +753,32 @@
       fail($sformatf("next_seq 0x%04x and 0x%04x differ on the planes", low_a[15:0], low_b[15:0]));
     if (high_a[5] || high_a[31:24] != 8'd0)
       fail($sformatf("PLANE_A_HIGH of slot 11 reads 0x%08x", high_a));
+
+    // plane B's copies arrive skew_ns after plane A's, and its latency field shows it
+    for (int k = 0; k < 3; k++) begin
+      reg_read(plane_state_address(0, 11, 1'b1), high_a);
+      reg_read(plane_state_address(1, 11, 1'b1), high_b);
+      latency_gap = int'(high_b[23:8]) - int'(high_a[23:8]);
+      if (k == 0) begin
+        $display("FIGURE latency_a %0d", high_a[23:8]);
+        $display("FIGURE latency_b %0d", high_b[23:8]);
+      end
+      if (latency_gap < $rtoi(skew_ns) - 30 || latency_gap > $rtoi(skew_ns) + 30 || high_b[31:24] != 8'd0)
+        fail($sformatf("PLANE_B_HIGH 0x%08x and PLANE_A_HIGH 0x%08x of slot 11, latencies %0d ns apart for a skew of %0.0f ns",
+                       high_b, high_a, latency_gap, skew_ns));
+    end
+
+    // a send time 2^19 ns back saturates plane B's latency of slot 11 alone
+    early_send_slot = 11;
+    early_send_plane = 1;
+    early_send_ns = 32'h0008_0000;
+    wait_ns(1300.0);
+    reg_read(plane_state_address(1, 11, 1'b1), high_b);
+    reg_read(plane_state_address(0, 11, 1'b1), high_a);
+    if (high_b[23:8] != 16'hFFFF || high_a[23:8] == 16'hFFFF)
+      fail($sformatf("PLANE_B_HIGH 0x%08x and PLANE_A_HIGH 0x%08x of slot 11 with plane B's send time 2^19 ns back",
+                     high_b, high_a));
+    early_send_slot = -1;
 
     // disable and enable slot 5
     reg_write_word(slot_config_address(5), slot_config_word(1'b0, 2, 16, 250));
