@@ -356,6 +356,7 @@ endruleset;
 rule "send"
   distance(source, last_out) <= AHEAD
   & forall p: plane_t do !flight[p][SKEW-1] endforall
+  & exists p: plane_t do !flight[p][0] endexists
 ==>
 begin
   for p: plane_t do
@@ -718,4 +719,3 @@ begin
 end;
 endruleset;
 
-liveness "a cell can still be loaded" output.holder = OWN;

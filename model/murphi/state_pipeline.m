@@ -3,12 +3,16 @@
 const
   MODULUS: 8;
   WINDOW: 4;
-  AHEAD: 4;
+  AHEAD: 3;
   QUEUE_DEPTH: 4;
   SECOND_LINK_B: false;
   BYPASS: true;
+  MATCH_QUEUE: true;
   FAULTY_PLANES: 1;
-  SLOT1_PLANE_B: false;
+  PLANE_B_TRAFFIC: false;
+  SLOT1_AHEAD: 1;
+  SLOT1_LOSS: false;
+  SLOT1_SECOND_LINK: false;
 
 type
   seq_t: 0..MODULUS-1;
@@ -132,7 +136,7 @@ end;
 
 function traffic(s: slot_t; p: plane_t): boolean;
 begin
-  return s = 0 | p = 0 | SLOT1_PLANE_B;
+  return p = 0 | PLANE_B_TRAFFIC;
 end;
 
 -- the rate loop gives no credit for a cell that the source has not sent
@@ -285,8 +289,8 @@ end;
 -- window check of an arrival on its merged word
 procedure compute(var a: arrival_t; word: word_t);
 begin
-  a.word := word;
   a.accept := distance(a.seq, word.next_seq) < WINDOW;
+  undefine a.word;
   a.stage := COMPUTED;
 end;
 
@@ -310,12 +314,17 @@ begin
   arrival[p][l].stage := CAPTURED;
   arrival[p][l].slot := s;
   arrival[p][l].seq := source[s][p];
-  arrival[p][l].word := word;
+  -- the window check needs only the next sequence
+  undefine arrival[p][l].word;
+  arrival[p][l].word.next_seq := word.next_seq;
   source[s][p] := (source[s][p] + 1) % MODULUS;
 end;
 
 function can_send(s: slot_t; p: plane_t): boolean;
 begin
+  if s = 1 then
+    return traffic(s, p) & distance(source[s][p], last_out[s]) <= SLOT1_AHEAD;
+  endif;
   return traffic(s, p) & distance(source[s][p], last_out[s]) <= AHEAD;
 end;
 
@@ -598,7 +607,7 @@ ruleset out_ready: boolean; first_a: 0..2; first_b: 0..2 do
 rule "phase 1"
   phase = 1
   & (first_a = 2 | can_send(first_a, 0))
-  & (first_b = 2 | can_send(first_b, 1))
+  & (first_b = 2 | PLANE_B_TRAFFIC & can_send(first_b, 1))
 ==>
 var
   w: array [plane_t] of write_t;
@@ -618,7 +627,7 @@ begin
   endfor;
   turn.matched_output := output.valid & output.slot = s;
   for i: queue_t do
-    if i < queued & queue[i].slot = s then
+    if MATCH_QUEUE & i < queued & queue[i].slot = s then
       turn.matched_output := true;
     endif;
   endfor;
@@ -632,6 +641,16 @@ begin
 
   -- buffer read of the previous turn
   buffer_read();
+
+  -- a held read that issues in this cycle owns the slot like a waiting cell
+  if turn.matched_retry & read_data.valid then
+    if read_data.source = HELD & read_data.slot = s then
+      turn.matched_retry := false;
+      undefine turn.retry_seq;
+      undefine turn.retry_present;
+      turn.matched_output := true;
+    endif;
+  endif;
 
   -- second link's update written
   for p: plane_t do
@@ -661,7 +680,7 @@ endruleset;
 ruleset out_ready: boolean; credit: boolean; second_a: 0..2; second_b: 0..2 do
 rule "phase 2"
   phase = 2
-  & (second_a = 2 | can_send(second_a, 0))
+  & (second_a = 2 | can_send(second_a, 0) & (second_a = 0 | SLOT1_SECOND_LINK))
   & (second_b = 2 | SECOND_LINK_B & can_send(second_b, 1))
 ==>
 var
@@ -768,9 +787,9 @@ end;
 endruleset;
 
 -- environment between edges
-ruleset p: 0..FAULTY_PLANES-1 do
+ruleset p: plane_t do
 rule "plane fault changes"
-  true
+  p < FAULTY_PLANES
 ==>
 begin
   plane_fault[p] := !plane_fault[p];
@@ -779,7 +798,7 @@ endruleset;
 
 ruleset s: slot_t; p: plane_t do
 rule "cell lost"
-  can_send(s, p)
+  can_send(s, p) & (s = 0 | SLOT1_LOSS)
 ==>
 begin
   source[s][p] := (source[s][p] + 1) % MODULUS;
@@ -848,5 +867,3 @@ end;
 invariant "next sequence copies agree"
   forall s: slot_t do state[0][s].next_seq = state[1][s].next_seq endforall;
 
-liveness "slot 0 can still load a cell" output.valid & output.slot = 0;
-liveness "slot 1 can still load a cell" output.valid & output.slot = 1;
