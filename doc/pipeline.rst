@@ -126,17 +126,21 @@ being low, decide the outcome at the clock edge that ends F+1.2.
      - cancelled, because the waiting cell was taken
    * - re-read
      - selected plane lacks the cell
-     - output register emptied, retire entry enqueued, slip counted
+     - output register emptied, retire entry enqueued at the next edge, slip
+       counted
    * - re-read
      - otherwise
      - output register loaded with the surviving copy, ``out_valid`` stays high
 
 A cell is taken at every clock edge at which ``out_valid`` and ``out_ready``
-are high, and its retire entry is enqueued at that edge.
+are high. Its retire entry waits one cycle in the taken register and is
+enqueued at the next edge, so that ``out_ready`` drives only the take, the
+output register and the retry register. A re-read that finds the selected
+plane lacking the cell passes through the taken register in the same way.
 
-The match check in F.1 compares slot s with the output register, the retry
-register (also while it issues in F.1) and every valid retire queue entry, as
-they stand in F.1. No cell of slot s can enter any of them after F.1 and
+The match check in F.1 compares slot s with the output register, the taken
+register, the retry register (also while it issues in F.1) and every valid
+retire queue entry, as they stand in F.1. No cell of slot s can enter any of them after F.1 and
 before the turn's own read, because the only reads of slot s then possible are
 a retry issue in F.1 and a re-read of the output register's own cell, and both
 are covered by the check.
@@ -243,7 +247,7 @@ order of entry. Up to two entries are enqueued at one edge.
      - Enqueued at the end of
      - Fields written in both planes
    * - retire of a taken cell q
-     - the cycle in which it is taken
+     - the cycle after the one in which it is taken
      - ``next_seq`` = q + 1, ``present[q[1:0]]`` = 0
    * - retire of a cell q that the selected plane lacks
      - the data cycle (phase 2)
@@ -260,16 +264,19 @@ order of entry. Up to two entries are enqueued at one edge.
        for every entry e whose discard bit is set on that plane
 
 The queue has four entries. Count, at every edge, the items that can still
-become an entry: the queue entries, the output register, the retry register,
-and the turn reads decided but not yet resolved at a data cycle. A turn adds
+become an entry: the queue entries, the output register, the taken register,
+the retry register, and the turn reads decided but not yet resolved at a data cycle. A turn adds
 at most one item (a read or an entry), and only at the edge that ends its F.2.
 A take, a slip, a drop and a retry issue convert one item into another and add
 none. A re-read is never converted into an entry. At the edge that ends a
 phase 2, every read issued in that frame has been resolved. If the queue held
 an entry during that phase 2, one left and the count did not grow. If it held
-none, only the take and the slip of that edge can have entered it, and the
-count is at most four: two entries and the retry register, or one entry, the
-output register and the retry register, plus the turn just decided. The count
+none, only the slip of that edge and the cell that left the output register
+at that edge or the one before can have entered it or the taken register. The
+output register loads only at the edge that ends a phase 2, so at most one
+cell left it in those two edges, and the count is at most four: the slip's
+entry, that cell and the retry register, or the slip's entry, the output
+register and the retry register, plus the turn just decided. The count
 therefore never exceeds four, and neither does the queue. The RTL asserts that
 no entry is enqueued into a full queue.
 

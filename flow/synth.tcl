@@ -30,8 +30,9 @@ foreach file $::env(RTL_FILES) {
 }
 hierarchy -check -top $top
 
-# generic synthesis
-synth -flatten -top $top -noabc
+# generic synthesis, carry lookahead as a Kogge-Stone tree, which keeps the
+# wide adders and comparators of the top at logarithmic depth
+synth -flatten -top $top -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # keep register names for equivalence
@@ -49,7 +50,10 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_$suffix"
 puts $channel "set_load 3.9"
 close $channel
-abc -D $synth_period_ps -constr $constraints {*}$lib_args {*}$dont_use_args
+# ABC times the gates alone, so its target leaves a quarter of the period for
+# the flops, the clock uncertainty and the wires. At the full period it trades
+# the carry trees back into chains.
+abc -D [expr {round($synth_period_ps * 0.75)}] -constr $constraints {*}$lib_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

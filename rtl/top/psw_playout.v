@@ -222,6 +222,16 @@ module psw_playout (
         end
     end
 
+    // switch events: the decision's own slot, and every other slot that the
+    // fault rule moves. The faults enter last, since they reach far.
+    wire [127:0] decision_mask = active_write ? (128'd1 << decision_slot) : 128'd0;
+    wire         others_on_a = |(~active & ~decision_mask);
+    wire         others_on_b = |(active & ~decision_mask);
+    wire         move_a = plane_fault_q[0] & ~plane_fault_q[1];
+    wire         move_b = plane_fault_q[1] & ~plane_fault_q[0];
+    wire         decision_moved = active_value ? move_b : move_a;
+    wire         decision_change = active_write & (active_value ^ active[decision_slot] ^ decision_moved);
+
     always @(posedge core_clk) begin
         if (core_rst) begin
             active <= 128'd0;
@@ -230,8 +240,27 @@ module psw_playout (
         end else begin
             active <= active_next;
             pending <= pending_next;
-            switch_pulse <= |(active_next ^ active);
+            switch_pulse <= decision_change | (move_a & others_on_a) | (move_b & others_on_b);
         end
+    end
+
+    // retire of the cell that leaves the output register, taken or slipped.
+    // it is enqueued one cycle later, so that out_ready reaches no further
+    // than the take, and the turn match covers it while it waits here
+    reg        taken_valid;
+    reg [6:0]  taken_slot;
+    reg [15:0] taken_seq;
+    reg [3:0]  taken_bit;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            taken_valid <= 1'b0;
+        end else begin
+            taken_valid <= take | reread_slip;
+        end
+        taken_slot <= out_slot;
+        taken_seq <= out_seq + 16'd1;
+        taken_bit <= 4'b0001 << out_seq[1:0];
     end
 
     // retire queue
@@ -242,19 +271,15 @@ module psw_playout (
     reg [3:0]  queue_discard_a [0:DEPTH-1];
     reg [3:0]  queue_discard_b [0:DEPTH-1];
 
-    // new entries: a turn's entry or a slip first, then a take
+    // new entries: the registered take first, then a turn's entry or a slip
     wire        slip_entry = normal_slip | reread_slip;
-    wire [6:0]  slip_slot = normal_slip ? data_slot : out_slot;
-    wire [15:0] slip_seq = normal_slip ? data_seq : out_seq;
-    wire        first_valid = entry_valid | slip_entry;
+    wire        first_valid = entry_valid | normal_slip;
     wire [1:0]  first_kind = entry_valid ? entry_kind : KIND_RETIRE;
-    wire [6:0]  first_slot = entry_valid ? entry_slot : slip_slot;
-    wire [15:0] first_seq = entry_valid ? entry_seq : slip_seq + 16'd1;
-    wire [3:0]  slip_bit = 4'b0001 << slip_seq[1:0];
-    wire [3:0]  first_discard_a = entry_valid ? entry_discard_a : slip_bit;
-    wire [3:0]  first_discard_b = entry_valid ? entry_discard_b : slip_bit;
-    wire [3:0]  take_bit = 4'b0001 << out_seq[1:0];
-    wire [15:0] take_seq = out_seq + 16'd1;
+    wire [6:0]  first_slot = entry_valid ? entry_slot : data_slot;
+    wire [15:0] first_seq = entry_valid ? entry_seq : data_seq + 16'd1;
+    wire [3:0]  slip_bit = 4'b0001 << data_seq[1:0];
+    wire [3:0]  first_raw_a = entry_valid ? entry_discard_a : slip_bit;
+    wire [3:0]  first_raw_b = entry_valid ? entry_discard_b : slip_bit;
 
     // an arrival written before an end entry corrects that entry's discard bit
     function [3:0] corrected;
@@ -275,6 +300,27 @@ module psw_playout (
             end
         end
     endfunction
+
+    // every source is corrected before the shift and append select it, so
+    // that the subtraction runs beside the queue's select logic
+    wire [3:0] first_discard_a = corrected(first_raw_a, first_kind, first_slot, first_seq,
+                                           update_valid_a, update_set_a, update_slot_a, update_seq_a);
+    wire [3:0] first_discard_b = corrected(first_raw_b, first_kind, first_slot, first_seq,
+                                           update_valid_b, update_set_b, update_slot_b, update_seq_b);
+    reg  [3:0] stored_discard_a [0:DEPTH-1];
+    reg  [3:0] stored_discard_b [0:DEPTH-1];
+    integer    source;
+
+    always @(*) begin
+        for (source = 0; source < DEPTH; source = source + 1) begin
+            stored_discard_a[source] = corrected(queue_discard_a[source], queue_kind[source],
+                                                 queue_slot_entry[source], queue_seq[source],
+                                                 update_valid_a, update_set_a, update_slot_a, update_seq_a);
+            stored_discard_b[source] = corrected(queue_discard_b[source], queue_kind[source],
+                                                 queue_slot_entry[source], queue_seq[source],
+                                                 update_valid_b, update_set_b, update_slot_b, update_seq_b);
+        end
+    end
 
     reg        shifted_valid [0:DEPTH];
     reg [1:0]  shifted_kind [0:DEPTH];
@@ -312,16 +358,16 @@ module psw_playout (
                     shifted_kind[index - 1] = queue_kind[index];
                     shifted_slot[index - 1] = queue_slot_entry[index];
                     shifted_seq[index - 1] = queue_seq[index];
-                    shifted_discard_a[index - 1] = queue_discard_a[index];
-                    shifted_discard_b[index - 1] = queue_discard_b[index];
+                    shifted_discard_a[index - 1] = stored_discard_a[index];
+                    shifted_discard_b[index - 1] = stored_discard_b[index];
                 end
             end else begin
                 shifted_valid[index] = queue_valid[index];
                 shifted_kind[index] = queue_kind[index];
                 shifted_slot[index] = queue_slot_entry[index];
                 shifted_seq[index] = queue_seq[index];
-                shifted_discard_a[index] = queue_discard_a[index];
-                shifted_discard_b[index] = queue_discard_b[index];
+                shifted_discard_a[index] = stored_discard_a[index];
+                shifted_discard_b[index] = stored_discard_b[index];
             end
         end
 
@@ -331,7 +377,7 @@ module psw_playout (
                 occupied = occupied + 3'd1;
             end
         end
-        arriving = {2'd0, first_valid} + {2'd0, take};
+        arriving = {2'd0, taken_valid} + {2'd0, first_valid};
 
         // append the new entries behind the queued ones
         for (index = 0; index < DEPTH; index = index + 1) begin
@@ -343,28 +389,22 @@ module psw_playout (
             next_discard_b[index] = shifted_discard_b[index];
             position = index[2:0];
             if (!shifted_valid[index]) begin
-                if (first_valid & (position == occupied)) begin
+                if (taken_valid & (position == occupied)) begin
+                    next_valid[index] = 1'b1;
+                    next_kind[index] = KIND_RETIRE;
+                    next_slot[index] = taken_slot;
+                    next_seq[index] = taken_seq;
+                    next_discard_a[index] = taken_bit;
+                    next_discard_b[index] = taken_bit;
+                end else if (first_valid & (position == occupied + {2'd0, taken_valid})) begin
                     next_valid[index] = 1'b1;
                     next_kind[index] = first_kind;
                     next_slot[index] = first_slot;
                     next_seq[index] = first_seq;
                     next_discard_a[index] = first_discard_a;
                     next_discard_b[index] = first_discard_b;
-                end else if (take & (position == occupied + {2'd0, first_valid})) begin
-                    next_valid[index] = 1'b1;
-                    next_kind[index] = KIND_RETIRE;
-                    next_slot[index] = out_slot;
-                    next_seq[index] = take_seq;
-                    next_discard_a[index] = take_bit;
-                    next_discard_b[index] = take_bit;
                 end
             end
-            next_discard_a[index] = corrected(next_discard_a[index], next_kind[index], next_slot[index],
-                                              next_seq[index], update_valid_a, update_set_a,
-                                              update_slot_a, update_seq_a);
-            next_discard_b[index] = corrected(next_discard_b[index], next_kind[index], next_slot[index],
-                                              next_seq[index], update_valid_b, update_set_b,
-                                              update_slot_b, update_seq_b);
         end
     end
 
@@ -421,7 +461,8 @@ module psw_playout (
         end
     end
 
-    assign match_busy = queue_match | (out_valid & (out_slot == match_slot));
+    assign match_busy = queue_match | (out_valid & (out_slot == match_slot))
+                      | (taken_valid & (taken_slot == match_slot));
     assign match_retry = retry_valid & (retry_slot == match_slot);
     assign match_active = active[match_slot];
     assign match_pending = pending[match_slot];

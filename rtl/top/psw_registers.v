@@ -246,6 +246,24 @@ module psw_registers (
         end
     end
 
+    // partition events are registered before they are counted, because the
+    // partition outputs leave too little of the cycle for a counter's carry
+    reg [3:0] bad_crc_event;
+    reg [3:0] drop_event;
+    reg [3:0] overflow_event;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            bad_crc_event <= 4'd0;
+            drop_event <= 4'd0;
+            overflow_event <= 4'd0;
+        end else begin
+            bad_crc_event <= bad_crc_pulse;
+            drop_event <= drop_pulse;
+            overflow_event <= overflow_pulse;
+        end
+    end
+
     // counters
     wire [15:0] slips;
     wire [15:0] switches;
@@ -274,21 +292,21 @@ module psw_registers (
             psw_registers_counter u_bad_crc (
                 .clock (core_clk),
                 .reset (core_rst),
-                .step  ({1'b0, bad_crc_pulse[link]}),
+                .step  ({1'b0, bad_crc_event[link]}),
                 .count (bad_crc_count[link])
             );
 
             psw_registers_counter u_drop (
                 .clock (core_clk),
                 .reset (core_rst),
-                .step  ({1'b0, drop_pulse[link]}),
+                .step  ({1'b0, drop_event[link]}),
                 .count (drop_count[link])
             );
 
             psw_registers_counter u_overflow (
                 .clock (core_clk),
                 .reset (core_rst),
-                .step  ({1'b0, overflow_pulse[link]}),
+                .step  ({1'b0, overflow_event[link]}),
                 .count (overflow_count[link])
             );
 

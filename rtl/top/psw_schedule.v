@@ -55,7 +55,6 @@ module psw_schedule (
     localparam [25:0] NOMINAL = 26'd14734264;
     localparam [25:0] ACCUMULATOR_MAX = 26'h1ff_ffff;
     localparam [63:0] DEFAULT_CONFIG = {25'd0, 16'd0, 12'd250, 8'd16, 2'd2, 1'b1};
-    localparam signed [27:0] LATENCY_GAIN = 28'sd20384;
 
     localparam [1:0] KIND_RETIRE = 2'd0;
     localparam [1:0] KIND_START = 2'd1;
@@ -66,6 +65,28 @@ module psw_schedule (
     localparam [2:0] ACTION_SKIP = 3'd2;
     localparam [2:0] ACTION_START = 3'd3;
     localparam [2:0] ACTION_END = 3'd4;
+
+    function signed [17:0] clamped;
+        input signed [17:0] value;
+        input signed [17:0] low;
+        input signed [17:0] high;
+        begin
+            if (value > high) begin
+                clamped = high;
+            end else if (value < low) begin
+                clamped = low;
+            end else begin
+                clamped = value;
+            end
+        end
+    endfunction
+
+    function signed [30:0] widened;
+        input signed [17:0] value;
+        begin
+            widened = {{13{value[17]}}, value};
+        end
+    endfunction
 
     // sweep, frame and calendar
     reg [6:0] frame_slot;
@@ -240,20 +261,24 @@ module psw_schedule (
     wire        reported_any = stage2_reported_a | stage2_reported_b;
     wire        reported_both = stage2_reported_a & stage2_reported_b;
     wire        acquire_end = reported_both | (reported_any & (acquire_count >= 25'd8));
-    wire [15:0] high_difference = stage2_high_b - stage2_high_a;
     wire [15:0] high_base = (reported_both | stage2_reported_a) ? stage2_high_a : stage2_high_b;
-    wire [16:0] twice_offset = reported_both ? ({high_difference[15], high_difference} + 17'd1) : 17'd1;
 
     // the start point is placed half an increment early, because a cell is
     // played at the first turn after its accumulator crossing, on average
-    // half an increment late
-    wire [39:0] twice_offset_wide = {{23{twice_offset[16]}}, twice_offset};
-    wire [39:0] start_point = (twice_offset_wide << 23)
-                              + 40'h100_0000
-                              - {14'd0, target, 24'd0}
-                              + {15'd0, NOMINAL[25:1]};
-    wire [15:0] acquired_seq = high_base + start_point[39:24];
-    wire [24:0] acquired_accumulator = {1'b0, start_point[23:0]};
+    // half an increment late. With both planes reported, the mean, the one
+    // added and the target are taken in one sum before the halving, and bit
+    // 15 is corrected where the two sequences lie more than half the sequence
+    // space apart. The fraction is then a constant but for its top bit.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [16:0] high_sum = {1'b0, stage2_high_a} + {1'b0, stage2_high_b} + 17'd3 - {14'd0, target, 1'b0};
+    wire [16:0] high_gap = {1'b0, stage2_high_b} - {1'b0, stage2_high_a};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        high_wrap = high_gap[16] ^ high_gap[15];
+    wire [15:0] mean_seq = high_sum[16:1] ^ {high_wrap, 15'd0};
+    wire [15:0] single_seq = high_base + 16'd1 - {14'd0, target};
+    wire [15:0] acquired_seq = reported_both ? mean_seq : single_seq;
+    wire        start_half = reported_both ? ~(stage2_high_a[0] ^ stage2_high_b[0]) : 1'b1;
+    wire [24:0] acquired_accumulator = {1'b0, start_half, NOMINAL[23:1]};
     wire        watched = (stage2_outside_a & healthy_a) | (stage2_outside_b & healthy_b);
     wire        start_acquire = ~found_a & ~found_b & watched;
 
@@ -263,6 +288,16 @@ module psw_schedule (
     wire        usable_a = healthy_a & ~offset_a[15];
     wire        usable_b = healthy_b & ~offset_b[15];
     wire [16:0] latency_difference = {1'b0, stage2_latency_a} - {1'b0, stage2_latency_b};
+
+    // latency correction, half the limited difference in cells. The gain of
+    // 20384 is taken as 5 x 2^12 - 3 x 2^5, with both products formed here
+    // and their difference left to the position sum of stage 3.
+    wire signed [16:0] latency_signed = latency_difference;
+    wire signed [12:0] latency_limited = (latency_signed > 17'sd4095) ? 13'sd4095 :
+                                         ((latency_signed < -17'sd4095) ? -13'sd4095 : latency_signed[12:0]);
+    wire signed [15:0] latency_wide = {{3{latency_limited[12]}}, latency_limited};
+    wire signed [15:0] latency_five = latency_wide + (latency_wide <<< 2);
+    wire signed [15:0] latency_three = latency_wide + (latency_wide <<< 1);
 
     reg [2:0]  action;
     reg [24:0] new_accumulator;
@@ -328,7 +363,8 @@ module psw_schedule (
     reg [1:0]  stage3_usable;
     reg [15:0] stage3_offset_a;
     reg [15:0] stage3_offset_b;
-    reg [16:0] stage3_latency_difference;
+    reg signed [15:0] stage3_latency_five;
+    reg signed [15:0] stage3_latency_three;
     reg [24:0] stage3_accumulator_read;
 
     always @(posedge core_clk) begin
@@ -355,7 +391,8 @@ module psw_schedule (
         stage3_usable <= {usable_b, usable_a};
         stage3_offset_a <= offset_a;
         stage3_offset_b <= offset_b;
-        stage3_latency_difference <= latency_difference;
+        stage3_latency_five <= latency_five;
+        stage3_latency_three <= latency_three;
         stage3_accumulator_read <= accumulator;
     end
 
@@ -406,29 +443,30 @@ module psw_schedule (
     end
 
     // stage 3: position error in units of 2^-24 cells
-    wire signed [16:0] latency_signed = stage3_latency_difference;
-    wire signed [12:0] latency_limited = (latency_signed > 17'sd4095) ? 13'sd4095 :
-                                         ((latency_signed < -17'sd4095) ? -13'sd4095 : latency_signed[12:0]);
-    wire signed [43:0] correction = latency_limited * LATENCY_GAIN;
+    wire signed [43:0] five_wide = {{28{stage3_latency_five[15]}}, stage3_latency_five};
+    wire signed [43:0] three_wide = {{28{stage3_latency_three[15]}}, stage3_latency_three};
     wire signed [43:0] offset_a_wide = {{28{stage3_offset_a[15]}}, stage3_offset_a};
     wire signed [43:0] offset_b_wide = {{28{stage3_offset_b[15]}}, stage3_offset_b};
-    wire signed [43:0] half = 44'sd8388608;
-    reg  signed [43:0] twice_mean;
+    wire signed [43:0] accumulator_wide = $signed({19'd0, stage3_accumulator_read});
+    wire signed [43:0] target_wide = $signed({18'd0, stage3_settings[2:1], 24'd0});
+
+    // measured half an increment early, where the acquisition places the
+    // slot. Each case adds all of its terms in one sum, so that they form one
+    // adder tree rather than a chain.
+    localparam signed [43:0] CENTER = 44'sd25165824 - $signed({18'd0, NOMINAL[25:1]});
+    reg signed [43:0] error;
 
     always @(*) begin
         if (stage3_usable == 2'b11) begin
-            twice_mean = (offset_a_wide + offset_b_wide + 44'sd1) <<< 23;
+            error = (offset_a_wide <<< 23) + (offset_b_wide <<< 23) + CENTER - accumulator_wide - target_wide;
         end else if (stage3_usable[0]) begin
-            twice_mean = (offset_a_wide <<< 24) + half + correction;
+            error = (offset_a_wide <<< 24) + (five_wide <<< 12) - (three_wide <<< 5) + CENTER
+                  - accumulator_wide - target_wide;
         end else begin
-            twice_mean = (offset_b_wide <<< 24) + half - correction;
+            error = (offset_b_wide <<< 24) - (five_wide <<< 12) + (three_wide <<< 5) + CENTER
+                  - accumulator_wide - target_wide;
         end
     end
-
-    // measured half an increment early, where the acquisition places the slot
-    wire signed [43:0] position = twice_mean + 44'sd16777216 - $signed({19'd0, stage3_accumulator_read})
-                                  - $signed({19'd0, NOMINAL[25:1]});
-    wire signed [43:0] error = position - $signed({18'd0, stage3_settings[2:1], 24'd0});
 
     reg signed [43:0] stage4_error;
     reg               stage4_steer;
@@ -436,6 +474,19 @@ module psw_schedule (
     reg [24:0]        stage4_accumulator;
     reg [22:0]        stage4_settings;
     reg [6:0]         stage4_slot;
+    reg signed [17:0] stage4_limit;
+    reg signed [17:0] stage4_rate_high;
+    reg signed [17:0] stage4_rate_low;
+    reg signed [17:0] stage4_rate_below_low;
+    reg signed [17:0] stage4_rate_at_limit;
+    reg signed [17:0] stage4_rate_at_negative_limit;
+
+    // stage 3: the bounds of the rate step, which depend on registers only
+    wire signed [17:0] limit = $signed({3'd0, stage3_settings[22:11], 3'd0});
+    wire signed [17:0] slew = $signed({10'd0, stage3_settings[10:3]});
+    wire signed [17:0] rate_now = {{2{stage3_rate[15]}}, stage3_rate};
+    wire signed [17:0] rate_high = rate_now + slew;
+    wire signed [17:0] rate_low = rate_now - slew;
 
     always @(posedge core_clk) begin
         stage4_error <= error;
@@ -444,24 +495,52 @@ module psw_schedule (
         stage4_accumulator <= stage3_accumulator;
         stage4_settings <= stage3_settings;
         stage4_slot <= stage3_slot;
+        stage4_limit <= limit;
+        stage4_rate_high <= rate_high;
+        stage4_rate_low <= rate_low;
+        stage4_rate_below_low <= rate_low - 18'sd1;
+        stage4_rate_at_limit <= clamped(limit, rate_low, rate_high);
+        stage4_rate_at_negative_limit <= clamped(-limit, rate_low, rate_high);
     end
 
-    // stage 4: rate target and slew, the gain truncates towards zero
-    wire signed [43:0] error_magnitude = stage4_error[43] ? -stage4_error : stage4_error;
-    wire signed [43:0] goal_magnitude = error_magnitude >>> 13;
-    wire signed [17:0] limit = $signed({3'd0, stage4_settings[22:11], 3'd0});
-    wire signed [17:0] goal_limited_magnitude = (goal_magnitude > {{26{1'b0}}, limit}) ? limit : goal_magnitude[17:0];
-    wire signed [17:0] goal = stage4_error[43] ? -goal_limited_magnitude : goal_limited_magnitude;
-    wire signed [17:0] slew = $signed({10'd0, stage4_settings[10:3]});
-    wire signed [17:0] rate_now = {{2{stage4_rate[15]}}, stage4_rate};
-    wire signed [17:0] step_wanted = goal - rate_now;
-    wire signed [17:0] step = (step_wanted > slew) ? slew : ((step_wanted < -slew) ? -slew : step_wanted);
-    // the new rate lies between the old rate and the goal, so 16 bits hold it
+    // stage 4: the rate target is the error over 2^13, truncated towards zero
+    // and limited to the rate limit, and the new rate is that target limited
+    // to the slew around the old rate. The quotient is compared before its
+    // rounding increment, each bound both ways, so that no carry chain lies
+    // in series with the comparisons.
+    wire signed [30:0] quotient_floor = stage4_error[43:13];
+    wire               round_up = stage4_error[43] & (|stage4_error[12:0]);
+    wire signed [17:0] quotient = quotient_floor[17:0] + {17'd0, round_up};
+    wire               above_limit = round_up ? (quotient_floor >= widened(stage4_limit))
+                                              : (quotient_floor > widened(stage4_limit));
+    wire               below_limit = round_up ? (quotient_floor < widened(~stage4_limit))
+                                              : (quotient_floor < widened(-stage4_limit));
+    wire               above_high = round_up ? (quotient_floor >= widened(stage4_rate_high))
+                                             : (quotient_floor > widened(stage4_rate_high));
+    wire               below_low = round_up ? (quotient_floor < widened(stage4_rate_below_low))
+                                            : (quotient_floor < widened(stage4_rate_low));
+
+    // new rate lies between the old rate and the goal, so 16 bits hold it
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [17:0] rate_sum = rate_now + step;
+    reg  signed [17:0] rate_sum;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [15:0]        rate_next = rate_sum[15:0];
-    wire [15:0]        new_rate = stage4_steer ? rate_next : stage4_rate;
+
+    always @(*) begin
+        if (above_limit) begin
+            rate_sum = stage4_rate_at_limit;
+        end else if (below_limit) begin
+            rate_sum = stage4_rate_at_negative_limit;
+        end else if (above_high) begin
+            rate_sum = stage4_rate_high;
+        end else if (below_low) begin
+            rate_sum = stage4_rate_low;
+        end else begin
+            rate_sum = quotient;
+        end
+    end
+
+    wire [15:0] rate_next = rate_sum[15:0];
+    wire [15:0] new_rate = stage4_steer ? rate_next : stage4_rate;
 
     always @(posedge core_clk) begin
         stage5_slot <= stage4_slot;

@@ -64,12 +64,14 @@ module psw_write (
     reg         first_held;
     reg [6:0]   first_held_slot;
     reg [15:0]  first_held_seq;
-    reg [31:0]  first_held_latency;
+    reg [31:0]  first_held_send_time;
+    reg [31:0]  first_held_arrival_time;
     reg [511:0] first_held_payload;
     reg         second_held;
     reg [6:0]   second_held_slot;
     reg [15:0]  second_held_seq;
-    reg [31:0]  second_held_latency;
+    reg [31:0]  second_held_send_time;
+    reg [31:0]  second_held_arrival_time;
     reg [511:0] second_held_payload;
 
     always @(posedge core_clk) begin
@@ -103,14 +105,16 @@ module psw_write (
     always @(posedge first_clock) begin
         first_held_slot <= first_slot;
         first_held_seq <= first_seq;
-        first_held_latency <= first_arrival_time - first_send_time;
+        first_held_send_time <= first_send_time;
+        first_held_arrival_time <= first_arrival_time;
         first_held_payload <= first_payload;
     end
 
     always @(posedge second_clock) begin
         second_held_slot <= second_slot;
         second_held_seq <= second_seq;
-        second_held_latency <= second_arrival_time - second_send_time;
+        second_held_send_time <= second_send_time;
+        second_held_arrival_time <= second_arrival_time;
         second_held_payload <= second_payload;
     end
 
@@ -119,29 +123,63 @@ module psw_write (
     wire        check_link = ~phase[2];
     wire [6:0]  check_slot = phase[2] ? first_held_slot : second_held_slot;
     wire [15:0] check_seq = phase[2] ? first_held_seq : second_held_seq;
-    wire [31:0] check_difference = phase[2] ? first_held_latency : second_held_latency;
 
-    // latency saturated to 16 bits, negative differences read as zero
-    reg [15:0] check_latency;
-
-    always @(*) begin
-        if (check_difference[31]) begin
-            check_latency = 16'd0;
-        end else if (|check_difference[30:16]) begin
-            check_latency = 16'hffff;
-        end else begin
-            check_latency = check_difference[15:0];
+    // latency saturated to 16 bits, negative differences read as zero. The
+    // times are captured as they arrive and subtracted here, for each link
+    // ahead of the phase select, because the partition outputs leave too
+    // little of the cycle for a 32-bit subtraction.
+    function [15:0] latency_of;
+        input [31:0] arrival_time;
+        input [31:0] send_time;
+        reg   [16:0] low;
+        reg   [15:0] high_direct;
+        reg   [15:0] high_borrowed;
+        reg   [15:0] high;
+        begin
+            // upper half for either borrow, chosen by the lower half
+            low = {1'b0, arrival_time[15:0]} - {1'b0, send_time[15:0]};
+            high_direct = arrival_time[31:16] - send_time[31:16];
+            high_borrowed = arrival_time[31:16] + ~send_time[31:16];
+            high = low[16] ? high_borrowed : high_direct;
+            if (high[15]) begin
+                latency_of = 16'd0;
+            end else if (|high[14:0]) begin
+                latency_of = 16'hffff;
+            end else begin
+                latency_of = low[15:0];
+            end
         end
-    end
+    endfunction
+
+    wire [15:0] first_latency = latency_of(first_held_arrival_time, first_held_send_time);
+    wire [15:0] second_latency = latency_of(second_held_arrival_time, second_held_send_time);
+    wire [15:0] check_latency = phase[2] ? first_latency : second_latency;
 
     // window check
     wire [15:0] next_seq = merged_word[15:0];
     wire [15:0] high_seq = merged_word[31:16];
     wire        acquiring = merged_word[37];
-    wire [15:0] seq_offset = check_seq - next_seq;
+
+    // the window is found by equality with the cell's sequence and the three
+    // below it, which are ready before the state word, so that no subtraction
+    // of the merged word lies ahead of the update
+    wire [15:0] check_back1 = check_seq - 16'd1;
+    wire [15:0] check_back2 = check_seq - 16'd2;
+    wire [15:0] check_back3 = check_seq - 16'd3;
+    wire [3:0]  next_at = {next_seq == check_back3, next_seq == check_back2,
+                           next_seq == check_back1, next_seq == check_seq};
+    wire [2:0]  high_at = {high_seq == check_back3, high_seq == check_back2, high_seq == check_back1};
+    wire        in_window = |next_at;
+
+    // within the window the cell is later when high_seq lies behind next_seq
+    // or between next_seq and the cell
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] high_offset = high_seq - next_seq;
-    wire        in_window = (seq_offset[15:2] == 14'd0);
-    wire        later = high_offset[15] | (high_offset < seq_offset);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        high_between = (next_at[1] & high_at[0])
+                             | (next_at[2] & (high_at[0] | high_at[1]))
+                             | (next_at[3] & (|high_at));
+    wire        later = high_offset[15] | high_between;
     wire        accept = acquiring | in_window;
     wire        raise_high = acquiring | later;
     wire [3:0]  entry_bit = 4'b0001 << check_seq[1:0];
