@@ -29,7 +29,7 @@ that decided something is kept beside this table.
      - not run
      - 2414.7 (12,700 cells with taps)
    * - link-002
-     - this commit
+     - 1abd5b9
      - ``psw_link``, FIFO_DEPTH 14
      - placement
      - +45.2 (core), +221.6 (rx)
@@ -38,3 +38,43 @@ that decided something is kept beside this table.
      - not run
      - not run
      - 2531.1 (13,039 cells with taps)
+   * - top-001
+     - 8bbe826
+     - ``psw_top``, stand-in partition view
+     - placement
+     - -580.7 (core)
+     - -73.1
+     - not run
+     - not run
+     - not run
+     - 4,180 (30,255 cells)
+   * - top-004
+     - 3a93e0a
+     - ``psw_top``, stand-in partition view
+     - placement
+     - -159.4 (core)
+     - -3.8
+     - not run
+     - not run
+     - not run
+     - 30,613 cells
+   * - link-003
+     - 3a93e0a
+     - ``psw_link``, FIFO_DEPTH 14, prefix adders
+     - placement
+     - +29.7 (core), +223.1 (rx)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2535.5 (13,075 cells with taps)
+   * - top-005
+     - 3a93e0a
+     - ``psw_top``, partition abstract from link-003
+     - placement
+     - -118.4 (core), +463.9 (rx), +1447.2 (reg)
+     - -3.6
+     - not run
+     - not run
+     - not run
+     - 30,239 cells, 6,033 taps
