@@ -368,7 +368,7 @@ address returns zero.
    * - 0x020 + 4N
      - ``LINK_DROPS``
      - RO
-     - link N: bits 15:0 FIFO overflows, bits 31:16 cells outside the window
+     - link N: bits 15:0 FIFO overflows, bits 31:16 cells dropped by the window check (ahead of or behind the window, or behind the anchor of an acquisition)
    * - 0x400 + 8s
      - ``SLOT_CONFIG``
      - RW

@@ -157,19 +157,20 @@ in F.1, moved as the fault rule moves it in F.2.
    * - slot disabled
      - none, accumulator and rate adjustment kept
    * - a register write in F.1 enables the slot
-     - start of acquisition, accumulator cleared
+     - start of acquisition without anchor, accumulator cleared
    * - match with the output register or the retire queue
      - none, accumulator set to a + inc (limited to two less one LSB), rate
        loop steps
    * - slot acquiring
      - end of acquisition if both planes have reported, or one has and the
        accumulator reaches 8 with this turn, accumulator cleared. Otherwise
-       the accumulator counts the turn.
+       the accumulator counts the turn. With ``anchored`` set, a start point
+       behind ``next_seq`` is replaced by ``next_seq`` and a zero accumulator.
    * - match with the retry register
      - as a match, and the retry register issues the held read in F+1.1
        because the turn issues none
    * - next cell present on neither plane, ``outside`` set on a healthy plane
-     - start of acquisition, accumulator cleared
+     - start of acquisition with anchor, accumulator cleared
    * - otherwise
      - plane switch, then a read if the cell is present on the new active
        plane, or a skip if it is not, when the slot has a credit or its
@@ -257,7 +258,9 @@ order of entry. Up to two entries are enqueued at one edge.
      - as above
    * - start of acquisition
      - F+1.0 of the turn
-     - ``acquire`` = 1, ``reported`` = 0, ``outside`` = 0, ``present`` = 0
+     - ``acquire`` = 1, ``reported`` = 0, ``outside`` = 0, ``present`` = 0,
+       ``anchored`` = 1 for a start by ``outside`` and 0 for a start by an
+       enable
    * - end of acquisition
      - F+1.0 of the turn
      - ``next_seq`` = N, ``acquire`` = 0, ``reported`` = 0, ``present[e]`` = 0

@@ -396,11 +396,14 @@ next sequence, and the two copies are always written together.
      - this plane has delivered a cell since acquisition began
    * - 39
      - ``outside``
-     - the last arrival on this plane lay outside the window
+     - the last arrival on this plane lay ahead of the window
    * - 55:40
      - ``latency``
      - arrival time less send time of the last accepted cell, saturated to 16 bits
-   * - 63:56
+   * - 56
+     - ``anchored``
+     - the acquisition was started by ``outside`` and keeps ``next_seq`` as its anchor (same in both planes)
+   * - 63:57
      - reserved
      - written as zero
 
@@ -481,10 +484,20 @@ same cycle as the update and in the second link's case one cycle after it.
 While the slot is not acquiring, a cell with sequence q is accepted if
 (q - next_seq) mod 2^16 is 0 to 3. An accepted cell sets ``present[q[1:0]]``,
 raises ``high_seq`` to q if q is later (within the window), records the link
-and the latency, and clears ``outside``. A cell outside the window is dropped,
-sets ``outside`` and is counted for its link. While the slot is acquiring, a
-cell is always accepted and written. It sets its present bit, sets
-``high_seq`` to q, sets ``reported`` and records the link and the latency.
+and the latency, and clears ``outside``. A cell outside the window is dropped
+and counted for its link. It sets ``outside`` only if it lies ahead of the
+window, with (q - next_seq) mod 2^16 from 4 to 2^15 - 1. A cell behind the
+window is a late copy of a cell already played or skipped, and it leaves
+``outside`` unchanged, because an acquisition started by it could restart the
+slot behind cells already played.
+
+While the slot is acquiring, a cell is accepted and written unless
+``anchored`` is set and (q - next_seq) mod 2^16 is 2^15 or more. Such a cell
+lies behind the anchor and is dropped and counted like a cell outside the
+window. An accepted cell sets its present bit, sets ``reported`` and records
+the link and the latency. It sets ``high_seq`` to q if the plane had not
+reported yet, or if (q - high_seq) mod 2^16 is below 2^15, so that a copy
+delivered late by the plane's other link never moves ``high_seq`` back.
 A cell with the idle flag never reaches the top.
 
 Two links of one plane may deliver cells of the same slot. Both are handled in
@@ -514,11 +527,15 @@ At the turn, in this order:
 1. If the slot matches the cell in the output register or an entry of the retire
    queue, the turn does nothing. It keeps the credit in the accumulator and
    sets no pending flag.
-2. If the slot matches the retry register, the turn issues the held read in its
-   own read phase, spends no credit and clears the retry register.
-3. The active plane moves to the other plane if the other plane is healthy and
-   either the active plane is not healthy or the cell is present only on the
-   other plane. Otherwise it stays. The switch is not revertive.
+2. If the slot matches the retry register, also while the retry register
+   issues in the read phase before the turn, the turn counts it like a match
+   with the output register. It issues no read and keeps the credit, and the
+   retry register issues the held read by itself in the next read phase.
+3. The active plane moves to the other plane if the cell is present only on
+   the other plane, or if the other plane is healthy, the active plane is not,
+   and the cell is not present only on the active plane. Otherwise it stays.
+   The switch is not revertive. A link fault does not invalidate cells already
+   stored, so a cell that is present on either plane is always played.
 4. If the slot has a credit or its pending flag, the next cell is played. If it
    is present on the active plane, a read is issued in the turn's read phase
    and the pending flag is cleared. If it is present on neither plane, the
@@ -601,6 +618,15 @@ known, the start lies within half a cell of the center. At 0.8 us of skew the
 reference model's slot runs keep at least 52 ns from either edge of the window
 over eight turn phases. At a skew near zero the first sequence after
 acquisition may never have been stored, and it is then skipped as a slip.
+
+An acquisition started by ``outside`` sets ``anchored`` and keeps ``next_seq``
+as its anchor, because cells up to the anchor may already have been played.
+While it runs, a cell behind the anchor is dropped as the section on arrivals
+states. At its end ``next_seq`` is never set behind the anchor. If the integer
+part of X lies behind the anchor, (X - anchor) mod 2^16 being 2^15 or more,
+``next_seq`` stays at the anchor and the accumulator restarts at zero. An
+acquisition after a core reset or an enable clears ``anchored`` and has no
+anchor.
 
 Plane faults and the switchover bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,7 @@ class PlaneWord:
     reported: bool = False
     outside: bool = False
     latency: int = 0
+    anchored: bool = False
 
 
 @dataclass
@@ -97,14 +98,21 @@ class Slot:
         word = self.planes[plane]
         next_seq = word.next_seq
         if word.acquire:
+            # a cell behind the anchor of an acquisition started by outside
+            if word.anchored and offset(seq, next_seq) < 0:
+                self.outside[2 * plane + link] += 1
+                return False
             word.present[seq % ENTRIES] = True
-            word.high_seq = seq
+            if not word.reported or offset(seq, word.high_seq) >= 0:
+                word.high_seq = seq
             word.reported = True
             word.link = link
             word.latency = min(latency, SEQ_MOD - 1)
             return True
         if not in_window(seq, next_seq):
-            word.outside = True
+            # only a cell ahead of the window sets outside, a late copy does not
+            if offset(seq, next_seq) > 0:
+                word.outside = True
             self.outside[2 * plane + link] += 1
             return False
         word.present[seq % ENTRIES] = True
@@ -154,10 +162,11 @@ class Slot:
         config.rate_adjust += step
 
     # acquisition
-    def start_acquisition(self):
+    def start_acquisition(self, anchored=False):
         for word in self.planes:
             word.acquire = True
             word.reported = False
+            word.anchored = anchored
         self.config.accumulator = 0
 
     def acquire_turn(self):
@@ -177,6 +186,10 @@ class Slot:
         whole = start.numerator // start.denominator
         next_seq = (highs[0] + whole) % SEQ_MOD
         fraction = int((start - whole) * ONE)
+        anchor = self.planes[0].next_seq
+        if self.planes[0].anchored and offset(next_seq, anchor) < 0:
+            next_seq = anchor
+            fraction = 0
         for word in self.planes:
             for entry in range(ENTRIES):
                 implied = (word.high_seq - ((word.high_seq - entry) % ENTRIES)) % SEQ_MOD
@@ -200,7 +213,7 @@ class Slot:
         found = [self.present(p, plane_fault) for p in range(PLANES)]
         watched = any(self.planes[p].outside and healthy[p] for p in range(PLANES))
         if not any(found) and watched and not busy:
-            self.start_acquisition()
+            self.start_acquisition(anchored=True)
             return Turn("acquire")
 
         rate_read = config.rate_adjust
@@ -218,7 +231,9 @@ class Slot:
             return Turn("read", retry.seq, retry.plane, retry.rate_adjust, position, retry)
 
         other = 1 - self.active
-        if healthy[other] and (not healthy[self.active] or (found[other] and not found[self.active])):
+        only_other = found[other] and not found[self.active]
+        only_active = found[self.active] and not found[other]
+        if only_other or (healthy[other] and not healthy[self.active] and not only_active):
             self.active = other
             self.switches += 1
 
@@ -233,7 +248,6 @@ class Slot:
             read = Read(self.number, seq, tuple(found), self.active, rate_read)
             return Turn("read", seq, self.active, rate_read, position, read)
 
-        # a cell present only on a plane that is not healthy is skipped as well
         self.retire(seq)
         self.slips += 1
         return Turn("skip", seq, self.active, rate_read, position)

@@ -64,6 +64,7 @@ module psw_playout (
     localparam [1:0] KIND_RETIRE = 2'd0;
     localparam [1:0] KIND_START = 2'd1;
     localparam [1:0] KIND_END = 2'd2;
+    localparam [1:0] KIND_ANCHORED = 2'd3;
     localparam       DEPTH = 4;
 
     // output register fields beyond the ports
@@ -437,16 +438,17 @@ module psw_playout (
     // head write in phase 2
     wire [1:0]  head_kind = queue_kind[0];
     wire        head_end = (head_kind == KIND_END);
-    wire        head_start = (head_kind == KIND_START);
+    wire        head_anchored = (head_kind == KIND_ANCHORED);
+    wire        head_start = (head_kind == KIND_START) | head_anchored;
     wire        head_seq_write = ~head_start;
 
     assign queue_write = dequeue;
     assign queue_slot = queue_slot_entry[0];
-    assign queue_data = {26'd0, head_start, 21'd0, queue_seq[0]};
+    assign queue_data = {7'd0, head_anchored, 18'd0, head_start, 21'd0, queue_seq[0]};
     wire        head_flags = head_end | head_start;
 
-    assign queue_mask_a = {24'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_a[0], 16'd0, {16{head_seq_write}}};
-    assign queue_mask_b = {24'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_b[0], 16'd0, {16{head_seq_write}}};
+    assign queue_mask_a = {7'd0, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_a[0], 16'd0, {16{head_seq_write}}};
+    assign queue_mask_b = {7'd0, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_b[0], 16'd0, {16{head_seq_write}}};
 
     // turn match
     reg     queue_match;

@@ -59,6 +59,7 @@ module psw_schedule (
     localparam [1:0] KIND_RETIRE = 2'd0;
     localparam [1:0] KIND_START = 2'd1;
     localparam [1:0] KIND_END = 2'd2;
+    localparam [1:0] KIND_ANCHORED = 2'd3;
 
     localparam [2:0] ACTION_NONE = 3'd0;
     localparam [2:0] ACTION_READ = 3'd1;
@@ -202,6 +203,7 @@ module psw_schedule (
     reg        stage2_reported_b;
     reg        stage2_outside_a;
     reg        stage2_outside_b;
+    reg        stage2_anchored;
     reg [15:0] stage2_latency_a;
     reg [15:0] stage2_latency_b;
 
@@ -225,6 +227,7 @@ module psw_schedule (
         stage2_reported_b <= state_word_b[38];
         stage2_outside_a <= state_word_a[39];
         stage2_outside_b <= state_word_b[39];
+        stage2_anchored <= state_word_a[56];
         stage2_latency_a <= state_word_a[55:40];
         stage2_latency_b <= state_word_b[55:40];
     end
@@ -252,7 +255,9 @@ module psw_schedule (
     wire        healthy_other = active_now ? healthy_a : healthy_b;
     wire        found_active = active_now ? found_b : found_a;
     wire        found_other = active_now ? found_a : found_b;
-    wire        switch_plane = healthy_other & (~healthy_active | (found_other & ~found_active));
+    wire        only_other = found_other & ~found_active;
+    wire        only_active = found_active & ~found_other;
+    wire        switch_plane = only_other | (healthy_other & ~healthy_active & ~only_active);
     wire        new_active = active_now ^ switch_plane;
     wire        found_new = switch_plane ? found_other : found_active;
 
@@ -279,6 +284,15 @@ module psw_schedule (
     wire [15:0] acquired_seq = reported_both ? mean_seq : single_seq;
     wire        start_half = reported_both ? ~(stage2_high_a[0] ^ stage2_high_b[0]) : 1'b1;
     wire [24:0] acquired_accumulator = {1'b0, start_half, NOMINAL[23:1]};
+
+    // an acquisition started by outside never ends behind its anchor
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] anchor_offset = acquired_seq - stage2_next_seq;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        anchor_kept = stage2_anchored & anchor_offset[15];
+    wire [15:0] end_seq = anchor_kept ? stage2_next_seq : acquired_seq;
+    wire [24:0] end_accumulator = anchor_kept ? 25'd0 : acquired_accumulator;
+
     wire        watched = (stage2_outside_a & healthy_a) | (stage2_outside_b & healthy_b);
     wire        start_acquire = ~found_a & ~found_b & watched;
 
@@ -304,6 +318,7 @@ module psw_schedule (
     reg        steer;
     reg        switch_write;
     reg        clear_pending;
+    reg        anchor;
 
     always @(*) begin
         action = ACTION_NONE;
@@ -311,6 +326,7 @@ module psw_schedule (
         steer = 1'b0;
         switch_write = 1'b0;
         clear_pending = 1'b0;
+        anchor = 1'b0;
         if (!enable) begin
             action = ACTION_NONE;
         end else if (stage2_enable_rise) begin
@@ -322,7 +338,7 @@ module psw_schedule (
         end else if (stage2_acquire) begin
             if (acquire_end) begin
                 action = ACTION_END;
-                new_accumulator = acquired_accumulator;
+                new_accumulator = end_accumulator;
             end else begin
                 new_accumulator = acquire_count;
             end
@@ -332,6 +348,7 @@ module psw_schedule (
         end else if (start_acquire) begin
             action = ACTION_START;
             new_accumulator = 25'd0;
+            anchor = 1'b1;
         end else begin
             steer = 1'b1;
             switch_write = switch_plane;
@@ -356,6 +373,7 @@ module psw_schedule (
     reg        stage3_switch;
     reg        stage3_active;
     reg        stage3_clear_pending;
+    reg        stage3_anchor;
     reg [15:0] stage3_rate;
     reg [24:0] stage3_accumulator;
     reg [22:0] stage3_settings;
@@ -379,7 +397,8 @@ module psw_schedule (
         end
         stage3_slot <= stage2_slot;
         stage3_next_seq <= stage2_next_seq;
-        stage3_acquired_seq <= acquired_seq;
+        stage3_acquired_seq <= end_seq;
+        stage3_anchor <= anchor;
         stage3_high_a <= stage2_high_a;
         stage3_high_b <= stage2_high_b;
         stage3_found <= {found_b, found_a};
@@ -419,7 +438,7 @@ module psw_schedule (
     wire stage3_skip = (stage3_action == ACTION_SKIP);
 
     assign entry_valid = stage3_end | stage3_start | stage3_skip;
-    assign entry_kind = stage3_end ? KIND_END : (stage3_start ? KIND_START : KIND_RETIRE);
+    assign entry_kind = stage3_end ? KIND_END : (stage3_start ? (stage3_anchor ? KIND_ANCHORED : KIND_START) : KIND_RETIRE);
     assign entry_slot = stage3_slot;
     assign entry_seq = stage3_end ? stage3_acquired_seq : skip_seq;
     assign entry_discard_a = stage3_end ? discard_a : (stage3_start ? 4'b1111 : skip_bit);

@@ -23,7 +23,7 @@ module psw_write (
 
     output wire         arrival_read,
     output wire [6:0]   arrival_slot,
-    // only the sequences and the acquire flag decide an arrival
+    // only the sequences and the acquisition flags decide an arrival
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0]  merged_word,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -159,6 +159,8 @@ module psw_write (
     wire [15:0] next_seq = merged_word[15:0];
     wire [15:0] high_seq = merged_word[31:16];
     wire        acquiring = merged_word[37];
+    wire        reported = merged_word[38];
+    wire        anchored = merged_word[56];
 
     // the window is found by equality with the cell's sequence and the three
     // below it, which are ready before the state word, so that no subtraction
@@ -180,8 +182,19 @@ module psw_write (
                              | (next_at[2] & (high_at[0] | high_at[1]))
                              | (next_at[3] & (|high_at));
     wire        later = high_offset[15] | high_between;
-    wire        accept = acquiring | in_window;
-    wire        raise_high = acquiring | later;
+
+    // a late copy must not restart the slot behind cells already played, so
+    // only a cell ahead of the window sets outside, and an acquisition started
+    // by outside drops cells behind its anchor
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] next_offset = check_seq - next_seq;
+    wire [15:0] acquire_offset = check_seq - high_seq;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        behind = next_offset[15];
+    wire        acquire_later = ~reported | ~acquire_offset[15];
+    wire        accept = acquiring ? ~(anchored & behind) : in_window;
+    wire        raise_high = acquiring ? acquire_later : later;
+    wire        ahead = ~acquiring & ~in_window & ~behind;
     wire [3:0]  entry_bit = 4'b0001 << check_seq[1:0];
 
     reg [63:0] new_mask;
@@ -203,7 +216,7 @@ module psw_write (
             new_mask[55:40] = 16'hffff;
             new_data[55:40] = check_latency;
         end else begin
-            new_mask[39] = 1'b1;
+            new_mask[39] = ahead;
             new_data[39] = 1'b1;
         end
     end
