@@ -193,3 +193,46 @@ Second set of cases
      - A slot match sets no pending flag and the unspent credit stays in the
        accumulator. The pending flag marks only reads whose credit was spent.
      - top ``test=stalls``, reference model ``test_playout_and_slips``
+
+Cases found by the protocol models
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - A cell present only on the active plane, whose link has faulted, had
+       no turn rule, and the slot moved to the healthy plane that lacked it.
+     - moderate
+     - A link fault does not hide stored cells. The slot moves to the plane
+       that alone holds the next cell, or to a healthy plane when its own is
+       not healthy and the cell is not only on its own.
+     - Murphi model ``slot_protocol``; no directed bench case yet
+   * - M-2
+     - A late copy set ``outside``, the slot acquired from the other plane
+       alone and played a cell after a later one.
+     - serious
+     - Only a cell ahead of the window sets ``outside``. An acquisition that
+       it starts keeps ``next_seq`` as an anchor, drops cells behind it and
+       never ends behind it.
+     - Murphi model ``slot_protocol``; no directed bench case yet
+   * - M-3
+     - ``high_seq`` moved backwards during acquisition when a plane's two
+       links reordered cells.
+     - moderate
+     - While acquiring, ``high_seq`` moves only forward once the plane has
+       reported.
+     - Murphi model ``slot_protocol``
+   * - M-4
+     - A held read that had issued in F.1 was issued again by its slot's
+       turn, as the first wording of the turn's rules allowed.
+     - serious
+     - A match with the retry register counts like any match, and the retry
+       register issues by itself in the next read phase.
+     - Murphi model ``state_pipeline``, top ``test=stalls``
