@@ -78,3 +78,13 @@ that decided something is kept beside this table.
      - not run
      - not run
      - 30,239 cells, 6,033 taps
+   * - top-006
+     - bc01c66
+     - ``psw_top``, partition abstract from link-003
+     - placement
+     - -112.2 (core), +463.9 (rx), +1427.0 (reg)
+     - -3.2
+     - not run
+     - not run
+     - not run
+     - 31,566 cells, 6,033 taps

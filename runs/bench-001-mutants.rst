@@ -43,3 +43,9 @@ saturates, link 2 is reset alone, link 1 counts exactly seven bad cells after
 regaining SYNC, a short clock pause causes no switch, a turn's plane choice
 moves only its own slot, and an acquisition from plane B alone clears plane
 A's stale entries.
+
+After the retiming changes the draw moved and brought in a mutant of the
+negative rate limit (``-limit`` with one bit stuck), which survived because
+no run drove a slot to its negative limit. Slot 9 of ``test=registers`` now
+gets a target of three entries, which reads the slot as early, with a 32 LSB
+limit and a slew of 16, and the scoreboard's limit check then catches it.

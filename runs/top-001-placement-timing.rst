@@ -79,3 +79,10 @@ unplaced, so mostly wire from ``u_link3`` at the east end) and in
 ``u_write_a`` (-90 ps). Every other path is within 15 ps. The target of
 -47 ps is not yet met. Hold, the shift mode and the TT and FF corners were
 not analysed at placement.
+
+With the partition's own abstract in place of the stand-in (top-005, the same
+RTL as top-004) the top reads -118.4 ps and 36 failing endpoints. After the
+acquisition anchor was added (top-006) it reads -112.2 ps and 45 endpoints,
+still on the second link's latency in ``u_write_b``. The read path is at
++284.0 ps, the switchover path at +29.0 ps and the write path at +545.3 ps
+and +409.7 ps.

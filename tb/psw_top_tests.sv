@@ -737,11 +737,12 @@
     if (data[18] || data[16] || $signed(data[15:0]) > 2000 || $signed(data[15:0]) < -2000)
       fail($sformatf("SLOT_STATUS of slot 9 reads 0x%08x", data));
 
-    // tighter limits on slot 9
-    reg_write_word(slot_config_address(9), slot_config_word(1'b1, 2, 2, 4));
-    slew_lsb[9] = 2;
+    // tighter limits on slot 9, with a target of 3 entries that reads the
+    // slot as early, so its rate adjustment runs into the negative limit
+    reg_write_word(slot_config_address(9), slot_config_word(1'b1, 3, 16, 4));
+    slew_lsb[9] = 16;
     rate_limit_lsb[9] = 32;
-    expect_register(slot_config_address(9), 32'h7FFFFF, slot_config_word(1'b1, 2, 2, 4), "SLOT_CONFIG written");
+    expect_register(slot_config_address(9), 32'h7FFFFF, slot_config_word(1'b1, 3, 16, 4), "SLOT_CONFIG written");
 
     // plane state words of slot 11
     reg_read(plane_state_address(0, 11, 1'b0), low_a);
