@@ -64,14 +64,14 @@ module psw_write (
     reg         first_held;
     reg [6:0]   first_held_slot;
     reg [15:0]  first_held_seq;
-    reg [31:0]  first_held_send_time;
-    reg [31:0]  first_held_arrival_time;
+    reg [16:0]  first_held_low;
+    reg [15:0]  first_held_high;
     reg [511:0] first_held_payload;
     reg         second_held;
     reg [6:0]   second_held_slot;
     reg [15:0]  second_held_seq;
-    reg [31:0]  second_held_send_time;
-    reg [31:0]  second_held_arrival_time;
+    reg [16:0]  second_held_low;
+    reg [15:0]  second_held_high;
     reg [511:0] second_held_payload;
 
     always @(posedge core_clk) begin
@@ -105,16 +105,16 @@ module psw_write (
     always @(posedge first_clock) begin
         first_held_slot <= first_slot;
         first_held_seq <= first_seq;
-        first_held_send_time <= first_send_time;
-        first_held_arrival_time <= first_arrival_time;
+        first_held_low <= {1'b0, first_arrival_time[15:0]} - {1'b0, first_send_time[15:0]};
+        first_held_high <= first_arrival_time[31:16] - first_send_time[31:16];
         first_held_payload <= first_payload;
     end
 
     always @(posedge second_clock) begin
         second_held_slot <= second_slot;
         second_held_seq <= second_seq;
-        second_held_send_time <= second_send_time;
-        second_held_arrival_time <= second_arrival_time;
+        second_held_low <= {1'b0, second_arrival_time[15:0]} - {1'b0, second_send_time[15:0]};
+        second_held_high <= second_arrival_time[31:16] - second_send_time[31:16];
         second_held_payload <= second_payload;
     end
 
@@ -124,36 +124,18 @@ module psw_write (
     wire [6:0]  check_slot = phase[2] ? first_held_slot : second_held_slot;
     wire [15:0] check_seq = phase[2] ? first_held_seq : second_held_seq;
 
-    // latency saturated to 16 bits, negative differences read as zero. The
-    // times are captured as they arrive and subtracted here, for each link
-    // ahead of the phase select, because the partition outputs leave too
-    // little of the cycle for a 32-bit subtraction.
-    function [15:0] latency_of;
-        input [31:0] arrival_time;
-        input [31:0] send_time;
-        reg   [16:0] low;
-        reg   [15:0] high_direct;
-        reg   [15:0] high_borrowed;
-        reg   [15:0] high;
-        begin
-            // upper half for either borrow, chosen by the lower half
-            low = {1'b0, arrival_time[15:0]} - {1'b0, send_time[15:0]};
-            high_direct = arrival_time[31:16] - send_time[31:16];
-            high_borrowed = arrival_time[31:16] + ~send_time[31:16];
-            high = low[16] ? high_borrowed : high_direct;
-            if (high[15]) begin
-                latency_of = 16'd0;
-            end else if (|high[14:0]) begin
-                latency_of = 16'hffff;
-            end else begin
-                latency_of = low[15:0];
-            end
-        end
-    endfunction
-
-    wire [15:0] first_latency = latency_of(first_held_arrival_time, first_held_send_time);
-    wire [15:0] second_latency = latency_of(second_held_arrival_time, second_held_send_time);
-    wire [15:0] check_latency = phase[2] ? first_latency : second_latency;
+    // latency, arrival time less send time, saturated to 16 bits with negative
+    // differences read as zero. The halves are subtracted as the cell is
+    // taken, and the borrow of the lower half is applied here by tests on the
+    // upper difference alone, since this cycle has no room for a carry chain.
+    wire [16:0] check_low = phase[2] ? first_held_low : second_held_low;
+    wire [15:0] check_high = phase[2] ? first_held_high : second_held_high;
+    wire        borrow = check_low[16];
+    wire        high_rest = |check_high[14:0];
+    wire        high_rest_one = check_high[14:0] == 15'd1;
+    wire        negative = borrow ? ((check_high[15] & high_rest) | ~(check_high[15] | high_rest)) : check_high[15];
+    wire        saturated = ~negative & (borrow ? ~high_rest_one : high_rest);
+    wire [15:0] check_latency = negative ? 16'd0 : (saturated ? 16'hffff : check_low[15:0]);
 
     // window check
     wire [15:0] next_seq = merged_word[15:0];
