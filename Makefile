@@ -7,7 +7,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads 8
 SIGNOFF ?= signoff
 
-.PHONY: all model ci-link link-synth link-floorplan link-pdn link-place link-views link-check-floorplan test-check-floorplan FORCE
+.PHONY: all model ci-link link-synth link-floorplan link-pdn link-place link-cts link-global-route link-route link-final link-gds link-views link-check-floorplan test-check-floorplan FORCE
 
 all: link-place
 
@@ -55,13 +55,50 @@ $(LINK)/3_pdn.odb: $(LINK)/stamps/pdn
 $(LINK)/4_place.odb: $(LINK)/stamps/place
 	$(call stage,env $(LINK_ENV) $(OPENROAD) flow/place.tcl,4_place)
 
-# abstract and timing models for the top, one session for each corner
-LINK_VIEW_SOURCE ?= $(LINK)/4_place.odb
-LINK_VIEW_ENV = $(LINK_ENV) DATABASE=$(LINK_VIEW_SOURCE)
+# clock tree, routing and finishing; hold is repaired against the fast corner
+link-cts: $(LINK)/5_cts.odb
+link-global-route: $(LINK)/6_1_global_route.odb
+link-route: $(LINK)/6_2_route.odb
+link-final: $(LINK)/6_final.odb
+link-gds: $(LINK)/6_final.gds
+
+LINK_CLOSURE = $(LINK_CONFIG) flow/psw_link/closure.tcl
+$(LINK)/stamps/cts: $(LINK)/4_place.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/cts.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
+$(LINK)/stamps/global_route: $(LINK)/5_cts.odb flow/setup.tcl flow/global_route.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
+$(LINK)/stamps/detail_route: $(LINK)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl $(LINK_CLOSURE)
+$(LINK)/stamps/finish: $(LINK)/6_2_route.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
+$(LINK)/stamps/gds: $(LINK)/6_final.def scripts/def_to_gds.py
+
+$(LINK)/5_cts.odb: $(LINK)/stamps/cts
+	$(call stage,env $(LINK_ENV) CORNERS="SS FF" $(OPENROAD) flow/cts.tcl,5_cts)
+
+$(LINK)/6_1_global_route.odb: $(LINK)/stamps/global_route
+	$(call stage,env $(LINK_ENV) CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl,6_1_global_route)
+
+$(LINK)/6_2_route.odb: $(LINK)/stamps/detail_route
+	$(call stage,env $(LINK_ENV) $(OPENROAD) flow/detail_route.tcl,6_2_route)
+
+$(LINK)/6_final.odb $(LINK)/6_final.v $(LINK)/6_final.def $(LINK)/6_final.spef &: $(LINK)/stamps/finish
+	$(call stage,env $(LINK_ENV) $(OPENROAD) flow/finish.tcl,6_final)
+
+# the kit's layer map, with the LEFs named here in place of the map's own
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_CELL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_GDS = $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+def_to_gds = klayout -zz -r scripts/def_to_gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd def=$(1) -rd top=$(2) \
+  -rd lefs="$(3)" -rd gds="$(4)" -rd out=$(5) -rd allow_empty='$(6)'
+
+$(LINK)/6_final.gds: $(LINK)/stamps/gds
+	$(call stage,$(call def_to_gds,$(LINK)/6_final.def,psw_link,$(KIT_CELL_LEFS),$(KIT_CELL_GDS),$@.partial,^$$) && mv $@.partial $@,6_gds)
+
+# abstract and timing models for the top, one session for each corner, from
+# the routed partition with its extracted parasitics
+LINK_VIEW_SOURCE ?= $(LINK)/6_final.odb
+LINK_VIEW_ENV = $(LINK_ENV) DATABASE=$(LINK_VIEW_SOURCE) SPEF=$(LINK)/6_final.spef
 
 link-views: $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.typical.lib $(LINK)/psw_link.fast.lib
 
-$(LINK)/stamps/views: $(LINK_VIEW_SOURCE) flow/views.tcl $(LINK_CONFIG) constraints/psw_link.func.sdc
+$(LINK)/stamps/views: $(LINK_VIEW_SOURCE) $(LINK)/6_final.spef flow/setup.tcl flow/views.tcl $(LINK_CONFIG) constraints/psw_link.func.sdc
 
 $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib &: $(LINK)/stamps/views
 	$(call stage,env $(LINK_VIEW_ENV) CORNER=SS LIBERTY=$(LINK)/psw_link.slow.lib LEF=$(LINK)/psw_link.lef $(OPENROAD) flow/views.tcl,views_slow)
@@ -71,8 +108,6 @@ $(LINK)/psw_link.typical.lib: $(LINK)/stamps/views
 
 $(LINK)/psw_link.fast.lib: $(LINK)/stamps/views
 	$(call stage,env $(LINK_VIEW_ENV) CORNER=FF LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_fast)
-
-# clock tree, routing and ECO stages of the partition follow placement here
 
 # floorplan and scan targets on the placed partition
 link-check-floorplan: $(LINK)/4_place.odb
@@ -122,3 +157,14 @@ pictures: $(LINK)/4_place.odb $(TOP)/4_place.odb
 	  -rd width=900 -rd lefs="$(PICTURE_LEFS)"
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/top.def -rd out=doc/images/psw_top_placed.png \
 	  -rd width=1400 -rd lefs="$(PICTURE_LEFS) $(foreach sram,fakeram7_256x256 fakeregfile_128x64 fakeram7_128x64,$(KIT_LEF)/$(sram).lef)"
+
+# every level to GDS, the sign-off command on each, then the project's own
+# checks; every step runs, and the target fails when any of them failed
+.PHONY: signoff
+signoff:
+	failed=0; \
+	$(MAKE) handoff || failed=1; \
+	$(SIGNOFF) run $(LINK_SIGNOFF) --out build/signoff/psw_link || failed=1; \
+	$(SIGNOFF) run $(TOP_SIGNOFF) --out build/signoff/psw_top || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	test $$failed = 0

@@ -43,6 +43,20 @@ proc report_stage {stage} {
     puts $channel [format "%-10s %10.1f %10.1f %12.1f %9d" $clock $worst [expr {min($worst, 0.0)}] $tns $failing]
   }
 
+  # hold per clock, at the fastest corner loaded
+  puts $channel "\nhold, functional mode"
+  puts $channel [format "%-10s %10s %9s" clock worst_ps failing]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set worst ""
+    set failing 0
+    foreach end [find_timing_paths -path_group $clock -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+      incr failing [expr {$slack < 0}]
+    }
+    puts $channel [format "%-10s %10.1f %9d" $clock $worst $failing]
+  }
+
   # worst paths per clock
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     puts $channel "\nworst paths to $clock"

@@ -318,3 +318,108 @@ proc remove_dangling_drivers {} {
     }
   }
 }
+
+# read a chain order file as {index {clock in out names}}
+proc read_chains {order_file} {
+  set channel [open $order_file]
+  set chains {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) \d+$} $line -> index clock in_port out_port]} {
+      dict set chains $index [list $clock $in_port $out_port {}]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      dict with chains {
+        lset $index 3 [concat [lindex [set $index] 3] [list $name]]
+      }
+    }
+  }
+  close $channel
+  return $chains
+}
+
+# reorder each chain by the leaves of the built tree, leaves in serpentine
+# order and flops in serpentine order within a leaf, keeping each chain's
+# flops, its port buffers and each synchronizer pair
+proc scan_order_by_leaf {in_file out_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {int(2.7 * $dbu)}]
+  set chains [read_chains $in_file]
+  set channel [open $out_file w]
+  dict for {index chain} $chains {
+    lassign $chain clock in_port out_port names
+
+    # units: a flop, or a synchronizer pair that stays in order
+    set units {}
+    set skip 0
+    foreach name $names next [lrange $names 1 end] {
+      if {$skip} {
+        set skip 0
+        continue
+      }
+      set members [list $name]
+      if {$next ne ""} {
+        set source [source_register [iterm_net [$block findInst $next] D]]
+        if {$source ne "NULL" && [$source getName] eq $name} {
+          lappend members $next
+          set skip 1
+        }
+      }
+      set inst [$block findInst $name]
+      set leaf [net_driver [iterm_net $inst CLK]]
+      set leaf [expr {$leaf eq "NULL" ? "port" : [[$leaf getInst] getName]}]
+      dict lappend units $leaf [dict create members $members center [inst_center $inst]]
+    }
+
+    # leaves by the centre of their flops
+    set leaves {}
+    dict for {leaf leaf_units} $units {
+      set x 0
+      set y 0
+      foreach unit $leaf_units {
+        lassign [dict get $unit center] unit_x unit_y
+        incr x $unit_x
+        incr y $unit_y
+      }
+      set count [llength $leaf_units]
+      lappend leaves [dict create members $leaf center [list [expr {$x / $count}] [expr {$y / $count}]]]
+    }
+    set order {}
+    foreach leaf [serpentine $leaves $band] {
+      foreach unit [serpentine [dict get $units [dict get $leaf members]] $band] {
+        lappend order {*}[dict get $unit members]
+      }
+    }
+    if {[lsort $order] ne [lsort $names]} {
+      error "scan_order_by_leaf: chain $index lost flops"
+    }
+
+    # the port side nets stay, so that the port buffers keep their places
+    set first_net [iterm_net [$block findInst [lindex $names 0]] SI]
+    set out_net [[$block findBTerm $out_port] getNet]
+    set out_driver [[net_driver $out_net] getInst]
+    set previous $first_net
+    foreach name $order {
+      set inst [$block findInst $name]
+      set pin [$inst findITerm SI]
+      $pin disconnect
+      $pin connect $previous
+      set previous [iterm_net $inst QN]
+    }
+    if {[string match BUF* [[$out_driver getMaster] getName]]} {
+      set pin [$out_driver findITerm A]
+      $pin disconnect
+      $pin connect $previous
+    } else {
+      [$block findBTerm $out_port] disconnect
+      [$block findBTerm $out_port] connect $previous
+    }
+
+    puts $channel "chain $index $clock $in_port $out_port [llength $order]"
+    foreach name $order {
+      puts $channel "  $name"
+    }
+    puts "scan_order_by_leaf: chain $index on $clock, [llength $order] flops, [dict size $units] leaves"
+  }
+  close $channel
+  remove_dangling_drivers
+}

@@ -1,25 +1,13 @@
-set block_name $::env(BLOCK)
-set build $::env(BUILD)
-source flow/$block_name/config.tcl
-
-# kit views, one corner only
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach suffix {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
-}
-
-# a corner's set can come in two releases (FF SIMPLE_RVT), so only the
-# first is read, as the platform does
+# one corner a session, since with several loaded the fast view gets the
+# slow corner's clock-to-output
+set ::env(CORNERS) $::env(CORNER)
+source flow/setup.tcl
 set corner $::env(CORNER)
-source $platform/liberty_suppressions.tcl
-foreach vt $synth_vts {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
-  }
-}
 
+set ::clock_tree_built 1
 read_db $::env(DATABASE)
+source $platform/setRC.tcl
+read_spef $::env(SPEF)
 
 # functional constraints without the input drivers, since write_timing_model
 # counts a driving cell into every arc of the model
@@ -36,13 +24,10 @@ read_sdc $view_sdc
 # shift paths into the chains besides the functional ones
 unset_case_analysis [get_ports scan_en]
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
-
 write_timing_model -library_name ${top}_$corner -cell_name $top $::env(LIBERTY)
 
 # abstract with the pins and every layer up to M5 blocked
-if {[info exists ::env(LEF)]} {
+if {[info exists ::env(LEF)] && $block_name eq "psw_link"} {
   set lef $::env(LEF)
   write_abstract_lef -bloat_occupied_layers $lef
 
@@ -69,4 +54,9 @@ if {[info exists ::env(LEF)]} {
   set channel [open $lef w]
   puts -nonewline $channel [string replace $text {*}$obstruction $section]
   close $channel
+}
+
+# the top's abstract for the hand-off, as written
+if {[info exists ::env(LEF)] && $block_name ne "psw_link"} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }

@@ -1,4 +1,4 @@
-source flow/psw_top/setup.tcl
+source flow/setup.tcl
 source flow/scan.tcl
 
 read_verilog $build/1_synth.v

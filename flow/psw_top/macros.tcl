@@ -1,9 +1,12 @@
-source flow/setup.tcl
-
-# memories and partitions
+# memories and partitions; the memories have one view, which serves every
+# corner, and the partition has a timing view per corner beside the slow one
 foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
-  read_liberty $platform/lib/NLDM/$master.lib
 }
 read_lef $link_lef
-read_liberty $link_lib
+foreach corner $corners {
+  foreach master $sram_masters {
+    read_corner_liberty $corner $platform/lib/NLDM/$master.lib
+  }
+  read_corner_liberty $corner [string map [list .slow. .[dict get {SS slow TT typical FF fast} $corner].] $link_lib]
+}

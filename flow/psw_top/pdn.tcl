@@ -1,4 +1,4 @@
-source flow/psw_top/setup.tcl
+source flow/setup.tcl
 
 read_db $build/2_floorplan.odb
 

@@ -1,4 +1,4 @@
-source flow/psw_top/setup.tcl
+source flow/setup.tcl
 source flow/scan.tcl
 source flow/psw_top/scan.tcl
 source flow/report.tcl

@@ -6,7 +6,7 @@ TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.loa
 TOP_LINK_LEF ?= $(LINK)/psw_link.lef
 TOP_LINK_LIB ?= $(LINK)/psw_link.slow.lib
 TOP_ENV = BLOCK=psw_top BUILD=$(TOP) LINK_LEF=$(TOP_LINK_LEF) LINK_LIB=$(TOP_LINK_LIB)
-TOP_CONFIG = flow/psw_top/config.tcl flow/psw_top/setup.tcl
+TOP_CONFIG = flow/psw_top/config.tcl flow/psw_top/macros.tcl
 TOP_SDC = constraints/psw_top.func.sdc constraints/psw_top.shift.sdc
 TOP_SIGNOFF ?= signoff/psw_top.toml
 TOP_SRAM_LIBS = $(foreach sram,fakeram7_256x256 fakeregfile_128x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
@@ -48,3 +48,69 @@ $(TOP)/4_place.odb: $(TOP)/stamps/place
 # constraints in both modes on the synthesized netlist
 ci-top: $(TOP)/1_synth.v
 	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP)/1_synth.v --out $(TOP)/early
+
+# clock tree, routing and finishing, with the partition's routed views
+.PHONY: top-cts top-global-route top-route top-final top-gds
+top-cts: $(TOP)/5_cts.odb
+top-global-route: $(TOP)/6_1_global_route.odb
+top-route: $(TOP)/6_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+
+TOP_CLOSURE = $(TOP_CONFIG) flow/psw_top/closure.tcl
+TOP_LINK_VIEWS = $(TOP_LINK_LEF) $(TOP_LINK_LIB) $(subst .slow.,.typical.,$(TOP_LINK_LIB)) $(subst .slow.,.fast.,$(TOP_LINK_LIB))
+$(TOP)/stamps/cts: $(TOP)/4_place.odb $(TOP_LINK_VIEWS) flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/cts.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/global_route: $(TOP)/5_cts.odb flow/setup.tcl flow/global_route.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/detail_route: $(TOP)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl $(TOP_CLOSURE)
+$(TOP)/stamps/finish: $(TOP)/6_2_route.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/gds: $(TOP)/6_final.def $(LINK)/6_final.gds scripts/def_to_gds.py
+
+$(TOP)/5_cts.odb: $(TOP)/stamps/cts
+	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/cts.tcl,5_cts)
+
+$(TOP)/6_1_global_route.odb: $(TOP)/stamps/global_route
+	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl,6_1_global_route)
+
+$(TOP)/6_2_route.odb: $(TOP)/stamps/detail_route
+	$(call top_stage,env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl,6_2_route)
+
+$(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/stamps/finish
+	$(call top_stage,env $(TOP_ENV) $(OPENROAD) flow/finish.tcl,6_final)
+
+# the memories have no layout in the kit and stay empty cells
+TOP_MACRO_LEFS = $(foreach sram,fakeram7_256x256 fakeregfile_128x64 fakeram7_128x64,$(KIT)/lef/$(sram).lef) $(TOP_LINK_LEF)
+$(TOP)/6_final.gds: $(TOP)/stamps/gds
+	$(call top_stage,$(call def_to_gds,$(TOP)/6_final.def,psw_top,$(KIT_CELL_LEFS) $(TOP_MACRO_LEFS),$(KIT_CELL_GDS) $(LINK)/6_final.gds,$@.partial,^fake) && mv $@.partial $@,6_gds)
+
+# the top's own timing views and abstract, one session for each corner
+TOP_VIEW_ENV = $(TOP_ENV) DATABASE=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef
+.PHONY: top-views
+top-views: $(TOP)/psw_top.lef $(TOP)/psw_top.slow.lib $(TOP)/psw_top.typical.lib $(TOP)/psw_top.fast.lib
+
+$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/setup.tcl flow/views.tcl $(TOP_CONFIG) constraints/psw_top.func.sdc
+
+$(TOP)/psw_top.lef $(TOP)/psw_top.slow.lib &: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) CORNER=SS LIBERTY=$(TOP)/psw_top.slow.lib LEF=$(TOP)/psw_top.lef $(OPENROAD) flow/views.tcl,views_slow)
+
+$(TOP)/psw_top.typical.lib: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) CORNER=TT LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_typical)
+
+$(TOP)/psw_top.fast.lib: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) CORNER=FF LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_fast)
+
+# hand-off views of both levels in one folder each
+HANDOFF ?= build/handoff
+.PHONY: handoff
+handoff: link-gds link-views top-gds top-views
+	mkdir -p $(HANDOFF)/psw_link $(HANDOFF)/psw_top
+	cp $(LINK)/6_final.gds $(HANDOFF)/psw_link/psw_link.gds
+	cp $(LINK)/6_final.v $(HANDOFF)/psw_link/psw_link.v
+	cp $(LINK)/6_final.spef $(HANDOFF)/psw_link/psw_link.spef
+	cp $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.typical.lib $(LINK)/psw_link.fast.lib $(HANDOFF)/psw_link/
+	cp $(LINK)/5_scan_chains.txt $(HANDOFF)/psw_link/psw_link.scan_chains.txt
+	cp $(TOP)/6_final.gds $(HANDOFF)/psw_top/psw_top.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/psw_top/psw_top.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/psw_top/psw_top.spef
+	cp $(TOP)/psw_top.lef $(TOP)/psw_top.slow.lib $(TOP)/psw_top.typical.lib $(TOP)/psw_top.fast.lib $(HANDOFF)/psw_top/
+	cp $(TOP)/5_scan_chains.txt $(HANDOFF)/psw_top/psw_top.scan_chains.txt
+	cp $(TOP_SDC) $(HANDOFF)/psw_top/

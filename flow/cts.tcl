@@ -1,0 +1,44 @@
+source flow/setup.tcl
+source flow/$block_name/closure.tcl
+source flow/scan.tcl
+source flow/clock.tcl
+source flow/report.tcl
+
+load_stage $build/4_place.odb
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# the trees run on the upper clock layer, whose resistance is well below the
+# platform's mean clock wire
+set_wire_rc -clock -layer [lindex $clock_layers end]
+set memory_clocks [detach_memory_clocks $memory_masters]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+attach_memory_clocks $memory_clocks
+set_propagated_clock [all_clocks]
+repair_clock_nets
+
+# chains follow the leaves of the tree
+scan_order_by_leaf $build/4_scan_chains.txt $build/5_scan_chains.txt
+
+# port budgets count from the built tree from here on
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+detailed_placement
+save_stage $build/5_1_tree.odb
+report_stage 5_1_tree
+
+# setup first, then hold at the fast corner with a margin for the flat view
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage $build/5_cts.odb
+report_stage 5_cts

@@ -1,0 +1,38 @@
+source flow/setup.tcl
+source flow/$block_name/closure.tcl
+source flow/report.tcl
+
+set ::clock_tree_built 1
+load_stage $build/5_cts.odb
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# the lower layers carry the cells' pins and the rails, so they keep less of
+# their tracks for routing
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/6_1_congestion.rpt -verbose
+
+# port budgets again, now from the routed clock wires
+estimate_parasitics -global_routing
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+
+# repairs on the routed estimate, each followed by an incremental route of
+# the nets that it moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+save_stage $build/6_1_global_route.odb
+report_stage 6_1_global_route

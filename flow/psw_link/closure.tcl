@@ -1,0 +1,12 @@
+# clock tree
+set memory_masters {}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_margin 15
+set hold_buffer_percent 8
+
+# routing
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
