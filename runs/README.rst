@@ -88,3 +88,13 @@ that decided something is kept beside this table.
      - not run
      - not run
      - 31,566 cells, 6,033 taps
+   * - top-007
+     - 1c0bcbb
+     - ``psw_top``, partition abstract from link-003
+     - placement
+     - -3.0 (core), +463.9 (rx), +1455.6 (reg)
+     - -0.02
+     - +18.6 (ideal clocks)
+     - not run
+     - not run
+     - 30,803 cells, 6,033 taps
