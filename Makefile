@@ -64,7 +64,7 @@ link-gds: $(LINK)/6_final.gds
 
 LINK_CLOSURE = $(LINK_CONFIG) flow/psw_link/closure.tcl
 $(LINK)/stamps/cts: $(LINK)/4_place.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/cts.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
-$(LINK)/stamps/global_route: $(LINK)/5_cts.odb flow/setup.tcl flow/global_route.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
+$(LINK)/stamps/global_route: $(LINK)/5_cts.odb flow/setup.tcl flow/clock.tcl flow/global_route.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
 $(LINK)/stamps/detail_route: $(LINK)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl $(LINK_CLOSURE)
 $(LINK)/stamps/finish: $(LINK)/6_2_route.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
 $(LINK)/stamps/gds: $(LINK)/6_final.def scripts/def_to_gds.py
@@ -89,7 +89,7 @@ def_to_gds = klayout -zz -r scripts/def_to_gds.py -rd tech=$(KIT)/KLayout/asap7.
   -rd lefs="$(3)" -rd gds="$(4)" -rd out=$(5) -rd allow_empty='$(6)'
 
 $(LINK)/6_final.gds: $(LINK)/stamps/gds
-	$(call stage,$(call def_to_gds,$(LINK)/6_final.def,psw_link,$(KIT_CELL_LEFS),$(KIT_CELL_GDS),$@.partial,^$$) && mv $@.partial $@,6_gds)
+	$(call stage,$(call def_to_gds,$(LINK)/6_final.def,psw_link,$(KIT_CELL_LEFS),$(KIT_CELL_GDS),$@.partial.gds,^$$) && mv $@.partial.gds $@,6_gds)
 
 # abstract and timing models for the top, one session for each corner, from
 # the routed partition with its extracted parasitics
@@ -140,6 +140,9 @@ FORCE:
 # top level
 include flow/psw_top/top.mk
 
+# the project's own checks of what the sign-off command does not judge
+include flow/checks.mk
+
 # landing checks, as CI runs them
 .PHONY: ci
 ci:
@@ -166,5 +169,5 @@ signoff:
 	$(MAKE) handoff || failed=1; \
 	$(SIGNOFF) run $(LINK_SIGNOFF) --out build/signoff/psw_link || failed=1; \
 	$(SIGNOFF) run $(TOP_SIGNOFF) --out build/signoff/psw_top || failed=1; \
-	$(MAKE) own-checks || failed=1; \
+	$(MAKE) checks || failed=1; \
 	test $$failed = 0

@@ -42,3 +42,9 @@ set_input_delay {*}[at_mean_arrival scan_clk] 0 [get_ports {rx_rst_n core_rst_n}
 set_max_delay -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}] $scan_period
 # no hold relation exists for an asynchronous assertion
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
+
+# synchronizers
+# scan_en holds every flip-flop on its chain input, so a synchronizer's first
+# stage never samples its functional input from the other domain in this
+# mode; that input is bounded as a crossing in the functional mode
+set_false_path -hold -to [get_pins *sync_stage1*/D]

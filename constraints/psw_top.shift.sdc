@@ -45,3 +45,9 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $data_outputs
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}] $scan_period
 # no hold relation exists for an asynchronous assertion
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
+
+# synchronizers
+# scan_en holds every flip-flop on its chain input, so a synchronizer's first
+# stage never samples its functional input from the other domain in this
+# mode; that input is bounded as a crossing in the functional mode
+set_false_path -hold -to [get_pins *sync_stage1*/D]

@@ -15,7 +15,7 @@ set_wire_rc -clock -layer [lindex $clock_layers end]
 set memory_clocks [detach_memory_clocks $memory_masters]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-attach_memory_clocks $memory_clocks
+attach_memory_clocks $memory_clocks [lindex $cts_buffers end]
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
@@ -34,7 +34,7 @@ report_stage 5_1_tree
 # setup first, then hold at the fast corner with a margin for the flat view
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

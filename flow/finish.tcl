@@ -5,8 +5,15 @@ source flow/report.tcl
 set ::clock_tree_built 1
 load_stage $build/6_2_route.odb
 
-# filler and decoupling cells in the gaps, which hold no signal metal
-filler_placement $fill_cells
+# filler and decoupling cells in the gaps, which hold no signal metal, in
+# each threshold voltage, since a gap takes a filler of its neighbours' implant
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/$block_name/closure.tcl
+source flow/clock.tcl
 source flow/report.tcl
 
 set ::clock_tree_built 1
@@ -28,7 +29,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

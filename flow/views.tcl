@@ -7,7 +7,11 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 read_db $::env(DATABASE)
 source $platform/setRC.tcl
-read_spef $::env(SPEF)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -global_routing
+}
 
 # functional constraints without the input drivers, since write_timing_model
 # counts a driving cell into every arc of the model

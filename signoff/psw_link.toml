@@ -79,3 +79,27 @@ top = "psw_link_tb"
 files = ["tb/psw_link_tb.sv"]
 defines = ["PSW_FIFO_DEPTH=12"]
 plusargs = ["+test=normal", "+test=overflow"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["heartbeat", "in_sync", "lock", "overflow_toggle", "u_fifo.flush_ack", "u_fifo.flush_busy", "u_fifo.flush_request", "u_fifo.read_gray", "u_fifo.u_read_sync.data_in"]
+reason = "two-flop synchronizers: the FIFO's Gray pointers, the flush request and acknowledge with its busy flag, and the monitor's heartbeat, sync state, lock and overflow toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.sync_stage1", "u_rx_reset_sync.sync_stage2"]
+reason = "asserted asynchronously and released through the rx domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+reason = "asserted asynchronously and released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry_data"]
+to = ["read_end", "read_good", "read_start", "read_word"]
+reason = "FIFO words, read only from entries that the synchronized write pointer shows written"

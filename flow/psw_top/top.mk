@@ -60,7 +60,7 @@ top-gds: $(TOP)/6_final.gds
 TOP_CLOSURE = $(TOP_CONFIG) flow/psw_top/closure.tcl
 TOP_LINK_VIEWS = $(TOP_LINK_LEF) $(TOP_LINK_LIB) $(subst .slow.,.typical.,$(TOP_LINK_LIB)) $(subst .slow.,.fast.,$(TOP_LINK_LIB))
 $(TOP)/stamps/cts: $(TOP)/4_place.odb $(TOP_LINK_VIEWS) flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/cts.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
-$(TOP)/stamps/global_route: $(TOP)/5_cts.odb flow/setup.tcl flow/global_route.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/global_route: $(TOP)/5_cts.odb flow/setup.tcl flow/clock.tcl flow/global_route.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/detail_route: $(TOP)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl $(TOP_CLOSURE)
 $(TOP)/stamps/finish: $(TOP)/6_2_route.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/gds: $(TOP)/6_final.def $(LINK)/6_final.gds scripts/def_to_gds.py
@@ -80,7 +80,7 @@ $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.spef &: $(
 # the memories have no layout in the kit and stay empty cells
 TOP_MACRO_LEFS = $(foreach sram,fakeram7_256x256 fakeregfile_128x64 fakeram7_128x64,$(KIT)/lef/$(sram).lef) $(TOP_LINK_LEF)
 $(TOP)/6_final.gds: $(TOP)/stamps/gds
-	$(call top_stage,$(call def_to_gds,$(TOP)/6_final.def,psw_top,$(KIT_CELL_LEFS) $(TOP_MACRO_LEFS),$(KIT_CELL_GDS) $(LINK)/6_final.gds,$@.partial,^fake) && mv $@.partial $@,6_gds)
+	$(call top_stage,$(call def_to_gds,$(TOP)/6_final.def,psw_top,$(KIT_CELL_LEFS) $(TOP_MACRO_LEFS),$(KIT_CELL_GDS) $(LINK)/6_final.gds,$@.partial.gds,^fake) && mv $@.partial.gds $@,6_gds)
 
 # the top's own timing views and abstract, one session for each corner
 TOP_VIEW_ENV = $(TOP_ENV) DATABASE=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef

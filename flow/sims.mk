@@ -1,0 +1,68 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
+SIMS ?= build/sims
+SIM_THREADS ?= 4
+SIM_OPENROAD = openroad -exit -no_init -threads $(SIM_THREADS)
+
+.PHONY: scan-shift scan-shift-link scan-shift-top test-scan-shift four-state test-four-state FORCE
+
+# scan shift on the final netlists, or on netlists written from the placed
+# databases until the final ones exist. The databases are read as they stand
+# and are not rebuilt from here. The clock tree stage orders the chains again,
+# so a final netlist goes with the chain file of that stage.
+scan_final = $(wildcard build/$(1)/6_final.v)
+SCAN_LINK_NETLIST ?= $(if $(call scan_final,psw_link),build/psw_link/6_final.v,$(SIMS)/psw_link.4_place.v)
+SCAN_LINK_CHAINS ?= $(if $(call scan_final,psw_link),build/psw_link/5_scan_chains.txt,build/psw_link/4_scan_chains.txt)
+SCAN_TOP_NETLIST ?= $(if $(call scan_final,psw_top),build/psw_top/6_final.v,$(SIMS)/psw_top.4_place.v)
+SCAN_TOP_CHAINS ?= $(if $(call scan_final,psw_top),build/psw_top/5_scan_chains.txt,build/psw_top/4_scan_chains.txt)
+
+$(SIMS)/%.4_place.v: FORCE
+	mkdir -p $(SIMS)
+	test -f build/$*/4_place.odb || { echo "no placed database of $*"; exit 1; }
+	env DATABASE=build/$*/4_place.odb NETLIST=$@ $(SIM_OPENROAD) scripts/scan_netlist.tcl > $(SIMS)/$*.netlist.log 2>&1
+
+scan-shift: scan-shift-link scan-shift-top
+
+scan-shift-link: $(SCAN_LINK_NETLIST)
+	env THREADS=$(SIM_THREADS) SCAN_OUT=$(SIMS)/scan_psw_link \
+	  bash scripts/scan_shift.sh psw_link $(SCAN_LINK_NETLIST) $(SCAN_LINK_CHAINS)
+
+# the top with the partition's netlist in each of its four places
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LINK_NETLIST)
+	env THREADS=$(SIM_THREADS) SCAN_OUT=$(SIMS)/scan_psw_top \
+	  bash scripts/scan_shift.sh psw_top $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_LINK_NETLIST) $(SCAN_LINK_CHAINS)
+
+# a partition netlist with one flop cut out of chain 2 must fail the shift
+SCAN_TEST = $(SIMS)/test_scan_shift
+test-scan-shift: $(SCAN_LINK_NETLIST)
+	mkdir -p $(SCAN_TEST)
+	python3 tests/scan_break.py $(SCAN_LINK_NETLIST) $(SCAN_LINK_CHAINS) 2 350 $(SCAN_TEST)/psw_link.broken.v
+	if env THREADS=$(SIM_THREADS) SCAN_OUT=$(SCAN_TEST)/run bash scripts/scan_shift.sh psw_link \
+	  $(SCAN_TEST)/psw_link.broken.v $(SCAN_LINK_CHAINS) > $(SCAN_TEST)/run.log 2>&1; then \
+	  echo "scan shift passed a broken chain"; exit 1; fi
+	grep -q '^SCAN FAIL chain 2: ' $(SCAN_TEST)/run.log || { echo "the simulation missed the broken chain 2"; exit 1; }
+	for chain in 0 1 3; do \
+	  grep -q "^SCAN chain $$chain: " $(SCAN_TEST)/run.log || { echo "chain $$chain failed as well"; exit 1; }; done
+	grep '^SCAN' $(SCAN_TEST)/run.log
+	echo "scan shift caught the broken chain"
+
+# four-state simulation of the RTL from reset, the partition alone and the top
+four-state:
+	env FOUR_STATE_OUT=$(SIMS)/four_state_psw_link bash scripts/four_state.sh psw_link
+	env FOUR_STATE_OUT=$(SIMS)/four_state_psw_top bash scripts/four_state.sh psw_top
+
+# a domain left out of reset must show unknown control outputs at both levels
+FOUR_STATE_TEST = $(SIMS)/test_four_state
+test-four-state:
+	mkdir -p $(FOUR_STATE_TEST)
+	for level in psw_link psw_top; do \
+	  if env FOUR_STATE_OUT=$(FOUR_STATE_TEST)/$$level bash scripts/four_state.sh $$level plant \
+	    > $(FOUR_STATE_TEST)/$$level.log 2>&1; then \
+	    echo "four-state simulation of $$level passed with a reset left out"; exit 1; fi; \
+	  grep -q '^FOUR STATE FAIL .* unknown at core cycle' $(FOUR_STATE_TEST)/$$level.log \
+	    || { echo "$$level failed without an unknown control output"; exit 1; }; \
+	  grep -m 3 '^FOUR STATE FAIL' $(FOUR_STATE_TEST)/$$level.log; done
+	echo "four-state simulation caught the reset left out at both levels"
+
+FORCE:
