@@ -142,6 +142,7 @@ include flow/psw_top/top.mk
 
 # the project's own checks of what the sign-off command does not judge
 include flow/checks.mk
+include flow/sims.mk
 
 # landing checks, as CI runs them
 .PHONY: ci
@@ -170,4 +171,5 @@ signoff:
 	$(SIGNOFF) run $(LINK_SIGNOFF) --out build/signoff/psw_link || failed=1; \
 	$(SIGNOFF) run $(TOP_SIGNOFF) --out build/signoff/psw_top || failed=1; \
 	$(MAKE) checks || failed=1; \
+	$(MAKE) scan-shift four-state || failed=1; \
 	test $$failed = 0

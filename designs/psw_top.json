@@ -114,7 +114,8 @@
       "+test=switchover",
       "+test=resets",
       "+test=links",
-      "+test=registers"
+      "+test=registers",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

@@ -213,7 +213,9 @@ Cases found by the protocol models
      - A link fault does not hide stored cells. The slot moves to the plane
        that alone holds the next cell, or to a healthy plane when its own is
        not healthy and the cell is not only on its own.
-     - Murphi model ``slot_protocol``; no directed bench case yet
+     - Murphi model ``slot_protocol``; top bench ``test=protocol`` (slot 40:
+       plane B loses one cell, link 0 fails after the cell before it is
+       played, and the cell is still played from plane A)
    * - M-2
      - A late copy set ``outside``, the slot acquired from the other plane
        alone and played a cell after a later one.
@@ -221,7 +223,9 @@ Cases found by the protocol models
      - Only a cell ahead of the window sets ``outside``. An acquisition that
        it starts keeps ``next_seq`` as an anchor, drops cells behind it and
        never ends behind it.
-     - Murphi model ``slot_protocol``; no directed bench case yet
+     - Murphi model ``slot_protocol``; top bench ``test=protocol`` (slot 21:
+       a late copy sets no ``outside``, a later jump starts an anchored
+       acquisition, and a copy from behind the anchor is dropped)
    * - M-3
      - ``high_seq`` moved backwards during acquisition when a plane's two
        links reordered cells.

@@ -38,6 +38,26 @@
   // copies that may legitimately be lost, by plane, slot and sequence
   logic [16:0] risk_seq [2][SLOTS][64];
 
+  // sequences skipped on both planes from one cell of a slot on, as if the
+  // fabric had lost them before the planes split
+  int unsigned jump_from [SLOTS];
+  logic [15:0] jump_size [SLOTS];
+
+  // one chosen cell of one plane, lost or held back
+  typedef struct {
+    int plane;
+    int slot;
+    logic [15:0] seq;
+    bit hold;
+  } chosen_cell_t;
+  chosen_cell_t chosen_cells [$];
+
+  // a held cell leaves its link once the run sets its release time
+  bit held_valid [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [639:0] held_bits [4];
+  real held_release_ns [4];
+  int held_sent [4] = '{0, 0, 0, 0};
+
   function automatic logic [31:0] crc32(input logic [607:0] bytes);
     logic [31:0] crc;
     logic feedback;
@@ -108,6 +128,29 @@
     return risk_seq[plane][slot][seq[5:0]] == {1'b1, seq};
   endfunction
 
+  // sequence of a slot's cell number, after any jump
+  function automatic logic [15:0] sequence_of(input int slot, input int unsigned number);
+    return seq_base[slot] + 16'(number) + (number >= jump_from[slot] ? jump_size[slot] : 16'd0);
+  endfunction
+
+  // a cell of this plane, slot and sequence is lost, or held until released
+  task automatic lose_cell(input int plane, input int slot, input logic [15:0] seq);
+    chosen_cells.push_back('{plane, slot, seq, 1'b0});
+    mark_risk(plane, slot, seq);
+  endtask
+
+  task automatic hold_cell(input int plane, input int slot, input logic [15:0] seq);
+    chosen_cells.push_back('{plane, slot, seq, 1'b1});
+    mark_risk(plane, slot, seq);
+  endtask
+
+  function automatic logic [639:0] idle_cell();
+    logic [639:0] cell_bits;
+    cell_bits = build_cell(1'b1, 0, 16'd0, 32'd0, 512'd0);
+    cell_bits[639:632] = 8'h80;
+    return cell_bits;
+  endfunction
+
   function automatic real origin_ns(input int n, input int unsigned index);
     return traffic_start_ns + index * SPACING_NS + (n % 2) * SPACING_NS / 2.0;
   endfunction
@@ -128,7 +171,8 @@
     return 1'b0;
   endfunction
 
-  // next cell of link n: the oldest cell due, else an idle cell
+  // next cell of link n: a held cell whose time has come, the oldest cell
+  // due, or an idle cell
   function automatic logic [639:0] next_link_cell(input int n);
     int plane;
     int slot;
@@ -138,10 +182,15 @@
     real origin;
     logic [639:0] cell_bits;
     plane = n / 2;
+    if (held_valid[n] && $realtime >= held_release_ns[n]) begin
+      held_valid[n] = 1'b0;
+      held_sent[n]++;
+      return held_bits[n];
+    end
     origin = origin_ns(n, next_index[n]);
     if (traffic_on && origin + plane_delay_ns[plane] <= $realtime) begin
       slot = 2 * (next_index[n] % 64) + n % 2;
-      seq = seq_base[slot] + 16'(next_index[n] / 64);
+      seq = sequence_of(slot, next_index[n] / 64);
       send_time = 32'($rtoi(origin));
       if (slot == early_send_slot && plane == early_send_plane)
         send_time -= early_send_ns;
@@ -152,6 +201,16 @@
       wire_send_time[n][slot] = send_time;
       if (link_impaired(n))
         mark_risk(plane, slot, seq);
+      foreach (chosen_cells[k])
+        if (chosen_cells[k].plane == plane && chosen_cells[k].slot == slot && chosen_cells[k].seq == seq) begin
+          if (chosen_cells[k].hold) begin
+            held_valid[n] = 1'b1;
+            held_bits[n] = cell_bits;
+            held_release_ns[n] = 1.0e12;
+          end
+          chosen_cells.delete(k);
+          return idle_cell();
+        end
       corrupt = corrupt_next(n);
       if (slot == corrupt_slot[n]) begin
         corrupt = 1'b1;
@@ -165,8 +224,7 @@
       end
       return cell_bits;
     end
-    cell_bits = build_cell(1'b1, 0, 16'd0, 32'd0, 512'd0);
-    cell_bits[639:632] = 8'h80;
+    cell_bits = idle_cell();
     if (corrupt_next(n)) begin
       cell_bits[100] = ~cell_bits[100];
       bad_crc_sent[n]++;
@@ -196,6 +254,8 @@
   task automatic start_traffic(input real skew_ns, input bit random_sequence);
     for (int s = 0; s < SLOTS; s++) begin
       seq_base[s] = random_sequence ? 16'($urandom) : 16'(s * 7);
+      jump_from[s] = 32'hFFFFFFFF;
+      jump_size[s] = 16'd0;
       for (int k = 0; k < 64; k++) begin
         risk_seq[0][s][k] = 17'd0;
         risk_seq[1][s][k] = 17'd0;

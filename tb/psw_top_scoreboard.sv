@@ -21,6 +21,11 @@
   longint rate_sum = 0;
   longint rate_count = 0;
 
+  // the plane that one chosen cell was taken from, -1 until it is taken
+  int watch_slot = -1;
+  logic [15:0] watch_seq = 16'd0;
+  int watch_plane = -1;
+
   // plane checks
   int forbidden_plane = -1;
   longint forbidden_from = 0;
@@ -94,13 +99,20 @@
   function automatic bit was_sent(input int slot, input logic [15:0] seq);
     int unsigned count;
     int unsigned sent;
+    int number;
     sent = 0;
     for (int plane = 0; plane < 2; plane++) begin
       count = (next_index[2 * plane + slot % 2] + 63 - slot / 2) / 64;
       if (count > sent)
         sent = count;
     end
-    return int'(16'(seq - seq_base[slot])) < sent;
+    number = int'(16'(seq - seq_base[slot]));
+    if (jump_size[slot] != 16'd0 && number >= int'(jump_from[slot])) begin
+      if (number < int'(jump_from[slot]) + int'(jump_size[slot]))
+        return 1'b0;
+      number -= int'(jump_size[slot]);
+    end
+    return number < int'(sent);
   endfunction
 
   task automatic check_taken();
@@ -123,6 +135,8 @@
     end
     taken_from[plane]++;
     slot_outputs[slot]++;
+    if (slot == watch_slot && seq == watch_seq)
+      watch_plane = plane;
     last_plane[slot] = plane;
     if (out_data !== payload_of(plane, slot, seq))
       fail($sformatf("payload of slot %0d sequence 0x%04x differs from the cell sent", slot, seq));

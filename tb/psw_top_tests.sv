@@ -798,6 +798,175 @@
     wait_ns(4000.0);
   endtask
 
+  // cells of a slot that link n has sent so far
+  function automatic int cells_sent(input int n, input int slot);
+    return int'((next_index[n] + 63 - slot / 2) / 64);
+  endfunction
+
+  // a cell that only its active plane holds is played from that plane after
+  // the plane's link faults, and the slot moves to the healthy plane after it
+  task automatic link_fault_keeps_cell();
+    int slot;
+    logic [15:0] seq;
+    logic [31:0] status;
+    string planes;
+    bit moved;
+    real limit_ns;
+    slot = 40;
+    if (last_plane[slot] != 0)
+      fail($sformatf("slot %0d plays from plane %0d before the link fault, plane A expected", slot, last_plane[slot]));
+    seq = sequence_of(slot, cells_sent(0, slot) + 2);
+    lose_cell(1, slot, seq);
+    watch_slot = slot;
+    watch_seq = seq;
+    watch_plane = -1;
+
+    // link 0 fails after the cell before it was played, so the turn that
+    // plays the cell is the first to see the fault
+    limit_ns = $realtime + 4000.0;
+    while (!(have_last[slot] && last_seq[slot] == seq - 16'd1) && $realtime < limit_ns)
+      @(posedge core_clk);
+    lane_down[0] = 2'b11;
+
+    // each read of SLOT_STATUS is answered by the slot's next turn, so four
+    // reads see four turns in a row. A slot that has moved to plane B stays there.
+    planes = "";
+    moved = 1'b0;
+    for (int turn = 0; turn < 4; turn++) begin
+      reg_read(slot_status_address(slot), status);
+      planes = {planes, status[16] ? "B" : "A"};
+      if (moved && !status[16])
+        fail($sformatf("slot %0d went back to plane A, turns saw %s", slot, planes));
+      moved |= status[16];
+    end
+    $display("active plane of slot %0d in the four turns after the link fault: %s", slot, planes);
+    wait_ns(500.0);
+    lane_down[0] = 2'b00;
+    impair_end(0);
+    $display("FIGURE link_fault_cell_plane %0d", watch_plane);
+    if ($realtime >= limit_ns)
+      fail($sformatf("slot %0d did not reach sequence 0x%04x in time", slot, seq - 16'd1));
+    if (watch_plane != 0)
+      fail($sformatf("slot %0d sequence 0x%04x, held only by plane A when link 0 failed, %0s", slot, seq,
+                     watch_plane < 0 ? "was not played" : "came from plane B"));
+    if (last_plane[slot] != 1)
+      fail($sformatf("slot %0d still plays from plane A after link 0 failed", slot));
+    watch_slot = -1;
+  endtask
+
+  // a copy that plane B delivers after its cell was played is dropped without
+  // setting outside. A jump of both planes then starts an acquisition anchored
+  // at the first sequence never sent, and a late copy from behind the anchor
+  // that arrives while it runs is dropped as well.
+  localparam int JUMP = 6;
+
+  task automatic late_copy_and_reacquisition();
+    int slot;
+    int number;
+    int polls;
+    int released;
+    logic [15:0] late_seq;
+    logic [15:0] previous;
+    logic [15:0] anchor;
+    logic [31:0] high_b;
+    logic [31:0] status;
+    real limit_ns;
+    counters_t at_start;
+    counters_t after_late;
+    counters_t at_end;
+    slot = 21;
+    read_counters(at_start);
+
+    // a late copy while the slot plays normally
+    late_seq = sequence_of(slot, cells_sent(1, slot) + 2);
+    hold_cell(1, slot, late_seq);
+    limit_ns = $realtime + 4000.0;
+    while (!(have_last[slot] && int'(16'(last_seq[slot] - late_seq)) < 16'h8000) && $realtime < limit_ns)
+      @(posedge core_clk);
+
+    // released just after a regular copy, so the next one is a cell period away
+    previous = wire_seq[3][slot];
+    while (wire_seq[3][slot] === previous && $realtime < limit_ns)
+      @(posedge core_clk);
+    released = held_sent[3];
+    held_release_ns[3] = $realtime;
+    while (held_sent[3] == released && $realtime < limit_ns)
+      @(posedge core_clk);
+    wait_ns(100.0);
+    reg_read(plane_state_address(1, slot, 1'b1), high_b);
+    reg_read(slot_status_address(slot), status);
+    read_counters(after_late);
+    if ($realtime >= limit_ns)
+      fail($sformatf("late copy of slot %0d sequence 0x%04x not sent in time", slot, late_seq));
+    if (high_b[7])
+      fail($sformatf("a late copy of slot %0d set outside on plane B, PLANE_B_HIGH 0x%08x", slot, high_b));
+    if (status[18])
+      fail($sformatf("a late copy started an acquisition of slot %0d", slot));
+    if (field_delta(after_late.drops[3], at_start.drops[3], 1'b1) != 1)
+      fail($sformatf("link 3 dropped %0d cells by the window for one late copy",
+                     field_delta(after_late.drops[3], at_start.drops[3], 1'b1)));
+
+    // a jump on both planes, plane B's first new cells lost so that the
+    // acquisition waits for it, and a copy from behind the anchor held back
+    number = cells_sent(1, slot) + 10;
+    anchor = sequence_of(slot, number);
+    jump_from[slot] = number;
+    jump_size[slot] = 16'(JUMP);
+    hold_cell(1, slot, sequence_of(slot, number - 8));
+    for (int k = 0; k < 5; k++)
+      lose_cell(1, slot, sequence_of(slot, number + k));
+
+    // never sent, and the new cells that the acquisition passes over
+    for (int k = 0; k < JUMP + 8; k++) begin
+      mark_risk(0, slot, anchor + 16'(k));
+      mark_risk(1, slot, anchor + 16'(k));
+    end
+
+    limit_ns = $realtime + 8000.0;
+    while (!(have_last[slot] && last_seq[slot] == anchor - 16'd1) && $realtime < limit_ns)
+      @(posedge core_clk);
+    polls = 0;
+    status = 32'd0;
+    while (!status[18] && polls < 8) begin
+      reg_read(slot_status_address(slot), status);
+      polls++;
+    end
+    if (!status[18])
+      fail($sformatf("slot %0d did not acquire after its sequence jumped to 0x%04x", slot, anchor + 16'(JUMP)));
+    released = held_sent[3];
+    held_release_ns[3] = $realtime;
+    while (held_sent[3] == released && $realtime < limit_ns)
+      @(posedge core_clk);
+    reg_read(slot_status_address(slot), status);
+    if (!status[18])
+      fail($sformatf("the copy from behind the anchor reached slot %0d after its acquisition", slot));
+    wait_ns(2500.0);
+    read_counters(at_end);
+    $display("FIGURE reacquired_at %0d", int'(16'(last_seq[slot] - anchor)));
+    if (field_delta(at_end.drops[3], after_late.drops[3], 1'b1) != 1)
+      fail($sformatf("link 3 dropped %0d cells by the window for one copy behind the anchor",
+                     field_delta(at_end.drops[3], after_late.drops[3], 1'b1)));
+    if (int'(16'(last_seq[slot] - anchor)) < JUMP || int'(16'(last_seq[slot] - anchor)) >= 16'h8000)
+      fail($sformatf("slot %0d last played 0x%04x, not from the sequences after the jump to 0x%04x", slot,
+                     last_seq[slot], anchor + 16'(JUMP)));
+  endtask
+
+  // the acquisition bound is checked by other runs, so this one only waits
+  // until both slots play
+  task automatic test_protocol();
+    real limit_ns;
+    ready_mode = 0;
+    skew_ns = 200.0;
+    power_up();
+    start_traffic(skew_ns, 1'b0);
+    limit_ns = $realtime + acquisition_bound_ns(skew_ns);
+    while (!(have_last[21] && have_last[40]) && $realtime < limit_ns)
+      @(posedge core_clk);
+    wait_ns(500.0);
+    link_fault_keeps_cell();
+    late_copy_and_reacquisition();
+  endtask
+
   task automatic run_test();
     void'($value$plusargs("skew_ns=%f", skew_ns));
     case (test_name)
@@ -811,6 +980,7 @@
       "resets": test_resets();
       "links": test_links();
       "registers": test_registers();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
