@@ -524,8 +524,9 @@ delivered the slot on plane p (its ``link`` field) has no ``link_fault``.
 
 At the turn, in this order:
 
-1. If the slot matches the cell in the output register or an entry of the retire
-   queue, the turn does nothing. It keeps the credit in the accumulator and
+1. If the slot matches the cell in the output register, the taken register
+   (a cell taken in the cycle before, not yet in the retire queue) or an entry
+   of the retire queue, the turn does nothing. It keeps the credit in the accumulator and
    sets no pending flag.
 2. If the slot matches the retry register, also while the retry register
    issues in the read phase before the turn, the turn counts it like a match
@@ -537,9 +538,9 @@ At the turn, in this order:
    The switch is not revertive. A link fault does not invalidate cells already
    stored, so a cell that is present on either plane is always played.
 4. If the slot has a credit or its pending flag, the next cell is played. If it
-   is present on the active plane, a read is issued in the turn's read phase
-   and the pending flag is cleared. If it is present on neither plane, the
-   sequence is skipped and counted as a slip. A credit is spent (the
+   is present on the active plane, a read is issued in the turn's read phase.
+   If it is present on neither plane, the sequence is skipped and counted as a
+   slip. Either way the pending flag is cleared. A credit is spent (the
    accumulator loses one) unless the pending flag paid for the cell.
 
 A read carries the slot, the sequence, both planes' present bits as found at

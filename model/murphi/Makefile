@@ -1,14 +1,14 @@
 BUILD := ../../build/model
 LIMIT := 300
-RUMUR_FLAGS := --set-capacity 2000000000 --pack-state off --value-type int16_t
+THREADS := 4
+RUMUR_FLAGS := --set-capacity 2000000000 --pack-state off --value-type int16_t --threads $(THREADS)
 
-threads_slot_protocol := 4
-threads_state_pipeline := 8
-
-models := slot_protocol state_pipeline
+models := slot_protocol state_pipeline state_pipeline_others state_pipeline_drain
+planted_models := slot_protocol_planted state_pipeline_planted state_pipeline_taken_planted \
+                  state_pipeline_depth_planted state_pipeline_drain_planted
 
 .PRECIOUS: $(BUILD)/%.m
-.PHONY: all planted $(models) $(models:%=%_planted)
+.PHONY: all planted $(models) $(planted_models)
 
 all: $(models)
 
@@ -19,15 +19,27 @@ $(models): %: $(BUILD)/%
 	grep -q "exit 0" $(BUILD)/$*.log
 
 $(BUILD)/%: $(BUILD)/%.m
-	rumur $(RUMUR_FLAGS) --threads $(or $(threads_$(*:_planted=)),4) --output $@.c $<
+	rumur $(RUMUR_FLAGS) --output $@.c $<
 	cc -std=c11 -O2 -mcx16 -o $@ $@.c -lpthread
 
 $(BUILD)/%.m: %.m
 	mkdir -p $(BUILD)
 	cp $< $@
 
+# slot 0 between other slots, which fill the output, retry and queue
+$(BUILD)/state_pipeline_others.m: state_pipeline.m
+	mkdir -p $(BUILD)
+	sed 's/^  OTHER_SLOTS: false;/  OTHER_SLOTS: true;/' $< > $@
+
+# liveness on a smaller state space, because its final pass runs on one thread
+drain := s/^  DRAIN: false;/  DRAIN: true;/; s/^  AHEAD: 3;/  AHEAD: 2;/
+
+$(BUILD)/state_pipeline_drain.m: state_pipeline.m
+	mkdir -p $(BUILD)
+	sed '$(drain)' $< > $@
+
 # each model must find the error planted in its copy
-planted: $(models:%=%_planted)
+planted: $(planted_models)
 
 $(BUILD)/slot_protocol_planted.m: slot_protocol.m
 	mkdir -p $(BUILD)
@@ -37,7 +49,19 @@ $(BUILD)/state_pipeline_planted.m: state_pipeline.m
 	mkdir -p $(BUILD)
 	sed 's/^  MATCH_QUEUE: true;/  MATCH_QUEUE: false;/' $< > $@
 
-$(models:%=%_planted): %: $(BUILD)/%
+$(BUILD)/state_pipeline_taken_planted.m: state_pipeline.m
+	mkdir -p $(BUILD)
+	sed 's/^  MATCH_TAKEN: true;/  MATCH_TAKEN: false;/' $< > $@
+
+$(BUILD)/state_pipeline_depth_planted.m: state_pipeline.m
+	mkdir -p $(BUILD)
+	sed 's/^  OTHER_SLOTS: false;/  OTHER_SLOTS: true;/; s/^  QUEUE_DEPTH: 4;/  QUEUE_DEPTH: 3;/' $< > $@
+
+$(BUILD)/state_pipeline_drain_planted.m: state_pipeline.m
+	mkdir -p $(BUILD)
+	sed '$(drain); s/^  HELD_ISSUE: true;/  HELD_ISSUE: false;/' $< > $@
+
+$(planted_models): %: $(BUILD)/%
 	timeout $(LIMIT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 ; echo "exit $$?" >> $(BUILD)/$*.log
-	grep -A 2 "error trace for" $(BUILD)/$*.log
+	grep -A 2 "error trace for" $(BUILD)/$*.log || grep "violated" $(BUILD)/$*.log
 	grep -q "error(s) found" $(BUILD)/$*.log

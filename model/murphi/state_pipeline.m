@@ -1,4 +1,4 @@
--- plane state pipeline of two slots, cycle by cycle
+-- plane state pipeline, cycle by cycle
 
 const
   MODULUS: 8;
@@ -8,15 +8,22 @@ const
   SECOND_LINK_B: false;
   BYPASS: true;
   MATCH_QUEUE: true;
+  MATCH_TAKEN: true;
+  HELD_ISSUE: true;
   FAULTY_PLANES: 1;
   PLANE_B_TRAFFIC: false;
   SLOT1_AHEAD: 1;
   SLOT1_LOSS: false;
   SLOT1_SECOND_LINK: false;
+  OTHER_SLOTS: false;
+  OTHER: 2;
+  DRAIN: false;
 
 type
   seq_t: 0..MODULUS-1;
   slot_t: 0..1;
+  -- the two slots followed, or any other slot
+  any_slot_t: 0..2;
   plane_t: 0..1;
   link_t: 0..1;
   entry_t: 0..WINDOW-1;
@@ -35,7 +42,7 @@ type
   write_kind_t: enum { NONE, SET_PRESENT, RETIRE };
   write_t: record
     kind: write_kind_t;
-    slot: slot_t;
+    slot: any_slot_t;
     seq: seq_t;
   end;
 
@@ -48,61 +55,68 @@ type
     accept: boolean;
   end;
 
-  decision_kind_t: enum { NO_TURN, NOTHING, READ, HELD_READ, SKIP };
+  decision_kind_t: enum { NO_TURN, NOTHING, READ, SKIP };
   turn_t: record
     valid: boolean;
-    slot: slot_t;
+    slot: any_slot_t;
     word: array [plane_t] of word_t;
-    matched_output: boolean;
-    matched_retry: boolean;
-    retry_seq: seq_t;
-    retry_present: bits_t;
+    matched: boolean;
     active: plane_t;
     pending: boolean;
   end;
   decision_t: record
     kind: decision_kind_t;
-    slot: slot_t;
+    slot: any_slot_t;
     seq: seq_t;
     present: bits_t;
+    switched: boolean;
     active: plane_t;
+    clear_pending: boolean;
   end;
 
-  source_kind_t: enum { TURN, HELD, REREAD };
+  -- read descriptor and retry register
+  read_t: record
+    valid: boolean;
+    slot: any_slot_t;
+    seq: seq_t;
+    present: bits_t;
+  end;
+
+  source_kind_t: enum { NORMAL, REREAD };
   data_t: record
     valid: boolean;
     source: source_kind_t;
-    slot: slot_t;
+    slot: any_slot_t;
     seq: seq_t;
     present: bits_t;
-    active: plane_t;
-    data: array [plane_t] of seq_t;
-  end;
-
-  held_t: record
-    valid: boolean;
-    slot: slot_t;
-    seq: seq_t;
-    present: bits_t;
+    plane_select: plane_t;
+    -- the entry read holds the read's sequence
+    fresh: array [plane_t] of boolean;
   end;
 
   output_t: record
     valid: boolean;
-    slot: slot_t;
+    slot: any_slot_t;
     seq: seq_t;
     plane: plane_t;
     present: bits_t;
-    data: seq_t;
+    stale: boolean;
+  end;
+
+  taken_t: record
+    valid: boolean;
+    slot: any_slot_t;
+    seq: seq_t;
   end;
 
   entry_record_t: record
-    slot: slot_t;
+    slot: any_slot_t;
     seq: seq_t;
   end;
 
 var
   phase: phase_t;
-  turn_slot: slot_t;
+  turn_slot: any_slot_t;
   plane_fault: bits_t;
 
   -- memories
@@ -111,17 +125,18 @@ var
   last_write: array [plane_t] of write_t;
 
   -- flops of the playout
-  active: array [slot_t] of plane_t;
+  active: array [any_slot_t] of plane_t;
   pending: array [slot_t] of boolean;
 
   -- pipeline registers
   arrival: array [plane_t] of array [link_t] of arrival_t;
   turn: turn_t;
   decision: decision_t;
-  descriptor: decision_t;
+  descriptor: read_t;
   read_data: data_t;
-  retry: held_t;
+  retry: read_t;
   output: output_t;
+  taken: taken_t;
   queue: array [queue_t] of entry_record_t;
   queued: count_t;
 
@@ -200,7 +215,7 @@ begin
   if decision.kind = READ & decision.slot = s & entry_of(decision.seq) = e then
     return true;
   endif;
-  if (descriptor.kind = READ | descriptor.kind = HELD_READ) & descriptor.slot = s & entry_of(descriptor.seq) = e then
+  if descriptor.valid & descriptor.slot = s & entry_of(descriptor.seq) = e then
     return true;
   endif;
   if read_data.valid & read_data.slot = s & entry_of(read_data.seq) = e then
@@ -230,45 +245,100 @@ begin
   return referenced(s, entry_of(q));
 end;
 
-procedure enqueue(s: slot_t; q: seq_t);
+-- another slot's sequence is left undefined
+procedure copy_seq(var target: seq_t; var origin: seq_t);
+begin
+  if isundefined(origin) then
+    undefine target;
+  else
+    target := origin;
+  endif;
+end;
+
+procedure enqueue(s: any_slot_t; var q: seq_t);
 begin
   if queued = QUEUE_DEPTH then
     error "retire queue overflow";
   endif;
   queue[queued].slot := s;
-  queue[queued].seq := q;
+  copy_seq(queue[queued].seq, q);
   queued := queued + 1;
+end;
+
+-- the cell leaving the output register waits one cycle before its retire
+procedure leave();
+begin
+  if taken.valid then
+    error "taken register busy";
+  endif;
+  taken.valid := true;
+  taken.slot := output.slot;
+  copy_seq(taken.seq, output.seq);
+  undefine output;
+  output.valid := false;
+end;
+
+procedure retire_taken();
+begin
+  if taken.valid then
+    enqueue(taken.slot, taken.seq);
+  endif;
+  undefine taken;
+  taken.valid := false;
 end;
 
 -- a cell is taken at every edge with out_valid and out_ready high
 procedure take();
 var d: seq_t;
 begin
-  d := distance(output.seq, last_out[output.slot]);
-  if d = 0 then
-    error "order: cell output twice";
+  if output.slot != OTHER then
+    d := distance(output.seq, last_out[output.slot]);
+    if d = 0 then
+      error "order: cell output twice";
+    endif;
+    if d > AHEAD then
+      error "order: cell output out of order";
+    endif;
+    last_out[output.slot] := output.seq;
   endif;
-  if d > AHEAD then
-    error "order: cell output out of order";
-  endif;
-  if output.data != output.seq then
-    error "data: stale cell output";
-  endif;
-  last_out[output.slot] := output.seq;
-  enqueue(output.slot, output.seq);
-  undefine output;
-  output.valid := false;
+  leave();
 end;
 
+function moved(p: plane_t): boolean;
+begin
+  return plane_fault[p] & !plane_fault[other(p)];
+end;
+
+function output_faulted(): boolean;
+begin
+  return output.valid & moved(output.plane);
+end;
+
+-- a fault seen while the cell waits is kept until its re-read
+procedure hold_or_take(out_ready: boolean; marked: boolean);
+begin
+  if output.valid & marked then
+    output.stale := true;
+  endif;
+  if output.valid & out_ready then
+    take();
+  endif;
+end;
+
+-- another slot's write is seen by no read of the two slots
 procedure state_write(p: plane_t; w: write_t);
 begin
-  if w.kind = RETIRE & state[p][w.slot].next_seq != w.seq then
-    error "retire of a sequence that is not next";
+  if w.kind != NONE & w.slot = OTHER then
+    last_write[p] := no_write();
+  else
+    if w.kind = RETIRE & state[p][w.slot].next_seq != w.seq then
+      error "retire of a sequence that is not next";
+    endif;
+    if w.kind != NONE then
+      state[p][w.slot] := apply(state[p][w.slot], w, w.slot);
+    endif;
+    last_write[p] := w;
   endif;
-  if w.kind != NONE then
-    state[p][w.slot] := apply(state[p][w.slot], w, w.slot);
-  endif;
-  last_write[p] := w;
 end;
 
 procedure buffer_write(p: plane_t; a: arrival_t);
@@ -320,8 +390,28 @@ begin
   source[s][p] := (source[s][p] + 1) % MODULUS;
 end;
 
+-- the calendar alternates slot 0 with slot 1 or with other slots
+function following(t: any_slot_t): any_slot_t;
+begin
+  if !OTHER_SLOTS then
+    return 1 - t;
+  elsif t = OTHER then
+    return 0;
+  else
+    return OTHER;
+  endif;
+end;
+
+function in_calendar(s: slot_t): boolean;
+begin
+  return s = 0 | !OTHER_SLOTS;
+end;
+
 function can_send(s: slot_t; p: plane_t): boolean;
 begin
+  if !in_calendar(s) then
+    return false;
+  endif;
   if s = 1 then
     return traffic(s, p) & distance(source[s][p], last_out[s]) <= SLOT1_AHEAD;
   endif;
@@ -358,26 +448,24 @@ begin
     for p: plane_t do
       shift(turn.word[p].next_seq);
     endfor;
-    shift(turn.retry_seq);
   endif;
   if decision.kind != NO_TURN & decision.slot = s then
     shift(decision.seq);
   endif;
-  if descriptor.kind != NO_TURN & descriptor.slot = s then
+  if descriptor.valid & descriptor.slot = s then
     shift(descriptor.seq);
   endif;
   if read_data.valid & read_data.slot = s then
     shift(read_data.seq);
-    for p: plane_t do
-      shift(read_data.data[p]);
-    endfor;
   endif;
   if retry.valid & retry.slot = s then
     shift(retry.seq);
   endif;
   if output.valid & output.slot = s then
     shift(output.seq);
-    shift(output.data);
+  endif;
+  if taken.valid & taken.slot = s then
+    shift(taken.seq);
   endif;
   for i: queue_t do
     if i < queued & queue[i].slot = s then
@@ -404,8 +492,8 @@ end;
 
 procedure force_move();
 begin
-  for s: slot_t do
-    if plane_fault[active[s]] & !plane_fault[other(active[s])] then
+  for s: any_slot_t do
+    if moved(active[s]) & (s != OTHER | OTHER_SLOTS) then
       active[s] := other(active[s]);
     endif;
   endfor;
@@ -416,114 +504,132 @@ begin
   return word.present[e] & !plane_fault[p];
 end;
 
--- buffer read of phase 1: re-read, turn read, held read in that order
-procedure buffer_read();
+-- buffer read of phase 1: re-read, held read, turn read in that order
+function buffer_read(): boolean;
 var
   e: entry_t;
-  p: plane_t;
+  reread: boolean;
+  deferred: boolean;
 begin
+  reread := output_faulted() | output.valid & output.stale;
+  deferred := HELD_ISSUE & descriptor.valid & retry.valid & !reread;
   undefine read_data;
   read_data.valid := false;
 
-  if output.valid & plane_fault[output.plane] & !plane_fault[other(output.plane)] then
+  if reread then
     read_data.valid := true;
     read_data.source := REREAD;
     read_data.slot := output.slot;
-    read_data.seq := output.seq;
+    copy_seq(read_data.seq, output.seq);
     read_data.present := output.present;
-    read_data.active := other(output.plane);
-    if descriptor.kind = READ then
+    read_data.plane_select := other(output.plane);
+    output.stale := false;
+    if descriptor.valid & descriptor.slot != OTHER then
       pending[descriptor.slot] := true;
     endif;
-  elsif descriptor.kind = READ | descriptor.kind = HELD_READ then
+  elsif HELD_ISSUE & retry.valid then
     read_data.valid := true;
-    read_data.source := TURN;
-    read_data.slot := descriptor.slot;
-    read_data.seq := descriptor.seq;
-    read_data.present := descriptor.present;
-    if descriptor.kind = HELD_READ then
-      undefine retry;
-      retry.valid := false;
-    endif;
-  elsif retry.valid then
-    read_data.valid := true;
-    read_data.source := HELD;
+    read_data.source := NORMAL;
     read_data.slot := retry.slot;
-    read_data.seq := retry.seq;
+    copy_seq(read_data.seq, retry.seq);
     read_data.present := retry.present;
     undefine retry;
     retry.valid := false;
+  elsif descriptor.valid then
+    read_data.valid := true;
+    read_data.source := NORMAL;
+    read_data.slot := descriptor.slot;
+    copy_seq(read_data.seq, descriptor.seq);
+    read_data.present := descriptor.present;
   endif;
 
-  if read_data.valid then
+  -- a turn read that meets a held read takes its place
+  if deferred then
+    retry := descriptor;
+  endif;
+  undefine descriptor;
+  descriptor.valid := false;
+
+  if read_data.valid & read_data.slot != OTHER then
     e := entry_of(read_data.seq);
     for q: plane_t do
       if !isundefined(buffer[q][read_data.slot][e]) then
-        read_data.data[q] := buffer[q][read_data.slot][e];
+        read_data.fresh[q] := buffer[q][read_data.slot][e] = read_data.seq;
+      else
+        read_data.fresh[q] := false;
       endif;
     endfor;
-    if read_data.source != REREAD then
-      read_data.active := active[read_data.slot];
+  endif;
+  if read_data.valid then
+    if read_data.source = NORMAL then
+      read_data.plane_select := active[read_data.slot];
+      if moved(read_data.plane_select) then
+        read_data.plane_select := other(read_data.plane_select);
+      endif;
     endif;
+  endif;
+  return reread;
+end;
+
+procedure load_output();
+var selected: plane_t;
+begin
+  selected := read_data.plane_select;
+  output.valid := true;
+  output.slot := read_data.slot;
+  output.plane := selected;
+  output.present := read_data.present;
+  output.stale := false;
+  if read_data.slot != OTHER then
+    if !read_data.fresh[selected] then
+      error "data: stale cell loaded";
+    endif;
+    output.seq := read_data.seq;
   endif;
 end;
 
-procedure data_outcome(out_ready: boolean);
-var
-  selected: plane_t;
-  loaded: boolean;
+procedure data_outcome(out_ready: boolean; marked: boolean);
+var have: boolean;
 begin
-  selected := read_data.active;
-  if plane_fault[selected] & !plane_fault[other(selected)] then
-    selected := other(selected);
+  if moved(read_data.plane_select) then
+    read_data.plane_select := other(read_data.plane_select);
   endif;
-  loaded := false;
+  have := read_data.present[read_data.plane_select] & !plane_fault[read_data.plane_select];
 
   if read_data.source = REREAD then
-    if !output.valid | out_ready then
-      if output.valid then
-        take();
+    if output.valid & !out_ready then
+      if have then
+        if output.slot != read_data.slot | output.slot != OTHER & output.seq != read_data.seq then
+          error "re-read of a cell that no longer waits";
+        endif;
+        load_output();
+      else
+        leave();
       endif;
-    elsif !read_data.present[selected] | plane_fault[selected] then
-      enqueue(output.slot, output.seq);
-      undefine output;
-      output.valid := false;
     else
-      if isundefined(read_data.data[selected]) | read_data.data[selected] != read_data.seq then
-        error "data: re-read loads a stale cell";
-      endif;
-      output.plane := selected;
-      output.data := read_data.data[selected];
+      hold_or_take(out_ready, marked);
     endif;
+  elsif !have then
+    enqueue(read_data.slot, read_data.seq);
+    hold_or_take(out_ready, marked);
+  elsif output.valid & !out_ready then
+    if output.slot = read_data.slot & output.slot != OTHER then
+      error "read data while the slot's cell waits";
+    endif;
+    if !retry.valid then
+      retry.valid := true;
+      retry.slot := read_data.slot;
+      copy_seq(retry.seq, read_data.seq);
+      retry.present := read_data.present;
+    elsif read_data.slot != OTHER then
+      pending[read_data.slot] := true;
+    endif;
+    hold_or_take(out_ready, marked);
   else
-    if output.valid & out_ready then
+    if output.valid then
       take();
     endif;
-    if !read_data.present[selected] | plane_fault[selected] then
-      enqueue(read_data.slot, read_data.seq);
-    elsif output.valid then
-      if output.slot = read_data.slot then
-        error "read data while the slot's cell waits";
-      endif;
-      if !retry.valid then
-        retry.valid := true;
-        retry.slot := read_data.slot;
-        retry.seq := read_data.seq;
-        retry.present := read_data.present;
-      else
-        pending[read_data.slot] := true;
-      endif;
-    else
-      if isundefined(read_data.data[selected]) | read_data.data[selected] != read_data.seq then
-        error "data: stale cell loaded";
-      endif;
-      output.valid := true;
-      output.slot := read_data.slot;
-      output.seq := read_data.seq;
-      output.plane := selected;
-      output.present := read_data.present;
-      output.data := read_data.data[selected];
-    endif;
+    load_output();
   endif;
   undefine read_data;
   read_data.valid := false;
@@ -533,9 +639,6 @@ procedure end_edge();
 begin
   force_move();
   phase := (phase + 1) % 3;
-  if phase = 0 then
-    turn_slot := 1 - turn_slot;
-  endif;
   canonicalize();
 end;
 
@@ -546,15 +649,19 @@ rule "phase 0"
 ==>
 var
   w: array [plane_t] of write_t;
+  marked: boolean;
 begin
+  marked := output_faulted();
 
   -- state read of this frame's turn, before this cycle's write
   undefine turn;
   turn.valid := true;
   turn.slot := turn_slot;
-  for p: plane_t do
-    turn.word[p] := state[p][turn_slot];
-  endfor;
+  if turn_slot != OTHER then
+    for p: plane_t do
+      turn.word[p] := state[p][turn_slot];
+    endfor;
+  endif;
 
   -- second link of the last frame computes on the merged word
   for p: plane_t do
@@ -578,25 +685,28 @@ begin
     state_write(p, w[p]);
   endfor;
 
-  -- previous turn, stage 2
-  if output.valid & out_ready then
-    take();
-  endif;
-  undefine descriptor;
-  descriptor.kind := NO_TURN;
+  -- registered take enqueued ahead of the previous turn's entry
+  retire_taken();
   if decision.kind != NO_TURN then
-    active[decision.slot] := decision.active;
+    if decision.switched then
+      active[decision.slot] := decision.active;
+    endif;
+    if decision.clear_pending then
+      pending[decision.slot] := false;
+    endif;
     if decision.kind = SKIP then
       enqueue(decision.slot, decision.seq);
-    else
-      descriptor := decision;
-      if decision.kind = READ then
-        pending[decision.slot] := false;
-      endif;
+    elsif decision.kind = READ then
+      descriptor.valid := true;
+      descriptor.slot := decision.slot;
+      copy_seq(descriptor.seq, decision.seq);
+      descriptor.present := decision.present;
     endif;
   endif;
   undefine decision;
   decision.kind := NO_TURN;
+
+  hold_or_take(out_ready, marked);
 
   end_edge();
 end;
@@ -611,10 +721,13 @@ rule "phase 1"
 ==>
 var
   w: array [plane_t] of write_t;
-  s: slot_t;
+  s: any_slot_t;
+  marked: boolean;
+  reread: boolean;
   before: array [plane_t] of array [slot_t] of word_t;
 begin
   before := state;
+  marked := output_faulted();
 
   for p: plane_t do
     w[p] := update_of(arrival[p][1]);
@@ -622,34 +735,29 @@ begin
 
   -- merge and match check of this frame's turn
   s := turn.slot;
-  for p: plane_t do
-    turn.word[p] := merged(turn.word[p], w[p], s, p);
-  endfor;
-  turn.matched_output := output.valid & output.slot = s;
-  for i: queue_t do
-    if MATCH_QUEUE & i < queued & queue[i].slot = s then
-      turn.matched_output := true;
-    endif;
-  endfor;
-  turn.matched_retry := retry.valid & retry.slot = s;
-  if turn.matched_retry then
-    turn.retry_seq := retry.seq;
-    turn.retry_present := retry.present;
-  endif;
   turn.active := active[s];
-  turn.pending := pending[s];
-
-  -- buffer read of the previous turn
-  buffer_read();
-
-  -- a held read that issues in this cycle owns the slot like a waiting cell
-  if turn.matched_retry & read_data.valid then
-    if read_data.source = HELD & read_data.slot = s then
-      turn.matched_retry := false;
-      undefine turn.retry_seq;
-      undefine turn.retry_present;
-      turn.matched_output := true;
-    endif;
+  if s = OTHER then
+    turn.matched := false;
+    turn.pending := false;
+  else
+    -- the decision needs only the next entry's present bits
+    for p: plane_t do
+      turn.word[p] := merged(turn.word[p], w[p], s, p);
+      for e: entry_t do
+        if e != entry_of(turn.word[p].next_seq) then
+          undefine turn.word[p].present[e];
+        endif;
+      endfor;
+    endfor;
+    turn.matched := output.valid & output.slot = s
+                  | MATCH_TAKEN & taken.valid & taken.slot = s
+                  | retry.valid & retry.slot = s;
+    for i: queue_t do
+      if MATCH_QUEUE & i < queued & queue[i].slot = s then
+        turn.matched := true;
+      endif;
+    endfor;
+    turn.pending := pending[s];
   endif;
 
   -- second link's update written
@@ -660,9 +768,11 @@ begin
     state_write(p, w[p]);
   endfor;
 
-  if output.valid & out_ready then
-    take();
-  endif;
+  retire_taken();
+
+  -- buffer read of the previous turn
+  reread := buffer_read();
+  hold_or_take(out_ready, marked & !reread);
 
   -- first link's transfer
   if first_a != 2 then
@@ -677,20 +787,27 @@ end;
 endruleset;
 
 -- phase 2: decision, read data, retire queue head, second link's transfer
-ruleset out_ready: boolean; credit: boolean; second_a: 0..2; second_b: 0..2 do
+ruleset out_ready: boolean; credit: boolean; second_a: 0..2; second_b: 0..2; other_cells: 0..2 do
 rule "phase 2"
   phase = 2
   & (second_a = 2 | can_send(second_a, 0) & (second_a = 0 | SLOT1_SECOND_LINK))
   & (second_b = 2 | SECOND_LINK_B & can_send(second_b, 1))
+  & (other_cells = 0 | turn.slot = OTHER)
 ==>
 var
   w: write_t;
-  s: slot_t;
+  s: any_slot_t;
   e: entry_t;
+  now: plane_t;
+  found: bits_t;
+  only_other: boolean;
+  only_active: boolean;
+  marked: boolean;
   head: entry_record_t;
   before: array [plane_t] of array [slot_t] of word_t;
 begin
   before := state;
+  marked := output_faulted();
 
   -- retire queue head, written in both planes
   if queued > 0 then
@@ -704,7 +821,7 @@ begin
     undefine queue[queued];
     w.kind := RETIRE;
     w.slot := head.slot;
-    w.seq := head.seq;
+    copy_seq(w.seq, head.seq);
   else
     w := no_write();
   endif;
@@ -733,45 +850,66 @@ begin
 
   -- decision of this frame's turn
   s := turn.slot;
+  undefine decision;
   decision.kind := NOTHING;
   decision.slot := s;
-  decision.active := turn.active;
-  if turn.word[0].next_seq != turn.word[1].next_seq then
+  decision.switched := false;
+  decision.clear_pending := false;
+  if s != OTHER & turn.word[0].next_seq != turn.word[1].next_seq then
     error "next sequence copies disagree";
   endif;
-  if turn.matched_output then
-  elsif turn.matched_retry then
-    decision.kind := HELD_READ;
-    decision.seq := turn.retry_seq;
-    decision.present := turn.retry_present;
-  else
-    e := entry_of(turn.word[0].next_seq);
-    if !plane_fault[other(turn.active)]
-       & (plane_fault[turn.active] | seen(turn.word[other(turn.active)], other(turn.active), e) & !seen(turn.word[turn.active], turn.active, e)) then
-      decision.active := other(turn.active);
+  if !turn.matched then
+    now := turn.active;
+    if moved(now) then
+      now := other(now);
     endif;
-    if credit & sent(s, turn.word[0].next_seq) | turn.pending then
-      if seen(turn.word[decision.active], decision.active, e) then
+    if s = OTHER then
+      -- another slot's cell is on plane A, or on both planes
+      found[0] := other_cells >= 1 & !plane_fault[0];
+      found[1] := other_cells = 2 & !plane_fault[1];
+    else
+      e := entry_of(turn.word[0].next_seq);
+      for p: plane_t do
+        found[p] := seen(turn.word[p], p, e);
+      endfor;
+    endif;
+    only_other := found[other(now)] & !found[now];
+    only_active := found[now] & !found[other(now)];
+    if only_other | !plane_fault[other(now)] & plane_fault[now] & !only_active then
+      decision.switched := true;
+      now := other(now);
+      decision.active := now;
+    endif;
+    if s = OTHER & credit | s != OTHER & (credit & sent(s, turn.word[0].next_seq) | turn.pending) then
+      decision.clear_pending := turn.pending;
+      if s != OTHER then
+        decision.seq := turn.word[0].next_seq;
+      endif;
+      if found[now] then
         decision.kind := READ;
-        decision.seq := turn.word[0].next_seq;
-        decision.present[0] := turn.word[0].present[e];
-        decision.present[1] := turn.word[1].present[e];
-      elsif !seen(turn.word[0], 0, e) & !seen(turn.word[1], 1, e) then
-        decision.kind := SKIP;
-        decision.seq := turn.word[0].next_seq;
+        decision.present := found;
+      elsif found[0] | found[1] then
+        error "turn: a cell that is seen is skipped";
       else
-        error "turn: cell present only on a plane that is not healthy";
+        decision.kind := SKIP;
       endif;
     endif;
+  endif;
+  if decision.kind = NOTHING & !decision.switched & !decision.clear_pending then
+    undefine decision;
+    decision.kind := NO_TURN;
   endif;
   undefine turn;
   turn.valid := false;
 
+  turn_slot := following(turn_slot);
+
   -- read data of the previous turn
+  retire_taken();
   if read_data.valid then
-    data_outcome(out_ready);
-  elsif output.valid & out_ready then
-    take();
+    data_outcome(out_ready, marked);
+  else
+    hold_or_take(out_ready, marked);
   endif;
 
   -- second link's transfer
@@ -808,7 +946,7 @@ endruleset;
 
 ruleset s: slot_t do
 rule "sequence lost"
-  !can_send(s, 0) & !can_send(s, 1) & !held_anywhere(s, (last_out[s] + 1) % MODULUS)
+  in_calendar(s) & !can_send(s, 0) & !can_send(s, 1) & !held_anywhere(s, (last_out[s] + 1) % MODULUS)
 ==>
 begin
   last_out[s] := (last_out[s] + 1) % MODULUS;
@@ -826,6 +964,7 @@ begin
   undefine read_data;
   undefine retry;
   undefine output;
+  undefine taken;
   undefine queue;
   undefine source;
 
@@ -844,8 +983,10 @@ begin
       arrival[p][l].stage := IDLE;
     endfor;
   endfor;
-  for s: slot_t do
+  for s: any_slot_t do
     active[s] := 0;
+  endfor;
+  for s: slot_t do
     pending[s] := false;
     for p: plane_t do
       if traffic(s, p) then
@@ -856,10 +997,11 @@ begin
   endfor;
   turn.valid := false;
   decision.kind := NO_TURN;
-  descriptor.kind := NO_TURN;
+  descriptor.valid := false;
   read_data.valid := false;
   retry.valid := false;
   output.valid := false;
+  taken.valid := false;
   queued := 0;
   canonicalize();
 end;
@@ -867,3 +1009,26 @@ end;
 invariant "next sequence copies agree"
   forall s: slot_t do state[0][s].next_seq = state[1][s].next_seq endforall;
 
+-- cases each run must reach
+cover "taken register matched"
+  phase = 1 & taken.valid & taken.slot = turn.slot;
+
+cover "turn read displaced by a re-read"
+  phase = 1 & descriptor.valid & (output_faulted() | output.valid & output.stale);
+
+cover "re-read after the fault fell"
+  output.valid & output.stale & !plane_fault[output.plane];
+
+cover "turn read deferred behind a held read"
+  !OTHER_SLOTS
+  | phase = 1 & descriptor.valid & retry.valid & !output_faulted() & !(output.valid & output.stale);
+
+cover "retire queue full"
+  !OTHER_SLOTS | queued = QUEUE_DEPTH;
+
+-- from every state the playout can empty its registers and queue
+liveness "pipeline drains"
+  !DRAIN
+  | !output.valid & !taken.valid & !retry.valid & queued = 0
+    & decision.kind = NO_TURN & !descriptor.valid & !read_data.valid
+    & !pending[0] & !pending[1];
