@@ -94,11 +94,12 @@ $(LINK)/6_final.gds: $(LINK)/stamps/gds
 # abstract and timing models for the top, one session for each corner, from
 # the routed partition with its extracted parasitics
 LINK_VIEW_SOURCE ?= $(LINK)/6_final.odb
-LINK_VIEW_ENV = $(LINK_ENV) DATABASE=$(LINK_VIEW_SOURCE) SPEF=$(LINK)/6_final.spef
+LINK_VIEW_SPEF ?= $(LINK)/6_final.spef
+LINK_VIEW_ENV = $(LINK_ENV) DATABASE=$(LINK_VIEW_SOURCE) $(if $(LINK_VIEW_SPEF),SPEF=$(LINK_VIEW_SPEF))
 
 link-views: $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.typical.lib $(LINK)/psw_link.fast.lib
 
-$(LINK)/stamps/views: $(LINK_VIEW_SOURCE) $(LINK)/6_final.spef flow/setup.tcl flow/views.tcl $(LINK_CONFIG) constraints/psw_link.func.sdc
+$(LINK)/stamps/views: $(LINK_VIEW_SOURCE) $(LINK_VIEW_SPEF) flow/setup.tcl flow/views.tcl $(LINK_CONFIG) constraints/psw_link.func.sdc
 
 $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib &: $(LINK)/stamps/views
 	$(call stage,env $(LINK_VIEW_ENV) CORNER=SS LIBERTY=$(LINK)/psw_link.slow.lib LEF=$(LINK)/psw_link.lef $(OPENROAD) flow/views.tcl,views_slow)

@@ -4,13 +4,15 @@ set ::env(CORNERS) $::env(CORNER)
 source flow/setup.tcl
 set corner $::env(CORNER)
 
-set ::clock_tree_built 1
+# a routed database comes with its extracted parasitics and its clock trees;
+# a placed one, for an early look at the top, is estimated with ideal clocks
 read_db $::env(DATABASE)
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
   read_spef $::env(SPEF)
 } else {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 }
 
 # functional constraints without the input drivers, since write_timing_model

@@ -38,7 +38,7 @@ step link_flow make ci-link
 step floorplan_check_faults make test-check-floorplan
 
 # top constraints on the synthesized netlist
-step top_early make link-views ci-top
+step top_early make link-views ci-top LINK_VIEW_SOURCE=build/psw_link/4_place.odb LINK_VIEW_SPEF=
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
