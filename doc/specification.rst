@@ -812,6 +812,14 @@ hold checks (55 ps with the 10 % derate) are met by delay cells on the inputs
 that nearby registers drive. Each recovered tree is shallow, with its mux
 beside the partition's ``rx_clk`` pin.
 
+The flow builds the trees with OpenROAD's tree builder on the upper clock
+layer. The memories' clock pins leave their nets before the tree is built,
+and each memory then gets a clock buffer of its own beside its pins, fed
+from the net that feeds the nearest leaf of the register tree, so that it is
+clocked at the depth of the flip-flops. Each scan chain is then reordered by
+the leaves of the tree, leaves and flip-flops in serpentine order, keeping
+its flip-flops, its port buffers and every synchronizer pair.
+
 .. list-table:: Clock targets
    :header-rows: 1
 

@@ -98,3 +98,34 @@ that decided something is kept beside this table.
      - not run
      - not run
      - 30,803 cells, 6,033 taps
+   * - link-004
+     - 61aba08
+     - ``psw_link``, FIFO_DEPTH 14
+     - GDS, SIGNOFF PASS
+     - +13.7 (SS), +132.0 core and +410.6 rx at SS in the flow
+     - 0
+     - +8.3 (``shift``, FF), +11.2 (``func``, FF)
+     - none
+     - 0
+     - 2678.4 (14,262 placed cells with taps)
+   * - top-008
+     - 61aba08
+     - ``psw_top``, views of link-004
+     - clock tree
+     - -1.2 placed, +0.1 after the tree
+     - 0
+     - -101.8 (831 endpoints, 5,952 hold cells)
+     - not run
+     - not run
+     - 30,787 cells placed, 6,033 taps
+   * - top-009
+     - 61aba08
+     - ``psw_top``, views of link-004
+     - global route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 135,881 (first pass), horizontal layers only
+     - not run
+     - as top-008
+

@@ -1,0 +1,65 @@
+Top global route: horizontal overflow between the rows
+======================================================
+
+Run top-009 started the global route of top-008's clock tree database
+(``make top-gds`` at commit 61aba08). The router's first pass left overflow,
+and its extra iterations took two to three minutes each without an end in
+sight, so the run was stopped at the tenth of them. Two global routes of the
+same database with the overflow allowed and no extra iterations then gave
+the congestion by layer (``global_route -allow_congestion``, 4 threads):
+
+.. list-table:: Overflow by layer, first pass
+   :header-rows: 1
+
+   * - Layer (direction)
+     - Flow's adjustments (M2 0.5, M3 0.3, rest 0.2)
+     - No adjustment on M4 and M6, M2 0.3
+   * - M2 (horizontal)
+     - 32,897
+     - 8,784
+   * - M3 (vertical)
+     - 108
+     - 118
+   * - M4 (horizontal)
+     - 79,003
+     - 38,186
+   * - M5 (vertical)
+     - 75
+     - 74
+   * - M6 (horizontal)
+     - 23,759
+     - 12,828
+   * - M7 (vertical)
+     - 39
+     - 43
+   * - usage of M5 and M7
+     - 15.9 % and 1.2 %
+     - 15.6 % and 1.0 %
+
+The overflow is all horizontal, while the vertical layers are nearly
+empty, so more tracks do not cure it. Binned by location (25 um by 15 um),
+it lies in the channel between the rows (y 45 to 75 um) under both planes'
+macros, from x 50 to 125 um in the west and 250 to 350 um in the east, and
+at the macro edges next to the center.
+
+Cause
+-----
+
+The layout picture of the placed top (``doc/images/psw_top_placed.png``)
+shows every register of the write path in the center, between the two
+planes' macros, and the macros' pin channels nearly empty. Each partition's
+512-bit cell therefore runs east or west along the 10 um channel to the
+center, and each plane's write data runs back out along the same channel
+and over the macros (where only M6 is horizontal and free) to the pin
+channels. The plan puts each half's write data fan-out and bank select in
+the channel between its pair of macros, so that only 512 bits per plane
+reach the center; the placer was given no region to keep them there.
+
+What follows
+------------
+
+Fence the held payload registers and the write fan-out of each plane into
+its macros' pin channels and the channel between the rows below them
+(regions by query on ``u_write_a``, ``u_write_b`` and the buffer write
+logic), and judge the result at the first pass of the global route before
+any detailed route. This was not tried in this session.
