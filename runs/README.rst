@@ -128,4 +128,14 @@ that decided something is kept beside this table.
      - 135,881 (first pass), horizontal layers only
      - not run
      - as top-008
+   * - top-010
+     - 3a744b4 with fences (not kept)
+     - ``psw_top``, write halves fenced in the pin channels
+     - global route, first pass
+     - -7.9 placed, -0.3 after the tree
+     - 0
+     - -34.2 (40 endpoints, 8,929 hold cells)
+     - 192,248 (first pass), horizontal layers only
+     - not run
+     - 30,735 cells placed, 6,033 taps
 

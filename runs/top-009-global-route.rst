@@ -63,3 +63,41 @@ its macros' pin channels and the channel between the rows below them
 (regions by query on ``u_write_a``, ``u_write_b`` and the buffer write
 logic), and judge the result at the first pass of the global route before
 any detailed route. This was not tried in this session.
+
+Trial: fenced write halves (run top-010, not kept)
+--------------------------------------------------
+
+A trial placement fenced each half of each plane's held payload (512
+registers from both of the plane's links) into the pin channel of the macro
+pair that stores it, during global placement only, and then built the tree
+and ran the same first global route pass. It made matters worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-008 and top-009
+     - top-010 (fenced)
+   * - setup after placement, SS
+     - -1.2 ps
+     - -7.9 ps
+   * - hold after the clock tree, FF
+     - -101.8 ps, 831 endpoints
+     - -34.2 ps, 40 endpoints
+   * - hold cells
+     - 5,952, 12.0 %
+     - 8,929, 17.1 %
+   * - overflow, first pass (M2, M4, M6)
+     - 32,897, 79,003, 23,759
+     - 40,099, 99,784, 51,585
+
+Legalization failed twice before the fences were dropped after global
+placement: repair buffers that the fences kept out found no legal site.
+The overflow stayed in the same place, the channel between the rows under
+both planes. The write data is only part of the horizontal traffic: each
+plane's read data (512 bits after the bank select) runs from the pin
+channels to the output register in the center too, and the channel and the
+macros offer only M2, M4 (10 um) and M6 for it. The floorplan needs more
+horizontal capacity between the planes and the center, or the read and
+write buses split between the channel between the rows and the space over
+the partitions, before the top can be routed.
