@@ -138,4 +138,24 @@ that decided something is kept beside this table.
      - 192,248 (first pass), horizontal layers only
      - not run
      - 30,735 cells placed, 6,033 taps
+   * - top-011
+     - 737126a, channel between the rows 24 um (not kept)
+     - ``psw_top``, views of link-004
+     - global route, first pass
+     - -11.3 placed, +0.3 after the tree
+     - 0
+     - -20.5 (2 endpoints, 5,428 hold cells)
+     - 41,282 (first pass)
+     - not run
+     - die 430.1 x 162.5 um
+   * - top-012
+     - 737126a, channel between the rows 30 um (not kept)
+     - ``psw_top``, views of link-004
+     - global route, first pass
+     - -17.5 placed, -51.2 after the tree
+     - -1.6 (after the tree)
+     - +8.1 (5,181 hold cells)
+     - 36,912 (first pass)
+     - not run
+     - die 430.1 x 168.5 um
 

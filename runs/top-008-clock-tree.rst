@@ -56,3 +56,10 @@ shallower, so that the ungated registers lose the fourteen delay buffers
 and the partitions' pins are balanced against a tree about 150 ps shorter.
 That also shortens the hold repair, since the plane buffer inputs and the
 west inputs lose most of their skew. This was not tried in this run.
+
+A trial tree with the tree builder's level balancing (``-balance_levels``,
+not kept) left hold at -166.3 ps on 2,354 endpoints before repair, against
+-163.6 ps without it, and setup at -114.8 ps; the memories' own buffers,
+fed from a net up to 170 um away, then reached 630 ps. Level balancing does
+not remove the offset, and each memory's buffer needs a feed of its own
+that is buffered along the way.

@@ -101,3 +101,56 @@ macros offer only M2, M4 (10 um) and M6 for it. The floorplan needs more
 horizontal capacity between the planes and the center, or the read and
 write buses split between the channel between the rows and the space over
 the partitions, before the top can be routed.
+
+Trials: a taller channel between the rows (runs top-011 and top-012, not kept)
+------------------------------------------------------------------------------
+
+Two trial floorplans raised the channel between the rows from 10 um to
+24 um and to 30 um, with everything else as in top-008, and ran placement,
+the clock tree and the same first global route pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 10 um (top-008, top-009)
+     - 24 um (top-011)
+     - 30 um (top-012)
+   * - die
+     - 430.1 x 148.5 um
+     - 430.1 x 162.5 um
+     - 430.1 x 168.5 um
+   * - setup after placement, SS
+     - -1.2 ps
+     - -11.3 ps
+     - -17.5 ps
+   * - setup after the clock tree
+     - +0.1 ps
+     - +0.3 ps
+     - -51.2 ps (83 endpoints)
+   * - hold after the clock tree, FF
+     - -101.8 ps, 831 endpoints
+     - -20.5 ps, 2 endpoints
+     - +8.1 ps
+   * - hold cells
+     - 5,952, 12.0 %
+     - 5,428, 11.3 %
+     - 5,181, 10.7 %
+   * - overflow, first pass (M2, M4, M6)
+     - 32,897, 79,003, 23,759
+     - 1,816, 32,883, 6,364
+     - 1,100, 30,185, 5,463
+   * - overflow, total
+     - 135,881
+     - 41,282
+     - 36,912
+
+The channel carried about 70 % of the overflow, and 24 um takes most of
+that away; 30 um adds little and costs setup on the longer vertical paths.
+What remains lies at the center's edges, beside the inner macro pairs' pin
+channels and the state memories (x 125 to 175 um and 250 to 300 um, y 75 to
+120 um), and in the channel under plane A's outer pair. Either outline
+breaks the 3:1 aspect (2.65 and 2.55 to 1), so a floorplan with a taller
+channel must also be about 488 um wide, which leaves room to widen the
+center. Neither trial was kept: the committed floorplan is still that of
+top-008.
