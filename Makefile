@@ -64,7 +64,7 @@ link-gds: $(LINK)/6_final.gds
 
 LINK_CLOSURE = $(LINK_CONFIG) flow/psw_link/closure.tcl
 $(LINK)/stamps/cts: $(LINK)/4_place.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/cts.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
-$(LINK)/stamps/global_route: $(LINK)/5_cts.odb flow/setup.tcl flow/clock.tcl flow/global_route.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
+$(LINK)/stamps/global_route: $(LINK)/5_cts.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/global_route.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
 $(LINK)/stamps/detail_route: $(LINK)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl $(LINK_CLOSURE)
 $(LINK)/stamps/finish: $(LINK)/6_2_route.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(LINK_CLOSURE) $(LINK_SDC)
 $(LINK)/stamps/gds: $(LINK)/6_final.def scripts/def_to_gds.py

@@ -742,7 +742,10 @@ that half's write data fan-out and its bank select, and only 512 bits for each
 plane travel to the middle. The bank select is a module of its own
 (``psw_bank_select``) that synthesis maps apart from the plane select, because
 a flat mapping merges both selects into one gate per bit in the middle, and
-all 1,024 read bits of a plane then cross the inner macros. Plane B is the mirror image of plane A. The macros
+all 1,024 read bits of a plane then cross the inner macros. Each half
+registers its own copy of the read's bank bit, so that the register is placed
+in its channel and drives 256 gates there rather than 512 gates in two
+channels. Plane B is the mirror image of plane A. The macros
 sit flush with the north edge of the core, so that no short row loses its
 taps, and they block M1 to M4, so the top routes over them on M5 to M7.
 

@@ -1,7 +1,11 @@
 source flow/setup.tcl
 source flow/$block_name/closure.tcl
+source flow/scan.tcl
 source flow/clock.tcl
 source flow/report.tcl
+if {[file exists flow/$block_name/tree.tcl]} {
+  source flow/$block_name/tree.tcl
+}
 
 set ::clock_tree_built 1
 load_stage $build/5_cts.odb
@@ -16,8 +20,17 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/6_1_congestion.rpt -verbose
 
-# port budgets again, now from the routed clock wires
+# a level that built its own tree balances its groups again on the routes,
+# each round of buffers followed by an incremental route
 estimate_parasitics -global_routing
+if {[llength [info procs rebalance_groups]]} {
+  set begin {global_route -start_incremental}
+  set update {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
+  rebalance_groups $begin $update
+  realign_shift_trees $begin $update
+}
+
+# port budgets again, now from the routed clock wires
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 

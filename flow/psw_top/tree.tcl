@@ -544,3 +544,212 @@ proc report_groups {file} {
   puts -nonewline [read $channel]
   close $channel
 }
+
+# The groups again, found in a database whose tree was built earlier: below
+# each tap the balancing buffers lead to the groups' heads (a partition's
+# clock pin, a leaf tree's first buffer, a memory's clock buffer or a clock
+# gate), and each head's sinks lie behind the leaf tree's buffers.
+proc leaf_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      lappend sinks {*}[leaf_sinks [iterm_net $inst Y]]
+    } elseif {[string match ICG* $master]} {
+      lappend sinks {*}[leaf_sinks [iterm_net $inst GCLK]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc groups_from_db {} {
+  global link_lib tree_groups
+  set tree_groups {}
+  set block [ord::get_db_block]
+  set latency [partition_clock_latency $link_lib core_clk]
+  foreach tap [$block getInsts] {
+    if {![string match clktap_* [$tap getName]]} continue
+    set pending [list [iterm_net $tap Y]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[string match clkshift_* $name]} {
+          continue
+        } elseif {[string match clkbal_* $name] || ([string match BUF* [$master getName]] \
+            && ![string match clkfree_* $name] && ![string match clkmem_* $name])} {
+          # balancing buffers, and those that repair put on a tap's wire
+          lappend pending [iterm_net $inst Y]
+        } elseif {[$master getName] eq "psw_link"} {
+          dict set tree_groups $name [list $iterm [list $iterm] $latency]
+        } elseif {[string match ICG* [$master getName]]} {
+          dict set tree_groups $name [list $iterm [leaf_sinks [iterm_net $inst GCLK]] 0.0]
+        } elseif {[string match clkfree_* $name]} {
+          dict set tree_groups free_[string range $name 8 end] [list $iterm [leaf_sinks [iterm_net $inst Y]] 0.0]
+        } else {
+          dict set tree_groups $name [list $iterm [leaf_sinks [iterm_net $inst Y]] 0.0]
+        }
+      }
+    }
+  }
+  if {![dict size $tree_groups]} {
+    error "tree: no groups found below the taps"
+  }
+  puts "tree: [dict size $tree_groups] groups found below the taps"
+}
+
+# one balancing buffer's delay with its wire, the median over the chains
+proc chain_stage {} {
+  set steps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbal_* [$inst getName]]} continue
+    set driver [net_driver [iterm_net $inst A]]
+    if {$driver eq "NULL" || ![string match clkbal_* [[$driver getInst] getName]]} continue
+    lappend steps [expr {[arrival [$inst findITerm Y]] - [arrival $driver]}]
+  }
+  if {![llength $steps]} {
+    return 20.0
+  }
+  return [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+}
+
+# the last buffer of a chain ahead of a head leaves, if the chain has one
+proc remove_chain_buffer {head pattern} {
+  set net [$head getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} {
+    return 0
+  }
+  if {[llength [$net getITerms]] != 2} {
+    return 0
+  }
+  remove_last_delay $head
+  return 1
+}
+
+# Balance the groups again on a later estimate (the global routes): each
+# group is brought to a common arrival by adding buffers ahead of its head
+# or taking away the last ones of its chain. The target is the latest arrival
+# that a group reaches once its own chain is taken away, so that the
+# insertion grows no more than the latest group needs. 'begin' runs before a
+# round's edits and 'update' after them, to bring the estimate up to date.
+proc rebalance_groups {begin update {rounds 3}} {
+  global tree_groups tree_balance_tolerance
+  groups_from_db
+  set stage [chain_stage]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals {}
+    set target 0.0
+    dict for {name group} $tree_groups {
+      set value [group_arrival $group]
+      dict set arrivals $name $value
+      set chain 0
+      set net [[lindex $group 0] getNet]
+      while {[llength [$net getITerms]] == 2 && [string match clkbal_* [[[net_driver $net] getInst] getName]]} {
+        incr chain
+        set net [iterm_net [[net_driver $net] getInst] A]
+      }
+      set target [expr {max($target, $value - $chain * $stage)}]
+    }
+    set edits {}
+    dict for {name group} $tree_groups {
+      set lead [expr {$target - [dict get $arrivals $name]}]
+      set count [expr {int(round($lead / $stage))}]
+      if {abs($lead) > $tree_balance_tolerance && $count != 0} {
+        lappend edits $name $count
+      }
+    }
+    puts [format "tree: rebalance round %d, groups %.1f to %.1f ps, target %.1f ps, %.1f ps a buffer, %d groups to change" \
+      $round [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+      $target $stage [expr {[llength $edits] / 2}]]
+    if {![llength $edits]} break
+    uplevel #0 $begin
+    foreach {name count} $edits {
+      set head [lindex [dict get $tree_groups $name] 0]
+      if {$count > 0} {
+        delay_ahead $head $count clkbal_[regsub -all {[^A-Za-z0-9]+} $name _]_g$round
+      } else {
+        for {set index 0} {$index < -$count} {incr index} {
+          if {![remove_chain_buffer $head clkbal_*]} break
+        }
+      }
+    }
+    uplevel #0 $update
+  }
+  report_groups_brief
+}
+
+proc report_groups_brief {} {
+  global tree_groups
+  set values {}
+  dict for {name group} $tree_groups {
+    lappend values [group_arrival $group]
+  }
+  puts [format "tree: %d groups arrive from %.1f to %.1f ps" [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# The shallow trees in shift again, on the later estimate: each shift
+# buffer's chain grows or shrinks until its leaves meet the core registers'
+# mean arrival in shift.
+proc realign_shift_trees {begin update {rounds 2}} {
+  global tree_groups tree_balance_tolerance link_lib
+  set block [ord::get_db_block]
+  set shallow {}
+  set reg_mux [$block findInst u_clock_root.u_reg_mux.u_mux]
+  dict set shallow u_clock_root.u_reg_mux.u_mux [list {} [leaf_sinks [iterm_net $reg_mux Y]] 0.0]
+  foreach index {0 1 2 3} {
+    dict set shallow "u_clock_root.g_rx\[$index\].u_rx_mux.u_mux" \
+      [list {} [list [[$block findInst u_link$index] findITerm rx_clk]] [partition_clock_latency $link_lib rx_clk]]
+  }
+
+  unset_case_analysis [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_mode]
+  create_clock -name tree_scan_clk -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks tree_scan_clk]
+  set stage [chain_stage]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set core_values {}
+    dict for {name group} $tree_groups {
+      lappend core_values [group_arrival $group]
+    }
+    set target [mean $core_values]
+    set edits {}
+    dict for {mux group} $shallow {
+      set error [expr {[group_arrival $group] - $target}]
+      set count [expr {int(round(-$error / $stage))}]
+      puts [format "tree: round %d, %s leaves %.1f ps from the core registers in shift" $round $mux $error]
+      if {abs($error) > $tree_balance_tolerance && $count != 0} {
+        lappend edits $mux $count
+      }
+    }
+    if {![llength $edits]} break
+    uplevel #0 $begin
+    foreach {mux count} $edits {
+      set name "clkshift_[regsub -all {[^A-Za-z0-9]+} $mux _]"
+      set head [[$block findInst $name] findITerm A]
+      if {$count > 0} {
+        delay_ahead $head $count ${name}_g$round
+      } else {
+        for {set index 0} {$index < -$count} {incr index} {
+          if {![remove_chain_buffer $head ${name}_*]} break
+        }
+      }
+    }
+    uplevel #0 $update
+  }
+  delete_clock [get_clocks tree_scan_clk]
+  unset_case_analysis [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_mode]
+}

@@ -59,25 +59,21 @@ module psw_plane_buffer (
         .rd_out  (bank1_high)
     );
 
-    // bank select
-    reg read_bank;
-
-    always @(posedge core_clk) begin
-        read_bank <= read_entry[0];
-    end
-
+    // bank select, registered in each half, one cycle after the read
     psw_bank_select u_select_low (
-        .select   (read_bank),
-        .bank0    (bank0_low),
-        .bank1    (bank1_low),
-        .selected (read_data[255:0])
+        .core_clk    (core_clk),
+        .select_next (read_entry[0]),
+        .bank0       (bank0_low),
+        .bank1       (bank1_low),
+        .selected    (read_data[255:0])
     );
 
     psw_bank_select u_select_high (
-        .select   (read_bank),
-        .bank0    (bank0_high),
-        .bank1    (bank1_high),
-        .selected (read_data[511:256])
+        .core_clk    (core_clk),
+        .select_next (read_entry[0]),
+        .bank0       (bank0_high),
+        .bank1       (bank1_high),
+        .selected    (read_data[511:256])
     );
 
 endmodule
