@@ -27,10 +27,21 @@ set registers {}
 foreach pin [all_registers -clock_pins] {
   dict set registers $pin 1
 }
+# The walk enters no root mux by its test input: in shift the reg and
+# recovered muxes take scan_clk from a net of the core tree, and that branch
+# belongs to the tree behind the mux, not to the core tree.
+set test_inputs {}
+foreach pin [get_pins -quiet {u_clock_root.*u_mux/B1}] {
+  dict set test_inputs $pin 1
+}
+if {[dict size $test_inputs] != 6} {
+  puts "FAIL $mode $corner: expected the test inputs of 6 root muxes, found [dict size $test_inputs]"
+  exit 1
+}
 set arrivals {}
 set placed {}
 foreach root {core_clk reg_clk rx0_clk rx1_clk rx2_clk rx3_clk} {
-  foreach pin [clock_network [sta::get_port_pin [get_ports $root]]] {
+  foreach pin [clock_network [sta::get_port_pin [get_ports $root]] $test_inputs] {
     if {![dict exists $registers $pin]} continue
     set name [get_full_name $pin]
     set owner top

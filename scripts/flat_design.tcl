@@ -183,14 +183,14 @@ puts "PASS $level $mode $corner: parasitics on every driver with loads, $bare dr
 
 # clock network pins from a source pin, through wires, buffers, gates and
 # muxes down to the register and macro clock pins
-proc clock_network {source} {
+proc clock_network {source {stops {}}} {
   set seen {}
   set waiting [$source vertices]
   while {[llength $waiting]} {
     set vertex [lindex $waiting end]
     set waiting [lrange $waiting 0 end-1]
     set pin [$vertex pin]
-    if {[dict exists $seen $pin]} continue
+    if {[dict exists $seen $pin] || [dict exists $stops $pin]} continue
     dict set seen $pin 1
     set edges [$vertex out_edge_iterator]
     while {[$edges has_next]} {
