@@ -30,9 +30,13 @@ if {[llength [info procs rebalance_groups]]} {
   realign_shift_trees $begin $update
 }
 
-# port budgets again, now from the routed clock wires
+# port budgets again, now from the routed clock wires. The tree's edits
+# leave nets marked invalid that the routed estimate does not clear, and the
+# next repair then stops with EST-0104; a placement estimate clears them.
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 # repairs on the routed estimate, each followed by an incremental route of
 # the nets that it moved

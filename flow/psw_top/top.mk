@@ -121,6 +121,7 @@ handoff: link-gds link-views top-gds top-views
 	cp $(LINK)/6_final.v $(HANDOFF)/psw_link/psw_link.scan.v
 	for corner in SS TT FF; do cp $(LINK)/6_final.spef $(HANDOFF)/psw_link/psw_link.$$corner.spef; done
 	cp $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.typical.lib $(LINK)/psw_link.fast.lib $(HANDOFF)/psw_link/
+	cp $(LINK_SDC) $(HANDOFF)/psw_link/
 	$(PYTHON) scripts/chain_order.py --netlist $(LINK)/6_final.v --chains $(LINK)/5_scan_chains.txt --top psw_link \
 	  --out $(HANDOFF)/psw_link/psw_link.scan_chains.txt
 	cp $(TOP)/6_final.gds $(HANDOFF)/psw_top/psw_top.gds

@@ -642,25 +642,28 @@ proc remove_chain_buffer {head pattern} {
 # group is brought to a common arrival by adding buffers ahead of its head
 # or taking away the last ones of its chain. The target is the latest arrival
 # that a group reaches once its own chain is taken away, so that the
-# insertion grows no more than the latest group needs. 'begin' runs before a
-# round's edits and 'update' after them, to bring the estimate up to date.
-proc rebalance_groups {begin update {rounds 3}} {
+# insertion grows no more than the latest group needs, and it stays fixed
+# over the rounds, since a moving target kept groups stepping back and forth.
+# 'begin' runs before a round's edits and 'update' after them, to bring the
+# estimate up to date.
+proc rebalance_groups {begin update {rounds 4}} {
   global tree_groups tree_balance_tolerance
   groups_from_db
   set stage [chain_stage]
+  set target 0.0
+  dict for {name group} $tree_groups {
+    set chain 0
+    set net [[lindex $group 0] getNet]
+    while {[llength [$net getITerms]] == 2 && [string match clkbal_* [[[net_driver $net] getInst] getName]]} {
+      incr chain
+      set net [iterm_net [[net_driver $net] getInst] A]
+    }
+    set target [expr {max($target, [group_arrival $group] - $chain * $stage)}]
+  }
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals {}
-    set target 0.0
     dict for {name group} $tree_groups {
-      set value [group_arrival $group]
-      dict set arrivals $name $value
-      set chain 0
-      set net [[lindex $group 0] getNet]
-      while {[llength [$net getITerms]] == 2 && [string match clkbal_* [[[net_driver $net] getInst] getName]]} {
-        incr chain
-        set net [iterm_net [[net_driver $net] getInst] A]
-      }
-      set target [expr {max($target, $value - $chain * $stage)}]
+      dict set arrivals $name [group_arrival $group]
     }
     set edits {}
     dict for {name group} $tree_groups {
