@@ -162,8 +162,8 @@ global_route -start_incremental
 # budgets then follow the new tree.
 if {[llength [info procs rebalance_groups]]} {
   set update {estimate_parasitics -placement; read_extraction $build/6_2_route.spef}
-  rebalance_groups {} $update
-  realign_shift_trees {} $update
+  rebalance_groups e {} $update
+  realign_shift_trees e {} $update
   read_sdc $sdc_func
 }
 

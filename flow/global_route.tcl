@@ -26,8 +26,8 @@ estimate_parasitics -global_routing
 if {[llength [info procs rebalance_groups]]} {
   set begin {global_route -start_incremental}
   set update {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
-  rebalance_groups $begin $update
-  realign_shift_trees $begin $update
+  rebalance_groups g $begin $update
+  realign_shift_trees g $begin $update
 }
 
 # port budgets again, now from the routed clock wires. The tree's edits

@@ -15,14 +15,20 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# functional constraints without the input drivers, since write_timing_model
-# counts a driving cell into every arc of the model
+# Functional constraints without the input drivers, since write_timing_model
+# counts a driving cell into every arc of the model. The top's view also
+# leaves out the output load, which its output tables would otherwise count
+# a second time under the parent's own load (34 ps at SS on top-015).
 set channel [open $sdc_func]
 set lines [split [read $channel] "\n"]
 close $channel
+set dropped {^set_driving_cell }
+if {$block_name ne "psw_link"} {
+  set dropped {^set_(driving_cell|load) }
+}
 set view_sdc $build/views_$corner.sdc
 set channel [open $view_sdc w]
-puts $channel [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
+puts $channel [join [lsearch -all -inline -not -regexp $lines $dropped] "\n"]
 close $channel
 read_sdc $view_sdc
 

@@ -645,8 +645,9 @@ proc remove_chain_buffer {head pattern} {
 # insertion grows no more than the latest group needs, and it stays fixed
 # over the rounds, since a moving target kept groups stepping back and forth.
 # 'begin' runs before a round's edits and 'update' after them, to bring the
-# estimate up to date.
-proc rebalance_groups {begin update {rounds 4}} {
+# estimate up to date, and 'tag' keeps the new buffers' names apart from
+# those of an earlier stage.
+proc rebalance_groups {tag begin update {rounds 4}} {
   global tree_groups tree_balance_tolerance
   groups_from_db
   set stage [chain_stage]
@@ -681,7 +682,7 @@ proc rebalance_groups {begin update {rounds 4}} {
     foreach {name count} $edits {
       set head [lindex [dict get $tree_groups $name] 0]
       if {$count > 0} {
-        delay_ahead $head $count clkbal_[regsub -all {[^A-Za-z0-9]+} $name _]_g$round
+        delay_ahead $head $count clkbal_[regsub -all {[^A-Za-z0-9]+} $name _]_$tag$round
       } else {
         for {set index 0} {$index < -$count} {incr index} {
           if {![remove_chain_buffer $head clkbal_*]} break
@@ -706,7 +707,7 @@ proc report_groups_brief {} {
 # The shallow trees in shift again, on the later estimate: each shift
 # buffer's chain grows or shrinks until its leaves meet the core registers'
 # mean arrival in shift.
-proc realign_shift_trees {begin update {rounds 2}} {
+proc realign_shift_trees {tag begin update {rounds 2}} {
   global tree_groups tree_balance_tolerance link_lib
   set block [ord::get_db_block]
   set shallow {}
@@ -743,7 +744,7 @@ proc realign_shift_trees {begin update {rounds 2}} {
       set name "clkshift_[regsub -all {[^A-Za-z0-9]+} $mux _]"
       set head [[$block findInst $name] findITerm A]
       if {$count > 0} {
-        delay_ahead $head $count ${name}_g$round
+        delay_ahead $head $count ${name}_$tag$round
       } else {
         for {set index 0} {$index < -$count} {incr index} {
           if {![remove_chain_buffer $head ${name}_*]} break
