@@ -1,0 +1,606 @@
+Chuuk-PSW integration notes
+===========================
+
+``psw_top`` is placed in the chip as one hard block. It contains the playout
+logic, eleven SRAM macros and four copies of the hardened link partition
+``psw_link``, and runs its core clock at 1.0625 GHz in ASAP7. Layout and
+timing figures are from run top-015 (layout of commit 6491f6f) and the
+partition's figures from run link-014, as each table names. The top is not
+signed off (run top-015 gives SIGNOFF OPEN, with the open items listed in the
+Status section of the README), and the figures here will be refreshed from
+the release run.
+
+Outline and placement
+---------------------
+
+The block is placed with its long south edge towards the fabric SerDes and
+its north edge towards the ODU mapper, as the specification's Floorplan
+section plans it. Coordinates below are from the die's south-west corner.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - ``psw_top``
+     - ``psw_link``, for reference
+   * - Die
+     - 473.04 x 157.68 um (74,588.9 um²)
+     - 108.8 x 41.3 um (4,492.7 um²)
+   * - Core area
+     - 470.88 x 155.52 um, 1.08 um inside the die on every side
+     - 106.6 x 39.15 um (145 rows)
+   * - Specification's outline limit
+     - 75,000 um²
+     - 4,530 um²
+   * - Run
+     - top-015
+     - link-014
+
+.. list-table:: Signal pins by edge (run top-015)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Pin centres (um)
+   * - south
+     - M5
+     - ``rx0_data``, ``rx0_lock``, ``rx0_clk``, ``rx0_rst_n``
+     - 132
+     - x 8.652 to 112.332, ``rx0_clk`` at 59.964, ``rx0_rst_n`` at 61.068
+   * - south
+     - M5
+     - ``rx1_data``, ``rx1_lock``, ``rx1_clk``, ``rx1_rst_n``
+     - 132
+     - x 125.964 to 229.644, ``rx1_clk`` at 177.276, ``rx1_rst_n`` at 178.380
+   * - south
+     - M5
+     - ``core_rst_n``, ``core_clk``
+     - 2
+     - x 232.236 and 236.556
+   * - south
+     - M5
+     - ``rx2_data``, ``rx2_lock``, ``rx2_clk``, ``rx2_rst_n``
+     - 132
+     - x 243.372 to 347.052, ``rx2_clk`` at 294.684, ``rx2_rst_n`` at 295.788
+   * - south
+     - M5
+     - ``rx3_data``, ``rx3_lock``, ``rx3_clk``, ``rx3_rst_n``
+     - 132
+     - x 360.780 to 464.364, ``rx3_clk`` at 412.044, ``rx3_rst_n`` at 413.100
+   * - north
+     - M5
+     - ``out_data``, ``out_slot``, ``out_rate_adj``, ``out_valid``, ``out_ready``
+     - 537
+     - x 213.036 to 264.492
+   * - west
+     - M4
+     - ``plane_fault``, ``tod``
+     - 34
+     - y 67.404 to 70.572
+   * - east
+     - M4
+     - ``reg_*``, ``scan_*``
+     - 124
+     - y 2.028 to 70.572, ``reg_clk`` at 69.612, ``scan_clk`` at 63.948
+
+Each link's ports lie under its own partition, and each recovered clock
+stands under its partition's ``rx_clk`` pin. Pins are 0.024 um wide and reach
+0.084 um into the die, except the four recovered clocks, which reach 0.5 um.
+
+.. list-table:: Layers (``psw_top`` from run top-015, ``psw_link`` from run link-014)
+   :header-rows: 1
+
+   * - Use
+     - ``psw_top``
+     - ``psw_link``
+   * - Signal routing
+     - M2 to M7
+     - M2 to M5
+   * - Clock routing
+     - M5 to M7
+     - M4 to M5
+   * - Power grid
+     - M1 and M2 rails, straps on M5 to M9
+     - M1 and M2 rails, straps on M5 and M6
+   * - Power pins
+     - M9 straps
+     - M6 straps
+   * - Obstruction in the abstract
+     - M1 to M9 over the whole outline
+     - M1 to M5 over the whole outline, M6 only by its power straps
+
+The abstract leaves no routing layer free above ``psw_top``, since its
+signals use M2 to M7 and its grid reaches M9. Chip-level routing passes
+around the block.
+
+The power pins are the M9 straps, each 2 um wide and running from y = 1.071
+to 156.609 um. There are ten VDD straps, at x = 12.58 + 50k um (k = 0 to 9),
+and nine VSS straps, at x = 37.58 + 50k um (k = 0 to 8).
+
+Port budgets and clocks
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mode
+   * - ``core_clk``
+     - south
+     - 941.18 ps (1.0625 GHz)
+     - 28.24 ps
+     - 10 ps
+     - ``func``
+   * - ``rx0_clk`` to ``rx3_clk``
+     - south
+     - 1204.58 ps (830.08 MHz at +100 ppm)
+     - 36.14 ps
+     - 10 ps
+     - ``func``
+   * - ``reg_clk``
+     - east
+     - 4 ns (250 MHz)
+     - 120 ps
+     - 10 ps
+     - ``func``
+   * - ``scan_clk``
+     - east
+     - 10 ns (100 MHz)
+     - 300 ps
+     - 10 ps
+     - ``shift``
+
+The recovered clocks and ``reg_clk`` are asynchronous to ``core_clk`` and to
+each other, so the chip needs no phase relation between them. In ``shift`` a
+mux at the root of every tree passes ``scan_clk``.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Mode
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``rxN_data``, ``rxN_lock``
+     - south
+     - ``rxN_clk``
+     - ``func``
+     - 480 and 0 ps (40 %)
+     -
+   * - ``out_data``, ``out_slot``, ``out_rate_adj``, ``out_valid``
+     - north
+     - ``core_clk``
+     - ``func``
+     -
+     - 425 and 0 ps (45 %)
+   * - ``out_ready``
+     - north
+     - ``core_clk``
+     - ``func``
+     - 470 and 0 ps (50 %)
+     -
+   * - ``plane_fault``, ``tod``
+     - west
+     - ``core_clk``
+     - ``func``
+     - 520 and 0 ps (55 %)
+     -
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - east
+     - ``reg_clk``
+     - ``func``
+     - 2,000 and 0 ps (50 %)
+     -
+   * - ``reg_rdata``, ``reg_ack``
+     - east
+     - ``reg_clk``
+     - ``func``
+     -
+     - 2,000 and 0 ps (50 %)
+   * - every data port, ``scan_in`` and ``scan_out`` included
+     - all
+     - ``scan_clk``
+     - ``shift``
+     - 5,000 and 0 ps (50 %)
+     - 5,000 and 0 ps (50 %)
+
+The delays count from the mean arrival of their clock at the block's port
+registers, as the sign-off command counts port budgets, and not from the
+clock pin. The chip's clock tree therefore aligns the outside registers with
+the block's registers, using the insertion delays below. Every input is assumed driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Every input pin of
+the timing model carries a 320 ps transition limit, which the chip's nets into
+the block must meet. At SS, TT and FF the port registers of ``core_clk`` lie
+within 39.0, 40.8 and 41.6 ps of their mean (run top-015, limit 47 ps).
+
+In ``func`` the remaining ports carry no clocked budget. ``scan_in`` and
+``scan_out`` are bounded to 941.18 ps, ``core_rst_n`` and ``reg_rst_n`` to
+941.18 ps into their synchronizers and ``rxN_rst_n`` to 1204.58 ps, each
+without a hold check. The constraints hold ``scan_mode`` and ``scan_en``
+low. In ``shift`` every reset is bounded to 10 ns.
+
+.. list-table:: Clock insertion delay in the timing model, ps (run top-015)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 373.2 to 518.2
+     - 276.4 to 402.1
+     - 223.1 to 339.5
+   * - ``reg_clk``
+     - 137.9 to 160.0
+     - 107.0 to 123.8
+     - 88.8 to 102.4
+   * - ``rx0_clk``
+     - 44.2 to 52.8
+     - 29.6 to 35.2
+     - 21.8 to 25.8
+   * - ``rx1_clk``
+     - 44.0 to 52.5
+     - 29.4 to 35.0
+     - 21.6 to 25.7
+   * - ``rx2_clk``
+     - 43.9 to 52.5
+     - 29.4 to 35.0
+     - 21.6 to 25.6
+   * - ``rx3_clk``
+     - 43.8 to 52.3
+     - 29.3 to 34.9
+     - 21.5 to 25.6
+
+Each range runs from the lower of the rise and fall values of the model's
+``min_clock_tree_path`` arc to the higher of those of its
+``max_clock_tree_path`` arc. The models' corners are SS at 0.63 V and 100 C,
+TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. The models are written in
+``func`` with ``scan_en`` left free, so ``scan_clk`` has no arc and the shift
+timing is given by the shift constraints alone.
+
+``reg_clk`` clocks only the reg side of the register port. The recovered
+clocks clock no register of the top. Their tree is the root mux and a short
+wire to the partition's ``rx_clk`` pin, so their arcs end at that pin and
+leave out the partition's own tree. At the partitions' flip-flops the
+project's clock tree check gives a recovered insertion of 264.9 to 265.5 ps
+and a core insertion of 448.8 to 492.2 ps at SS (run top-015), against the
+specification's 350 ps and 595 ps.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. A reset is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. The top holds the core and reg synchronizers. ``core_rst_n`` also
+goes straight to the four partitions, and ``rxN_rst_n`` goes only to partition
+N. Each partition releases them through its own core and rx synchronizers.
+Every other flip-flop takes the synchronized reset on its clock edge, so each
+clock must run during its reset. While the logic behind a port is in reset,
+the port accepts no transfer.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - ``core_rst_n``
+     - 16 core cycles (15.1 ns)
+     - The top writes both plane state memories and the slot configuration
+       memory in a sweep of 128 core cycles, and only then do the calendar,
+       ``cell_ready`` and the register port resume. ``reg_ack`` stays low until
+       the sweep has finished, and then ``STATUS`` bit 10 (initialization done)
+       is set. The
+       partitions flush their FIFOs by the handshake.
+   * - ``rxN_rst_n``
+     - 8 cycles of ``rxN_clk`` (9.7 ns)
+     - Link N returns to HUNT and its FIFO is flushed. The link is faulted
+       until it is in SYNC again. The top and the other links are not
+       affected.
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk`` (16 ns)
+     - The reg side of the register port is cleared and ``reg_ack`` falls. The
+       core side of the crossing is cleared through the core domain's
+       synchronizer. Playout is not affected.
+
+The minimum lengths are the specification's, from its Resets section. In
+``shift`` the resets do not act, since ``scan_mode`` holds every
+synchronizer's output inactive.
+
+Scan
+----
+
+.. list-table:: Scan ports (east edge)
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``scan_clk``
+     - 1
+     - shift clock, 100 MHz, passed to every tree in ``shift``
+   * - ``scan_mode``
+     - 1
+     - static, high in test to select ``scan_clk`` on every tree and hold the
+       reset synchronizers inactive, low in functional operation
+   * - ``scan_en``
+     - 1
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - 20
+     - chain inputs
+   * - ``scan_out``
+     - 20
+     - chain outputs
+
+Every flip-flop but the reset synchronizers is an ``SDFHx1``. No chain leaves
+its clock domain or its level.
+
+.. list-table:: Chains (link-014 for the partitions, top-015 for the top)
+   :header-rows: 1
+
+   * - Chain (``scan_in`` and ``scan_out`` bit)
+     - Level
+     - Clock
+     - Flip-flops
+   * - 4N and 4N+1 (N = 0 to 3)
+     - ``psw_link``, instance ``u_linkN``
+     - ``rxN_clk``
+     - 1,391 and 1,390
+   * - 4N+2 and 4N+3 (N = 0 to 3)
+     - ``psw_link``, instance ``u_linkN``
+     - ``core_clk``
+     - 701 and 700
+   * - 16, 17 and 18
+     - ``psw_top``
+     - ``core_clk``
+     - 1,668, 1,667 and 1,667
+   * - 19
+     - ``psw_top``
+     - ``reg_clk``
+     - 76
+
+The twenty chains hold 21,806 flip-flops. The chains are stitched after
+placement, and the top's chains are reordered along the leaves of its clock
+tree, so the RTL ties ``scan_out`` low and the chains exist only in the scan
+netlists. The chain
+order file ``psw_top.scan_chains.txt`` lists each chain as a header line (its
+number, its ``scan_in`` and ``scan_out`` bits, its level, the partition
+instance, its clock port and its length), followed by its flip-flops in shift
+order, the partitions' under their instance names (``u_link0/...``).
+``make handoff`` writes it from the final netlists and the flow's chain
+lists, and stops if a chain cannot be traced or its flip-flops do not match
+its length. The order follows the layout, so the chain order file and the
+scan netlists must be taken from the same hand-off.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V, and its ground VSS. The grid assumes
+the chip's bumps on the block's M9 straps, each rail's bumps 50 um apart, in
+three rows 50 um apart with the middle row through the middle of the die.
+
+.. list-table:: Bumps that the grid assumes (sign-off configuration of commit bea30b7, run top-015)
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - Rows, y (um)
+   * - VDD
+     - 13.58 + 50k, k = 0 to 9
+     - 28.84, 78.84 and 128.84
+   * - VSS
+     - 38.58 + 50k, k = 0 to 8
+     - 28.84, 78.84 and 128.84
+
+.. list-table:: Grid of ``psw_top`` (run top-015)
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - 0.018 um rails along the rows
+   * - M5
+     - 0.12 um every 5.4 um, and 0.216 um every 2.7 um over every SRAM
+   * - M6
+     - 0.288 um every 5.4 um
+   * - M7
+     - 0.544 um every 5.4 um, crossing the partitions' M6 pins
+   * - M8
+     - 2.0 um every 6.25 um, a pair straddling each bump row with VDD 1.5 um
+       below it and VSS 1.5 um above
+   * - M9
+     - 2.0 um, one strap of each rail every 50 um
+
+Each SRAM brings its rails as M4 bars across the macro. The grid's own M5
+straps cross them and join the M6 straps through VIA56 arrays, and the M6
+straps run on over the macro to M7. The IR drop analysis takes the
+specification's memory powers, 10 mW for each of the eight
+``fakeram7_256x256`` and 2 mW for each ``fakeregfile_128x64`` and
+``fakeram7_128x64``.
+
+The specification allows 3 % of VDD of static drop on each rail and shares
+it between the levels. The drops of the two levels add.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Specification's limit
+     - Measured
+     - Run
+   * - ``psw_link``
+     - 0.6 %
+     - 0.24 %
+     - link-014
+   * - ``psw_top``
+     - 2.4 %
+     - 1.75 % on VDD, 1.80 % on VSS
+     - top-015
+
+Hold account
+------------
+
+The cells added for hold and the worst hold slack of each corner and mode are
+given in the hold account tables "Hold account of ``psw_top``" (run top-015)
+and "Hold account of ``psw_link``" (run link-014). Their totals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``psw_top`` (run top-015)
+     - ``psw_link`` (run link-014)
+   * - Cells added for hold
+     - 2,069 (211.13 um²)
+     - 627 (45.71 um²)
+   * - Against the standard-cell area
+     - 4.40 % of 4,800.79 um² (budget 10 %)
+     - 1.72 % of 2,664.98 um² (budget 8 %)
+   * - Worst hold slack in ``func`` at SS, TT and FF
+     - +38.4, +18.3 and -5.7 ps
+     - +48.2, +27.5 and +13.0 ps
+   * - Worst hold slack in ``shift`` at SS, TT and FF
+     - -32.2, -24.6 and -26.1 ps
+     - +40.7, +24.2 and +10.5 ps
+
+Hand-off contents
+-----------------
+
+``make handoff`` builds both levels to GDS with their views and writes them to
+``build/handoff/psw_top`` and ``build/handoff/psw_link``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``psw_top.gds``
+     - layout of the top with the partitions' layout merged in. The SRAMs stay
+       empty cells, since the kit has no layout for them.
+   * - ``psw_top.lef``
+     - abstract with the pins, the M9 power pins and the obstructions
+   * - ``psw_top.slow.lib``, ``psw_top.typical.lib``, ``psw_top.fast.lib``
+     - timing model at SS, TT and FF
+   * - ``psw_top.scan.v``
+     - final netlist, which is the scan netlist, with four instances of
+       ``psw_link``
+   * - ``psw_top.SS.spef``, ``psw_top.TT.spef``, ``psw_top.FF.spef``
+     - parasitics of the top. The kit has one set of extraction rules, so the
+       three files hold the same extraction.
+   * - ``psw_top.scan_chains.txt``
+     - chain order file of all twenty chains
+   * - ``psw_top.func.sdc``, ``psw_top.shift.sdc``
+     - constraints of the two modes
+   * - ``psw_link.gds``, ``psw_link.lef``
+     - layout and abstract of the partition
+   * - ``psw_link.slow.lib``, ``psw_link.typical.lib``, ``psw_link.fast.lib``
+     - timing model of the partition at SS, TT and FF
+   * - ``psw_link.scan.v``
+     - final netlist of the partition, with its four chains
+   * - ``psw_link.SS.spef``, ``psw_link.TT.spef``, ``psw_link.FF.spef``
+     - parasitics of the partition, one extraction
+   * - ``psw_link.scan_chains.txt``
+     - chain order file of the partition's four chains
+
+Only the top's constraints are copied. The partition's are not in the
+hand-off.
+
+Estimates
+---------
+
+The ASAP7 kit gives each SRAM (``fakeram7_256x256``, ``fakeregfile_128x64``
+and ``fakeram7_128x64``) one Liberty view, at 0.7 V and 25 C, for every
+corner. At SS and FF their own delays are derated by 10 % in its place. The
+following figures rest on that view and are estimates:
+
+- Every timing path to or from an SRAM pin at SS and FF, among them the read
+  path from a plane buffer to the output register (+157.0 ps at SS) and the
+  write path into the plane buffers (+310.7 ps at SS), both of run top-015.
+- The memories' hold checks and the hold cells on their inputs.
+- The SRAMs' power, 160.8 mW of the block's 180.8 mW at TT on the workload
+  (run top-015).
+
+The following rest on abstract views and are estimates as well:
+
+- The top's timing in sign-off, which sees each partition by its timing
+  model. Flat timing agrees with it on the top's worst setup and hold
+  figures, and in ``shift`` at FF finds hold misses inside the partitions
+  that the models hide (275 endpoints against 80, run top-015), not yet
+  analysed.
+- The top's IR drop, which takes each SRAM's rails from its abstract and its
+  power from the specification's figures.
+- The top's DRC and LVS, which see the SRAMs as empty cells.
+- The block's own timing model, whose checks are single numbers that do not
+  depend on the input transition. For this reason every input carries the
+  320 ps limit.
+
+Timing model against flat timing
+--------------------------------
+
+The model check (``make model-check``) compares each corner's timing model
+with flat timing of the routed top, both netlists with their extracted
+parasitics, port by port. The flat figures are taken as the model is
+written, without clock uncertainty, derates and port delays. On run top-015
+(model ``psw_top.slow.lib`` and its two siblings of that run) it gave, as
+the model minus flat timing:
+
+.. list-table:: Model against flat timing, worst difference in ps (run top-015)
+   :header-rows: 1
+
+   * - Check
+     - Clocks
+     - SS
+     - TT
+     - FF
+   * - Input setup
+     - ``reg_clk``, and ``rxN_data`` of every recovered clock
+     - 0.0 and -3 to -8
+     - 0.0
+     - 0.0
+   * - Input setup
+     - ``core_clk`` and recovered clocks, at ``scan_in``, ``scan_en`` and
+       ``core_rst_n`` (13 ports)
+     - -77.7
+     - -68.2
+     - -53.6
+   * - Input hold
+     - every clock
+     - -0.8 to +29.7
+     - -0.5 to +19.3
+     - -0.3 to +14.1
+   * - Output, latest
+     - every clock
+     - +34.0 to +68.8
+     - +21.4 to +43.3
+     - +14.6 to +30.0
+   * - Output, earliest
+     - every clock
+     - +52.9 to +94.8
+     - +34.1 to +62.2
+     - +24.3 to +44.7
+
+Three causes account for the differences over 10 ps. The 13 inputs meet the
+partition's own checks, which the partition's model states for an ideal
+input transition, while in top-015 those nets reached the partitions with
+up to 445 ps. With the transition at the partitions' first cells forced to
+zero, every setup and hold figure agreed within 2.7 ps. The partition's
+timing models now limit every input to 320 ps, which the top's repairs meet.
+The output tables counted the 10 fF output load of the constraints once more
+under the chip's own load (34 ps at SS), and the top's model is now written
+without it. The model holds one clock-to-output table, the latest, so the
+chip reads the latest arrival for hold as well, and the earliest outputs are
+up to 95 ps earlier at SS than the model says. The chip must time hold at
+the block's outputs from flat timing, or keep that much hold margin at the
+receiving registers. The model also carries no OCV derate, so the chip adds
+its own. The partition's models inside the block still carry their output
+load, which makes the top's setup from the partitions pessimistic, and hold
+at the top's registers after a partition is judged by flat timing.
