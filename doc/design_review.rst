@@ -266,8 +266,8 @@ against the budgets and at mode changes, with that run's measured figures.
        channel's tap.
      - the clock tree stage's group report (``5_tree_groups.txt``: each
        clone, its registers and the memories of its channel), and setup of
-       the write path at SS in the sign-off run and in flat timing (run
-       top-015)
+       the write path at SS in the sign-off run and in flat timing (runs
+       top-015 and top-017, +307.5 ps in top-017)
    * - RV-2
      - A chain of delay cells that aligns the shift trees at one corner
        misses at the others, since the core tree scales like wire and
@@ -278,7 +278,9 @@ against the budgets and at mode changes, with that run's measured figures.
        through clock buffers.
      - the clock tree check's alignment of every tree in ``shift`` at SS,
        TT and FF (``make clock-tree``), and hold in ``shift`` at the three
-       corners in the sign-off run and in flat timing (run top-015)
+       corners in the sign-off run and in flat timing (runs top-015 and
+       top-017; in top-017 the trees are balanced again on the extraction
+       and the register port's shift misses are gone)
    * - RV-3
      - The insertion limits were set aside in ``shift`` without a stated
        reason.
@@ -295,7 +297,8 @@ against the budgets and at mode changes, with that run's measured figures.
      - Both limits changed together (0.6 % in the partition, 2.4 % in the
        top), and the top's grid over the memories is sized for their
        current.
-     - the IR drop of both sign-off runs (runs link-014 and top-015)
+     - the IR drop of both sign-off runs (runs link-014, top-015 and
+       top-017)
    * - RV-5
      - The corrected size counted the hold cells of a tree that the
        revision replaces.

@@ -4,9 +4,10 @@ Chuuk-PSW integration notes
 ``psw_top`` is placed in the chip as one hard block. It contains the playout
 logic, eleven SRAM macros and four copies of the hardened link partition
 ``psw_link``, and runs its core clock at 1.0625 GHz in ASAP7. Layout and
-timing figures are from run top-015 (layout of commit 6491f6f) and the
-partition's figures from run link-014, as each table names. The top is not
-signed off (run top-015 gives SIGNOFF OPEN, with the open items listed in the
+timing figures are from run top-015 (layout of commit 6491f6f) or from the
+release run top-017, and the partition's figures from run link-014, as each
+table names. The top is not
+signed off (run top-017 gives SIGNOFF FAIL on one clock pin's slew, with the open items listed in the
 Status section of the README), and the figures here will be refreshed from
 the release run.
 
@@ -219,7 +220,7 @@ the block's registers, using the insertion delays below. Every input is assumed 
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Every input pin of
 the timing model carries a 320 ps transition limit, which the chip's nets into
 the block must meet. At SS, TT and FF the port registers of ``core_clk`` lie
-within 39.0, 40.8 and 41.6 ps of their mean (run top-015, limit 47 ps).
+within 16.6, 7.7 and 11.6 ps of their mean (run top-017, limit 47 ps).
 
 In ``func`` the remaining ports carry no clocked budget. ``scan_in`` and
 ``scan_out`` are bounded to 941.18 ps, ``core_rst_n`` and ``reg_rst_n`` to
@@ -227,7 +228,7 @@ In ``func`` the remaining ports carry no clocked budget. ``scan_in`` and
 without a hold check. The constraints hold ``scan_mode`` and ``scan_en``
 low. In ``shift`` every reset is bounded to 10 ns.
 
-.. list-table:: Clock insertion delay in the timing model, ps (run top-015)
+.. list-table:: Clock insertion delay in the timing model, ps (run top-017)
    :header-rows: 1
 
    * - Clock
@@ -235,29 +236,29 @@ low. In ``shift`` every reset is bounded to 10 ns.
      - TT
      - FF
    * - ``core_clk``
-     - 373.2 to 518.2
-     - 276.4 to 402.1
-     - 223.1 to 339.5
+     - 397.4 to 524.4
+     - 306.4 to 400.2
+     - 252.7 to 333.5
    * - ``reg_clk``
-     - 137.9 to 160.0
-     - 107.0 to 123.8
-     - 88.8 to 102.4
+     - 152.5 to 173.5
+     - 119.8 to 136.5
+     - 100.2 to 113.9
    * - ``rx0_clk``
      - 44.2 to 52.8
-     - 29.6 to 35.2
-     - 21.8 to 25.8
+     - 29.7 to 35.3
+     - 21.8 to 25.9
    * - ``rx1_clk``
-     - 44.0 to 52.5
+     - 43.9 to 52.4
      - 29.4 to 35.0
-     - 21.6 to 25.7
+     - 21.6 to 25.6
    * - ``rx2_clk``
      - 43.9 to 52.5
      - 29.4 to 35.0
      - 21.6 to 25.6
    * - ``rx3_clk``
-     - 43.8 to 52.3
+     - 43.8 to 52.4
      - 29.3 to 34.9
-     - 21.5 to 25.6
+     - 21.6 to 25.6
 
 Each range runs from the lower of the rise and fall values of the model's
 ``min_clock_tree_path`` arc to the higher of those of its
@@ -270,9 +271,10 @@ timing is given by the shift constraints alone.
 clocks clock no register of the top. Their tree is the root mux and a short
 wire to the partition's ``rx_clk`` pin, so their arcs end at that pin and
 leave out the partition's own tree. At the partitions' flip-flops the
-project's clock tree check gives a recovered insertion of 264.9 to 265.5 ps
-and a core insertion of 448.8 to 492.2 ps at SS (run top-015), against the
-specification's 350 ps and 595 ps.
+project's clock tree check gives a recovered insertion of 264.9 to 265.6 ps
+and a core insertion of 457.9 to 468.1 ps at SS (run top-017), against the
+specification's 350 ps and 595 ps, and a core skew across both levels of
+74.6, 61.1 and 59.2 ps at SS, TT and FF against 100 ps.
 
 Resets
 ------
@@ -443,33 +445,33 @@ it between the levels. The drops of the two levels add.
      - link-014
    * - ``psw_top``
      - 2.4 %
-     - 1.75 % on VDD, 1.80 % on VSS
-     - top-015
+     - 1.67 % on VDD, 1.89 % on VSS
+     - top-017
 
 Hold account
 ------------
 
 The cells added for hold and the worst hold slack of each corner and mode are
-given in the hold account tables "Hold account of ``psw_top``" (run top-015)
+given in the hold account tables "Hold account of ``psw_top``" (run top-017)
 and "Hold account of ``psw_link``" (run link-014). Their totals are:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``psw_top`` (run top-015)
+     - ``psw_top`` (run top-017)
      - ``psw_link`` (run link-014)
    * - Cells added for hold
-     - 2,069 (211.13 um²)
+     - 2,030 (207.09 um²)
      - 627 (45.71 um²)
    * - Against the standard-cell area
-     - 4.40 % of 4,800.79 um² (budget 10 %)
+     - 4.37 % of 4,738.41 um² (budget 10 %)
      - 1.72 % of 2,664.98 um² (budget 8 %)
    * - Worst hold slack in ``func`` at SS, TT and FF
-     - +38.4, +18.3 and -5.7 ps
+     - +30.7, +19.2 and -11.5 ps
      - +48.2, +27.5 and +13.0 ps
    * - Worst hold slack in ``shift`` at SS, TT and FF
-     - -32.2, -24.6 and -26.1 ps
+     - +10.0, -7.1 and -13.4 ps
      - +40.7, +24.2 and +10.5 ps
 
 Hand-off contents
@@ -523,19 +525,19 @@ corner. At SS and FF their own delays are derated by 10 % in its place. The
 following figures rest on that view and are estimates:
 
 - Every timing path to or from an SRAM pin at SS and FF, among them the read
-  path from a plane buffer to the output register (+157.0 ps at SS) and the
-  write path into the plane buffers (+310.7 ps at SS), both of run top-015.
+  path from a plane buffer to the output register (+79.8 ps at SS) and the
+  write path into the plane buffers (+307.5 ps at SS), both of run top-017.
 - The memories' hold checks and the hold cells on their inputs.
-- The SRAMs' power, 160.8 mW of the block's 180.8 mW at TT on the workload
-  (run top-015).
+- The SRAMs' power, 160.7 mW of the block's 180.8 mW at TT on the workload
+  (run top-017).
 
 The following rest on abstract views and are estimates as well:
 
 - The top's timing in sign-off, which sees each partition by its timing
   model. Flat timing agrees with it on the top's worst setup and hold
-  figures, and in ``shift`` at FF finds hold misses inside the partitions
-  that the models hide (275 endpoints against 80, run top-015), not yet
-  analysed.
+  figures in ``func``. In ``shift`` at FF it reads -22.8 ps where the
+  sign-off command reads -13.4 ps, on the same ``scan_in`` ports into a
+  partition's chains (run top-017).
 - The top's IR drop, which takes each SRAM's rails from its abstract and its
   power from the specification's figures.
 - The top's DRC and LVS, which see the SRAMs as empty cells.

@@ -208,3 +208,13 @@ that decided something is kept beside this table.
      - 0
      - not run
      - die 473.0 x 157.7 um
+   * - top-017
+     - cbbb40d
+     - ``psw_top``, views of link-014, bank select per half, groups balanced at global route and in the ECO stage
+     - GDS, SIGNOFF FAIL (clock slew, one pin), slack and electrical open
+     - -11.9 (SS), +121.9 (TT), +183.0 (FF)
+     - -0.15 (24 endpoints)
+     - -11.5 (``func``, FF), -13.4 (``shift``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,738.4 (35,080 placed cells)

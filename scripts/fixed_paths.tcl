@@ -12,8 +12,8 @@ proc worst {label from to} {
     set inst [$pin instance]
     if {$inst ne "NULL" && [string match HB* [get_property $inst ref_name]]} { incr holds }
   }
-  puts [format "PATH %s: %.1f ps, %s to %s, %d hold cells" $label [sta::time_sta_ui [$path slack]] \
-    [get_full_name [[lindex [[$path path] pins] end] instance]] [get_full_name [$path pin]] $holds]
+  puts [format "PATH %s: %.1f ps, to %s, %d hold cells" $label [sta::time_sta_ui [$path slack]] \
+    [get_full_name [$path pin]] $holds]
 }
 set outputs [get_cells {out_data*$_DFF*}]
 set banks [get_cells {u_buffer_*.u_bank*}]
