@@ -215,8 +215,8 @@ Own checks
 
 - Flat timing fails with the sign-off command's ``func`` figures. In
   ``shift`` it reads -9.8, -20.4 and -22.8 ps at SS, TT and FF on 1, 2 and
-  19 endpoints (the ``scan_in`` ports into ``u_link3`` and a state memory's
-  mask input); top-015's hold misses inside the partitions are gone.
+  19 endpoints (the ``scan_in`` ports into ``u_link3``'s first scan
+  flip-flops and a state memory's mask input), where top-015 had 275.
 - The clock tree check passes at every corner and mode (core skew across
   both levels as above, every tree within 100 ps in ``shift``).
 - The hold account passes (4.37 % for the top, 1.72 % for the partition).
