@@ -154,6 +154,11 @@ this run's RTL change, stands in plane B's high pin channel, and the tree
 builder put it on a leaf net whose other ten registers lie about 50 um away.
 Its row was added to the pending list after the run.
 
+``signoff run signoff/psw_top.toml --release`` on the same layout, where
+nothing may be open, gave SIGNOFF FAIL with slack, clocks and electrical
+failed and the other 27 checks passed (DRC, LVS and IR among them).
+``signoff run signoff/psw_link.toml --release`` gave SIGNOFF PASS.
+
 .. list-table::
    :header-rows: 1
 
