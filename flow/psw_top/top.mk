@@ -54,11 +54,12 @@ ci-top: $(TOP)/1_synth.v
 	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP)/1_synth.v --out $(TOP)/early
 
 # clock tree, routing and finishing, with the partition's routed views
-.PHONY: top-cts top-global-route top-route top-eco top-final top-gds
+.PHONY: top-cts top-global-route top-route top-eco top-eco-final top-final top-gds
 top-cts: $(TOP)/5_cts.odb
 top-global-route: $(TOP)/6_1_global_route.odb
 top-route: $(TOP)/6_2_route.odb
 top-eco: $(TOP)/6_3_eco.odb
+top-eco-final: $(TOP)/6_4_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -68,7 +69,8 @@ $(TOP)/stamps/cts: $(TOP)/4_place.odb $(TOP_LINK_VIEWS) flow/setup.tcl flow/scan
 $(TOP)/stamps/global_route: $(TOP)/5_cts.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/global_route.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/detail_route: $(TOP)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl $(TOP_CLOSURE)
 $(TOP)/stamps/eco: $(TOP)/6_2_route.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/eco.tcl flow/psw_top/eco.tcl $(TOP_CLOSURE) $(TOP_SDC)
-$(TOP)/stamps/finish: $(TOP)/6_3_eco.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/eco_final: $(TOP)/6_3_eco.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/eco_common.tcl flow/eco_final.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/finish: $(TOP)/6_4_eco.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/gds: $(TOP)/6_final.def $(LINK)/6_final.gds scripts/def_to_gds.py
 
 $(TOP)/5_cts.odb: $(TOP)/stamps/cts
@@ -85,8 +87,13 @@ $(TOP)/6_2_route.odb: $(TOP)/stamps/detail_route
 $(TOP)/6_3_eco.odb: $(TOP)/stamps/eco
 	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/eco.tcl,6_3_eco)
 
+# a second round on the first one's routing and extraction, which edits no
+# tree above the leaves; its record is reports/6_4_eco.txt
+$(TOP)/6_4_eco.odb: $(TOP)/stamps/eco_final
+	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/eco_final.tcl,6_4_eco)
+
 $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/stamps/finish
-	$(call top_stage,env $(TOP_ENV) ROUTED=$(TOP)/6_3_eco.odb $(OPENROAD) flow/finish.tcl,6_final)
+	$(call top_stage,env $(TOP_ENV) ROUTED=$(TOP)/6_4_eco.odb $(OPENROAD) flow/finish.tcl,6_final)
 
 # the memories have no layout in the kit and stay empty cells
 TOP_MACRO_LEFS = $(foreach sram,fakeram7_256x256 fakeregfile_128x64 fakeram7_128x64,$(KIT)/lef/$(sram).lef) $(TOP_LINK_LEF)

@@ -1,0 +1,249 @@
+# Procedures of the ECO rounds on a routed database: the record of
+# violations, sessions of their own for extraction and the shift reports,
+# and the legalization and rerouting of what a round changed.
+#
+# flow/eco.tcl, the first round, still holds its own copies of the first
+# procedures here, since a change to it reruns that round (68 minutes on
+# run top-017); they merge at the next full run of the top.
+
+proc read_extraction {spef} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc record_header {} {
+  global record
+  set channel [open $record w]
+  puts $channel [format "%-7s %-6s %-6s %9s %7s %9s %9s %7s %9s %6s %9s %5s %8s" stage mode corner \
+    setup_ps failing tns_ps hold_ps failing ths_ps slews worst_ps caps fanouts]
+  close $channel
+}
+
+# violations of one mode at each corner, a row each in the record
+proc record_violations {stage mode} {
+  global corners record build record_name
+  set channel [open $record a]
+  foreach corner $corners {
+    set row [list $stage $mode $corner]
+    foreach delay {max min} {
+      set worst ""
+      foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$end slack]]
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+      }
+      set failing 0
+      set total 0.0
+      foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$slack < 0} {
+          incr failing
+          set total [expr {$total + $slack}]
+        }
+      }
+      lappend row [format %.1f $worst] $failing [format %.1f $total]
+    }
+
+    # slew, capacitance and fanout from the checker's own listing
+    set listing $build/reports/${record_name}_electrical_${stage}_${mode}_$corner.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $listing
+    set counts {slew 0 capacitance 0 fanout 0}
+    set worst_slew 0.0
+    set check ""
+    set listing_channel [open $listing]
+    foreach line [split [read $listing_channel] "\n"] {
+      if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} continue
+      if {![regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} continue
+      dict incr counts $check
+      if {$check eq "slew"} {
+        set worst_slew [expr {min($worst_slew, $slack)}]
+      }
+    }
+    close $listing_channel
+    lappend row [dict get $counts slew] [format %.1f $worst_slew] [dict get $counts capacitance] [dict get $counts fanout]
+    puts $channel [format "%-7s %-6s %-6s %9s %7s %9s %9s %7s %9s %6s %9s %5s %8s" {*}$row]
+  }
+  close $channel
+}
+
+# Extraction and the shift reports run in sessions of their own: the
+# extractor rewrites the wires of every net in the database, and one session
+# holds the constraints of one mode.
+proc eco_session {script task database spef {stage ""}} {
+  exec env ECO_TASK=$task ECO_DATABASE=$database ECO_SPEF=$spef ECO_STAGE=$stage \
+    [info nameofexecutable] -exit -no_init $script >@ stdout 2>@ stderr
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {block} {
+  return [lmap net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+}
+
+# cells with master and origin, and nets with their pins, as routed
+proc routed_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  return $cells
+}
+
+proc routed_nets {block} {
+  set nets {}
+  foreach net [signal_nets $block] {
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return $nets
+}
+
+# Legalize only what changed: cells that are new, moved or resized to another
+# footprint. A cell that only changed its threshold voltage keeps its place
+# and its wires, since the three flavors share their layout. Returns the
+# changed cells.
+proc legalize_changed {block routed_cells} {
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $routed_cells $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $routed_cells $name] routed_master x y
+    if {[list $x $y] ne [$inst getOrigin] || [regsub {_(R|L|SL)$} $master ""] ne [regsub {_(R|L|SL)$} $routed_master ""]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
+}
+
+# nets whose pins changed, or which reach a changed cell, lose their wires
+# and are routed again
+proc reroute_changed {block changed routed_nets drc_report} {
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+      dict set rerouted $name $net
+    }
+  }
+  set largest 0
+  dict for {name net} $rerouted {
+    set largest [expr {max($largest, [llength [$net getITerms]])}]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again, the largest with $largest pins"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  return [dict size $rerouted]
+}
+
+# Endpoints that the hold repair leaves (RSZ-0064) get a delay cell of their
+# own, sized up while setup keeps its margin.
+proc mend_hold {prefix setup_margin} {
+  global hold_cells hold_margin dont_use
+  unset_dont_use [get_lib_cells $hold_cells]
+  set mended 0
+  set short_pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [$end pin]
+    if {![$pin is_top_level_port] && [get_property $pin slack_max] >= $setup_margin} {
+      lappend short_pins $pin
+    }
+  }
+  foreach pin $short_pins {
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name ${prefix}_[incr mended] -net_name ${prefix}_$mended
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set name [get_full_name [get_cells -of_objects $driver]]
+    set index 0
+    while {[get_property $pin slack_min] < $hold_margin && $index + 1 < [llength $hold_cells]} {
+      incr index
+      replace_cell $name [lindex $hold_cells $index]
+      if {[get_property $pin slack_max] < $setup_margin} {
+        replace_cell $name [lindex $hold_cells [incr index -1]]
+        break
+      }
+    }
+  }
+  set_dont_use $dont_use
+  puts "eco: $mended delay cells put ahead of endpoints that the hold repair left"
+}
+
+# what a round changed, appended to its record
+proc record_changes {block routed_cells rerouted drc_report start {notes {}}} {
+  global record
+  set added {}
+  set resized 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $routed_cells $name]} {
+      dict incr added $master
+      continue
+    }
+    set routed_master [lindex [dict get $routed_cells $name] 0]
+    if {$master eq $routed_master} continue
+    if {[regsub {_(R|L|SL)$} $master ""] eq [regsub {_(R|L|SL)$} $routed_master ""]} {
+      incr swapped
+    } else {
+      incr resized
+    }
+  }
+  set removed 0
+  dict for {name cell} $routed_cells {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  if {![file exists $drc_report]} {
+    error "eco: no router report $drc_report"
+  }
+  set channel [open $drc_report]
+  set drc [regexp -all {violation type} [read $channel]]
+  close $channel
+  set channel [open $record a]
+  puts $channel ""
+  foreach note $notes {
+    puts $channel $note
+  }
+  puts $channel "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lmap {master count} [lsort -stride 2 $added] {string cat "$master $count"}] {, }])"
+  puts $channel "cells resized: $resized, threshold voltage swapped: $swapped, removed: $removed"
+  puts $channel "nets rerouted: $rerouted, router violations: $drc"
+  puts $channel "run time: [expr {[clock seconds] - $start}] s"
+  close $channel
+  puts [read [set channel [open $record]]][close $channel]
+}
