@@ -157,10 +157,11 @@ ci:
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 .PHONY: pictures
-# the top is drawn before fill, whose cells would cover its wires
-pictures: $(LINK)/6_final.def $(TOP)/6_2_route.odb
+# the top is drawn after its last ECO round and before fill, whose cells
+# would cover its wires
+pictures: $(LINK)/6_final.def $(TOP)/6_4_eco.odb
 	mkdir -p build/pictures
-	env DATABASE=$(TOP)/6_2_route.odb DEF=build/pictures/top.def $(OPENROAD) flow/write_def.tcl
+	env DATABASE=$(TOP)/6_4_eco.odb DEF=build/pictures/top.def $(OPENROAD) flow/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(LINK)/6_final.def -rd out=doc/images/psw_link_routed.png \
 	  -rd width=900 -rd lefs="$(PICTURE_LEFS)"
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/top.def -rd out=doc/images/psw_top_routed.png \

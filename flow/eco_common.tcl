@@ -171,35 +171,66 @@ proc reroute_changed {block changed routed_nets drc_report} {
   return [dict size $rerouted]
 }
 
-# Endpoints that the hold repair leaves (RSZ-0064) get a delay cell of their
-# own, sized up while setup keeps its margin.
-proc mend_hold {prefix setup_margin} {
+# Endpoints that the hold repair leaves (RSZ-0064) get delay cells of their
+# own: one is sized up while setup keeps its margin, and a further one goes
+# ahead of it while the largest falls short (on run top-017's second round a
+# single largest cell took a state memory's mask pin only from -11.5 to
+# -3.0 ps at the fast corner), up to 'chain' cells.
+proc mend_hold {prefix setup_margin {chain 4}} {
   global hold_cells hold_margin dont_use
   unset_dont_use [get_lib_cells $hold_cells]
   set mended 0
-  set short_pins {}
+  # the endpoints first: a timing query inside the loop over the path ends
+  # can free them (it crashed a session, and had left a state memory's mask
+  # pins out of the list on run top-017's second round)
+  set names {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [$end pin]
-    if {![$pin is_top_level_port] && [get_property $pin slack_max] >= $setup_margin} {
+    if {![$pin is_top_level_port]} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set short_pins {}
+  foreach name $names {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] >= $setup_margin} {
       lappend short_pins $pin
     }
   }
   foreach pin $short_pins {
-    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name ${prefix}_[incr mended] -net_name ${prefix}_$mended
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set name [get_full_name [get_cells -of_objects $driver]]
-    set index 0
-    while {[get_property $pin slack_min] < $hold_margin && $index + 1 < [llength $hold_cells]} {
-      incr index
-      replace_cell $name [lindex $hold_cells $index]
-      if {[get_property $pin slack_max] < $setup_margin} {
-        replace_cell $name [lindex $hold_cells [incr index -1]]
-        break
+    set before [get_property $pin slack_min]
+    set first [expr {$mended + 1}]
+    for {set link 0} {$link < $chain && [get_property $pin slack_min] < $hold_margin} {incr link} {
+      insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name ${prefix}_[incr mended] -net_name ${prefix}_$mended
+      set name [pin_driver_cell $pin]
+      set index 0
+      set short 0
+      while {[get_property $pin slack_min] < $hold_margin && $index + 1 < [llength $hold_cells]} {
+        incr index
+        replace_cell $name [lindex $hold_cells $index]
+        if {[get_property $pin slack_max] < $setup_margin} {
+          replace_cell $name [lindex $hold_cells [incr index -1]]
+          set short 1
+          break
+        }
       }
+      if {$short || [get_property $pin slack_max] < $setup_margin} break
     }
+    puts [format "eco: %s hold %.1f to %.1f ps with %d cells, setup %.1f ps" [get_full_name $pin] $before \
+      [get_property $pin slack_min] [expr {$mended - $first + 1}] [get_property $pin slack_max]]
   }
   set_dont_use $dont_use
   puts "eco: $mended delay cells put ahead of endpoints that the hold repair left"
+}
+
+# the cell that drives a pin's net (insert_buffer may number the name that
+# it is given)
+proc pin_driver_cell {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "eco: [get_full_name $pin] has no single driver"
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
 }
 
 # what a round changed, appended to its record

@@ -354,16 +354,6 @@ proc delay_shift_endpoints {list_file} {
   return $added
 }
 
-# the cell that drives a pin's net (insert_buffer may number the name it is
-# given)
-proc pin_driver_cell {pin} {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    error "eco: [get_full_name $pin] has no single driver"
-  }
-  return [get_full_name [get_cells -of_objects $driver]]
-}
-
 # a cell's smallest delay from A to Y over the corners, rise and fall
 proc cell_delay_min {name} {
   set delays {}
@@ -395,6 +385,13 @@ set skewed [skew_late_endpoints]
 set hold_margin $eco_hold_margin
 repair_hold
 mend_hold eco2_hold $eco_setup_margin
+
+# The mend judges each pin right after its own edits. On the first try of
+# this round a state memory's mask pins read -3.0 ps once the estimate was
+# brought up to date, after the mend had left them at the margin; so the
+# estimate is renewed and the mend runs once more on what still falls short.
+update_estimate
+mend_hold eco2_hold_again $eco_setup_margin
 
 # hold misses of the shift mode alone
 set shift_cells [delay_shift_endpoints $shift_list]
