@@ -30,8 +30,14 @@ set drc_report $build/reports/6_4_eco_drc.rpt
 # corner before it moves: the sign-off limit is 60 ps at the typical corner,
 # where run top-017's worst pin read 65.8 ps against 70.4 ps at the slow one.
 # A later clock adds about one buffer's delay at the slow corner (the step).
-set eco_setup_margin 5
-set eco_hold_margin 10
+# The margins cover the difference between the repairs' estimate and the
+# routed result, which on this round's first run (top-018) came to 12 ps of
+# setup (+6.8 ps estimated, -5.4 ps routed) and 13 ps of hold (+10.0 and
+# -3.1 ps); slew is repaired with a margin of its own for the same reason (a
+# pin repaired on the estimate read 325.5 ps against 320 ps once routed).
+set eco_setup_margin 18
+set eco_hold_margin 20
+set eco_slew_margin 10
 set eco_clock_slew 62.0
 set eco_clock_reach 30.0
 set eco_skew_step 25.0
@@ -374,8 +380,8 @@ proc cell_delay_min {name} {
 # clock pins over the slew limit
 lassign [relieve_clock_slew] clock_moved clock_buffered clock_left
 
-# slew and capacitance
-repair_design
+# slew and capacitance, with the margin in percent of the limits
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # setup, then a later clock where sizing and buffering fell short
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
