@@ -4,12 +4,13 @@ Chuuk-PSW integration notes
 ``psw_top`` is placed in the chip as one hard block. It contains the playout
 logic, eleven SRAM macros and four copies of the hardened link partition
 ``psw_link``, and runs its core clock at 1.0625 GHz in ASAP7. Layout and
-timing figures are from run top-015 (layout of commit 6491f6f) or from the
-release run top-017, and the partition's figures from run link-014, as each
-table names. The top is not
-signed off (run top-017 gives SIGNOFF FAIL on one clock pin's slew, with the open items listed in the
-Status section of the README), and the figures here will be refreshed from
-the release run.
+timing figures are from run top-019 (layout of commit 1f48850), or from the
+earlier runs top-015 and top-017 where a table names them, and the
+partition's figures from run link-014. Top-019 keeps top-017's floorplan,
+placement and tree above the leaves (its two ECO rounds add cells and leaf
+buffers only), and its abstract's pins agree with the pin table below. The
+top is not signed off (run top-019 gives SIGNOFF OPEN on a 2.2 ps hold miss
+at FF, with the open items listed in the Status section of the README).
 
 Outline and placement
 ---------------------
@@ -220,7 +221,7 @@ the block's registers, using the insertion delays below. Every input is assumed 
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Every input pin of
 the timing model carries a 320 ps transition limit, which the chip's nets into
 the block must meet. At SS, TT and FF the port registers of ``core_clk`` lie
-within 16.6, 7.7 and 11.6 ps of their mean (run top-017, limit 47 ps).
+within 16.6, 7.5 and 11.4 ps of their mean (run top-019, limit 47 ps).
 
 In ``func`` the remaining ports carry no clocked budget. ``scan_in`` and
 ``scan_out`` are bounded to 941.18 ps, ``core_rst_n`` and ``reg_rst_n`` to
@@ -446,7 +447,7 @@ it between the levels. The drops of the two levels add.
    * - ``psw_top``
      - 2.4 %
      - 1.67 % on VDD, 1.89 % on VSS
-     - top-017
+     - top-019
 
 Hold account
 ------------
@@ -525,11 +526,11 @@ corner. At SS and FF their own delays are derated by 10 % in its place. The
 following figures rest on that view and are estimates:
 
 - Every timing path to or from an SRAM pin at SS and FF, among them the read
-  path from a plane buffer to the output register (+79.8 ps at SS) and the
-  write path into the plane buffers (+307.5 ps at SS), both of run top-017.
+  path from a plane buffer to the output register (+80.7 ps at SS) and the
+  write path into the plane buffers (+200.8 ps at SS), both of run top-019.
 - The memories' hold checks and the hold cells on their inputs.
 - The SRAMs' power, 160.7 mW of the block's 180.8 mW at TT on the workload
-  (run top-017).
+  (run top-019).
 
 The following rest on abstract views and are estimates as well:
 

@@ -218,3 +218,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 4,738.4 (35,080 placed cells)
+   * - top-018
+     - f67750e
+     - ``psw_top``, top-017's routing and first ECO round, second ECO round (margins 5 ps setup, 10 ps hold)
+     - GDS, SIGNOFF FAIL (hold at FF, 6 endpoints; pending rows that no longer matched)
+     - +6.5 (SS), +122.9 (TT), +183.8 (FF)
+     - 0
+     - -3.1 (``func`` and ``shift``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,749.3 (35,191 placed cells)

@@ -109,16 +109,16 @@ psw_top,bench_workload_slips,0
 psw_top,bench_workload_switches,0
 psw_top,bench_wrapped_latency_a,44749
 psw_top,bench_wrapped_latency_b,44949
-psw_top,cell_area_um2,4738.41
+psw_top,cell_area_um2,4823.28
 psw_top,core_area_um2,73231.3
 psw_top,die_area_um2,74588.9
 psw_top,excepted_endpoints,277
 psw_top,exceptions,19
-psw_top,hold_slack_ns,-0.013405
+psw_top,hold_slack_ns,-0.002224
 psw_top,max_delays_ns,12.1458
 psw_top,period_ns,0.94118
-psw_top,power_mw,180.752
-psw_top,setup_slack_ns,-0.011904
+psw_top,power_mw,180.807
+psw_top,setup_slack_ns,0.00961
 psw_top,synth_cells,26848
 psw_top,timed_endpoints,27844
-psw_top,wire_length_um,708952
+psw_top,wire_length_um,709556
