@@ -273,9 +273,9 @@ clocks clock no register of the top. Their tree is the root mux and a short
 wire to the partition's ``rx_clk`` pin, so their arcs end at that pin and
 leave out the partition's own tree. At the partitions' flip-flops the
 project's clock tree check gives a recovered insertion of 264.9 to 265.6 ps
-and a core insertion of 457.9 to 468.1 ps at SS (run top-017), against the
+and a core insertion of 457.7 to 467.6 ps at SS (run top-019), against the
 specification's 350 ps and 595 ps, and a core skew across both levels of
-74.6, 61.1 and 59.2 ps at SS, TT and FF against 100 ps.
+91.2, 70.5 and 64.2 ps at SS, TT and FF against 100 ps.
 
 Resets
 ------
@@ -453,26 +453,26 @@ Hold account
 ------------
 
 The cells added for hold and the worst hold slack of each corner and mode are
-given in the hold account tables "Hold account of ``psw_top``" (run top-017)
+given in the hold account tables "Hold account of ``psw_top``" (run top-019)
 and "Hold account of ``psw_link``" (run link-014). Their totals are:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``psw_top`` (run top-017)
+     - ``psw_top`` (run top-019)
      - ``psw_link`` (run link-014)
    * - Cells added for hold
-     - 2,030 (207.09 um²)
+     - 2,843 (289.21 um²)
      - 627 (45.71 um²)
    * - Against the standard-cell area
-     - 4.37 % of 4,738.41 um² (budget 10 %)
+     - 6.00 % of 4,823.28 um² (budget 10 %)
      - 1.72 % of 2,664.98 um² (budget 8 %)
    * - Worst hold slack in ``func`` at SS, TT and FF
-     - +30.7, +19.2 and -11.5 ps
+     - +43.5, +31.2 and -2.2 ps
      - +48.2, +27.5 and +13.0 ps
    * - Worst hold slack in ``shift`` at SS, TT and FF
-     - +10.0, -7.1 and -13.4 ps
+     - +29.5, +23.8 and -2.2 ps
      - +40.7, +24.2 and +10.5 ps
 
 Hand-off contents
@@ -536,9 +536,9 @@ The following rest on abstract views and are estimates as well:
 
 - The top's timing in sign-off, which sees each partition by its timing
   model. Flat timing agrees with it on the top's worst setup and hold
-  figures in ``func``. In ``shift`` at FF it reads -22.8 ps where the
-  sign-off command reads -13.4 ps, on the same ``scan_in`` ports into a
-  partition's chains (run top-017).
+  figures in both modes (run top-019; on top-017 it read -22.8 ps in
+  ``shift`` at FF where the sign-off command read -13.4 ps, on ``scan_in``
+  ports into a partition's chains that top-019 has mended).
 - The top's IR drop, which takes each SRAM's rails from its abstract and its
   power from the specification's figures.
 - The top's DRC and LVS, which see the SRAMs as empty cells.
@@ -607,3 +607,11 @@ receiving registers. The model also carries no OCV derate, so the chip adds
 its own. The partition's models inside the block still carry their output
 load, which makes the top's setup from the partitions pessimistic, and hold
 at the top's registers after a partition is judged by flat timing.
+
+On run top-019 (its own three models) the same check gives input setup at
+``scan_in``, ``scan_en`` and ``core_rst_n`` up to -47.9 ps at SS (the
+``scan_in`` ports into one partition's chains now carry delay cells for
+hold in shift), input hold within 22 ps, outputs latest up to +31.7 ps at SS
+on ``scan_out``, and outputs earliest up to +58.8 ps at SS (every output
+over the 10 ps tolerance at SS, since the model holds only the latest
+clock-to-output). Which of the other ports pass was not tabled here.

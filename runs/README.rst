@@ -228,3 +228,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 4,749.3 (35,191 placed cells)
+   * - top-019
+     - 1f48850
+     - ``psw_top``, as top-018 with the second ECO round's margins at 18 ps setup, 20 ps hold and 10 % slew
+     - GDS, SIGNOFF OPEN (hold at FF, 2 endpoints)
+     - +9.6 (SS), +123.9 (TT), +184.1 (FF)
+     - 0
+     - -2.2 (``func`` and ``shift``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,823.3 (35,909 placed cells)

@@ -221,4 +221,45 @@ mutant 13 (the configuration memory's clock inverted, ``psw_config_ram``
 line 10), also survived in top-017's release run and has no bench check
 that catches it yet.
 
-OWN
+Own checks (top-019)
+--------------------
+
+- Flat timing fails only on the sign-off command's hold miss: -2.2 ps at FF
+  on the two mask pins, in ``func`` and ``shift``; setup passes (+9.6 ps at
+  SS) and top-017's ``shift`` misses on ``scan_in`` into ``u_link3``
+  (-22.8 ps) are gone.
+- The clock tree check passes at every corner and mode: core skew across
+  both levels 91.2, 70.5 and 64.2 ps at SS, TT and FF (top-017: 74.6, 61.1
+  and 59.2 ps), core insertion 457.7 to 467.6 ps at the partitions'
+  flip-flops and recovered insertion 264.9 to 265.6 ps at SS.
+- The hold account passes: 2,843 hold cells, 6.00 % of the standard-cell
+  area (budget 10 %). It counted only cells named ``hold*`` and so had left
+  out the ECO rounds' own delay cells (``eco2_hold*``, ``eco_shift*``: 29 on
+  top-019); it now counts them, and its planted-fault test still passes.
+- The scan shift simulation passes on both levels with the hand-off's chain
+  order file made again from top-019 (``make handoff``), the four-state
+  simulation passes, the floorplan check and the floorplan figures pass.
+- The clock slew check finds no clock-path slew limit in the constraints
+  and judges nothing.
+- The model check fails its 10 ps tolerance, as on top-015: input setup at
+  ``scan_in``, ``scan_en`` and ``core_rst_n`` up to -47.9 ps at SS (the
+  ``scan_in`` ports now carry the delay cells for shift hold), outputs
+  latest up to +31.7 ps at SS on ``scan_out``, and outputs earliest up to
+  +58.8 ps at SS, since the model holds only the latest clock-to-output.
+  Input hold agrees within 22 ps.
+
+CI in a clean clone with an empty home folder passed at commit c3c95b1
+(7 passed, 0 failed).
+
+What the next run takes from this one
+-------------------------------------
+
+- Reading the extraction back over nets that a repair has changed gives
+  them their old wires. Both ECO rounds renew their estimate that way (the
+  first after each balancing round, the second after its clock pin moves and
+  between its hold passes); they must leave the changed nets to the
+  estimate, for instance by reading an extraction without those nets.
+- The threshold-voltage step, with the path's pins taken from the start.
+- The partition's views without their output load, and the first ECO round
+  on the shared procedures (both prepared apart from this layout, since they
+  move every stage of the top).

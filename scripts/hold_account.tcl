@@ -40,7 +40,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+  # the hold repair's buffers (hold*) and the ECO rounds' own delay cells
+  # for hold (eco_hold*, eco2_hold*, eco_shift*)
+  if {[regexp {^(hold|eco2?_hold|eco_shift)} [lindex [split [$inst getName] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     set name [$master getName]
