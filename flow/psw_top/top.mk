@@ -54,12 +54,13 @@ ci-top: $(TOP)/1_synth.v
 	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP)/1_synth.v --out $(TOP)/early
 
 # clock tree, routing and finishing, with the partition's routed views
-.PHONY: top-cts top-global-route top-route top-eco top-eco-final top-final top-gds
+.PHONY: top-cts top-global-route top-route top-eco top-eco-final top-eco-vt top-final top-gds
 top-cts: $(TOP)/5_cts.odb
 top-global-route: $(TOP)/6_1_global_route.odb
 top-route: $(TOP)/6_2_route.odb
 top-eco: $(TOP)/6_3_eco.odb
 top-eco-final: $(TOP)/6_4_eco.odb
+top-eco-vt: $(TOP)/6_5_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -70,7 +71,8 @@ $(TOP)/stamps/global_route: $(TOP)/5_cts.odb flow/setup.tcl flow/scan.tcl flow/c
 $(TOP)/stamps/detail_route: $(TOP)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl $(TOP_CLOSURE)
 $(TOP)/stamps/eco: $(TOP)/6_2_route.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/eco.tcl flow/psw_top/eco.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/eco_final: $(TOP)/6_3_eco.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/eco_common.tcl flow/eco_final.tcl $(TOP_CLOSURE) $(TOP_SDC)
-$(TOP)/stamps/finish: $(TOP)/6_4_eco.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/eco_vt: $(TOP)/6_4_eco.odb flow/setup.tcl flow/eco_common.tcl flow/eco_vt.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/finish: $(TOP)/6_5_eco.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/gds: $(TOP)/6_final.def $(LINK)/6_final.gds scripts/def_to_gds.py
 
 $(TOP)/5_cts.odb: $(TOP)/stamps/cts
@@ -92,8 +94,14 @@ $(TOP)/6_3_eco.odb: $(TOP)/stamps/eco
 $(TOP)/6_4_eco.odb: $(TOP)/stamps/eco_final
 	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/eco_final.tcl,6_4_eco)
 
+# hold misses of a few ps mended by threshold voltage on the second round's
+# extraction, which no cell or wire change makes stale; its record is
+# reports/6_5_eco.txt
+$(TOP)/6_5_eco.odb: $(TOP)/stamps/eco_vt
+	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/eco_vt.tcl,6_5_eco)
+
 $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/stamps/finish
-	$(call top_stage,env $(TOP_ENV) ROUTED=$(TOP)/6_4_eco.odb $(OPENROAD) flow/finish.tcl,6_final)
+	$(call top_stage,env $(TOP_ENV) ROUTED=$(TOP)/6_5_eco.odb $(OPENROAD) flow/finish.tcl,6_final)
 
 # the memories have no layout in the kit and stay empty cells
 TOP_MACRO_LEFS = $(foreach sram,fakeram7_256x256 fakeregfile_128x64 fakeram7_128x64,$(KIT)/lef/$(sram).lef) $(TOP_LINK_LEF)
