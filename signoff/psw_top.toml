@@ -34,6 +34,13 @@ lef = "build/psw_link/psw_link.lef"
 gds = "build/psw_link/6_final.gds"
 lib = { slow = "build/psw_link/psw_link.slow.lib", typical = "build/psw_link/psw_link.typical.lib", fast = "build/psw_link/psw_link.fast.lib" }
 
+# the memories' read data against core_clk, which the ports cannot show
+[[extra_bench]]
+top = "psw_top_tb"
+files = ["tb/psw_top_tb.sv", "tb/psw_top_memories.sv"]
+inc = ["tb"]
+plusargs = ["+test=registers"]
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
