@@ -168,14 +168,16 @@ pictures: $(LINK)/6_final.def $(TOP)/6_4_eco.odb
 	  -rd width=1400 -rd lefs="$(PICTURE_LEFS) $(foreach sram,fakeram7_256x256 fakeregfile_128x64 fakeram7_128x64,$(KIT_LEF)/$(sram).lef) $(LINK)/psw_link.lef"
 
 # every level to GDS, the sign-off command on each, then the project's own
-# checks; every step runs, and the target fails when any of them failed
+# checks; every step runs, and the target fails when any of them failed.
+# SIGNOFF_ARGS passes flags to both sign-off runs (--release for a release).
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	failed=0; \
 	$(MAKE) handoff || failed=1; \
-	$(SIGNOFF) run $(LINK_SIGNOFF) --out build/signoff/psw_link || failed=1; \
-	$(SIGNOFF) run $(TOP_SIGNOFF) --out build/signoff/psw_top || failed=1; \
-	$(MAKE) checks || failed=1; \
+	$(SIGNOFF) run $(LINK_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/psw_link || failed=1; \
+	$(SIGNOFF) run $(TOP_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/psw_top || failed=1; \
+	$(MAKE) -k checks || failed=1; \
 	$(MAKE) scan-shift four-state || failed=1; \
 	$(MAKE) top-check-floorplan || failed=1; \
 	test $$failed = 0

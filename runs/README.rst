@@ -238,3 +238,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 4,823.3 (35,909 placed cells)
+   * - top-020
+     - fb17d64
+     - ``psw_top``, as top-019 with the threshold-voltage step (two buffers from L to R)
+     - GDS, every check passes (FAIL only on the two unused pending rows, since removed)
+     - +9.6 (SS), +123.9 (TT), +184.1 (FF)
+     - 0
+     - +3.7 (``func``, FF), +3.5 (``shift``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,823.3 (35,909 placed cells)

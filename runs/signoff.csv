@@ -114,7 +114,7 @@ psw_top,core_area_um2,73231.3
 psw_top,die_area_um2,74588.9
 psw_top,excepted_endpoints,277
 psw_top,exceptions,19
-psw_top,hold_slack_ns,-0.002224
+psw_top,hold_slack_ns,0.003512
 psw_top,max_delays_ns,12.1458
 psw_top,period_ns,0.94118
 psw_top,power_mw,180.807
