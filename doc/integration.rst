@@ -4,13 +4,14 @@ Chuuk-PSW integration notes
 ``psw_top`` is placed in the chip as one hard block. It contains the playout
 logic, eleven SRAM macros and four copies of the hardened link partition
 ``psw_link``, and runs its core clock at 1.0625 GHz in ASAP7. Layout and
-timing figures are from run top-019 (layout of commit 1f48850), or from the
-earlier runs top-015 and top-017 where a table names them, and the
-partition's figures from run link-014. Top-019 keeps top-017's floorplan,
+timing figures are from run top-020 (layout of commit fb17d64), or from the
+earlier runs top-015, top-017 and top-019 where a table names them, and the
+partition's figures from run link-014. Top-020 keeps top-017's floorplan,
 placement and tree above the leaves (its two ECO rounds add cells and leaf
-buffers only), and its abstract's pins agree with the pin table below. The
-top is not signed off (run top-019 gives SIGNOFF OPEN on a 2.2 ps hold miss
-at FF, with the open items listed in the Status section of the README).
+buffers only, and its last step changes the threshold voltage of two
+buffers), and its abstract's pins agree with the pin table below. Both
+levels are signed off in release 1.0 (SIGNOFF PASS with the release bars,
+run release-1.0 from commit 55b7576), from which the hand-off views come.
 
 Outline and placement
 ---------------------
@@ -221,7 +222,7 @@ the block's registers, using the insertion delays below. Every input is assumed 
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Every input pin of
 the timing model carries a 320 ps transition limit, which the chip's nets into
 the block must meet. At SS, TT and FF the port registers of ``core_clk`` lie
-within 16.6, 7.5 and 11.4 ps of their mean (run top-019, limit 47 ps).
+within 16.6, 7.5 and 11.4 ps of their mean (run top-020, limit 47 ps).
 
 In ``func`` the remaining ports carry no clocked budget. ``scan_in`` and
 ``scan_out`` are bounded to 941.18 ps, ``core_rst_n`` and ``reg_rst_n`` to
@@ -273,7 +274,7 @@ clocks clock no register of the top. Their tree is the root mux and a short
 wire to the partition's ``rx_clk`` pin, so their arcs end at that pin and
 leave out the partition's own tree. At the partitions' flip-flops the
 project's clock tree check gives a recovered insertion of 264.9 to 265.6 ps
-and a core insertion of 457.7 to 467.6 ps at SS (run top-019), against the
+and a core insertion of 457.7 to 467.6 ps at SS (run top-020), against the
 specification's 350 ps and 595 ps, and a core skew across both levels of
 91.2, 70.5 and 64.2 ps at SS, TT and FF against 100 ps.
 
@@ -447,20 +448,20 @@ it between the levels. The drops of the two levels add.
    * - ``psw_top``
      - 2.4 %
      - 1.67 % on VDD, 1.89 % on VSS
-     - top-019
+     - top-020
 
 Hold account
 ------------
 
 The cells added for hold and the worst hold slack of each corner and mode are
-given in the hold account tables "Hold account of ``psw_top``" (run top-019)
+given in the hold account tables "Hold account of ``psw_top``" (run top-020)
 and "Hold account of ``psw_link``" (run link-014). Their totals are:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``psw_top`` (run top-019)
+     - ``psw_top`` (run top-020)
      - ``psw_link`` (run link-014)
    * - Cells added for hold
      - 2,843 (289.21 um²)
@@ -469,10 +470,10 @@ and "Hold account of ``psw_link``" (run link-014). Their totals are:
      - 6.00 % of 4,823.28 um² (budget 10 %)
      - 1.72 % of 2,664.98 um² (budget 8 %)
    * - Worst hold slack in ``func`` at SS, TT and FF
-     - +43.5, +31.2 and -2.2 ps
+     - +43.5, +31.2 and +3.7 ps
      - +48.2, +27.5 and +13.0 ps
    * - Worst hold slack in ``shift`` at SS, TT and FF
-     - +29.5, +23.8 and -2.2 ps
+     - +29.5, +23.8 and +3.5 ps
      - +40.7, +24.2 and +10.5 ps
 
 Hand-off contents
@@ -530,15 +531,16 @@ following figures rest on that view and are estimates:
   write path into the plane buffers (+200.8 ps at SS), both of run top-019.
 - The memories' hold checks and the hold cells on their inputs.
 - The SRAMs' power, 160.7 mW of the block's 180.8 mW at TT on the workload
-  (run top-019).
+  (run top-020).
 
 The following rest on abstract views and are estimates as well:
 
 - The top's timing in sign-off, which sees each partition by its timing
   model. Flat timing agrees with it on the top's worst setup and hold
-  figures in both modes (run top-019; on top-017 it read -22.8 ps in
-  ``shift`` at FF where the sign-off command read -13.4 ps, on ``scan_in``
-  ports into a partition's chains that top-019 has mended).
+  figures in both modes (run top-020, +3.7 ps in ``func`` and +3.5 ps in
+  ``shift`` at FF; on top-017 it read -22.8 ps in ``shift`` at FF where the
+  sign-off command read -13.4 ps, on ``scan_in`` ports into a partition's
+  chains that top-019 has mended).
 - The top's IR drop, which takes each SRAM's rails from its abstract and its
   power from the specification's figures.
 - The top's DRC and LVS, which see the SRAMs as empty cells.
@@ -608,7 +610,8 @@ its own. The partition's models inside the block still carry their output
 load, which makes the top's setup from the partitions pessimistic, and hold
 at the top's registers after a partition is judged by flat timing.
 
-On run top-019 (its own three models) the same check gives input setup at
+On runs top-019 and top-020 (each with its own three models, which give the
+same figures at SS) the same check gives input setup at
 ``scan_in``, ``scan_en`` and ``core_rst_n`` up to -47.9 ps at SS (the
 ``scan_in`` ports into one partition's chains now carry delay cells for
 hold in shift), input hold within 22 ps, outputs latest up to +31.7 ps at SS

@@ -248,3 +248,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 4,823.3 (35,909 placed cells)
+   * - release-1.0
+     - 55b7576
+     - both levels, layouts of link-014 and top-020, ``make signoff SIGNOFF_ARGS="--release -j 14"`` from a clean clone
+     - SIGNOFF PASS at both levels with the release bars, every own check passing
+     - +15.9 (``psw_link``), +9.6 (``psw_top``)
+     - 0
+     - +10.5 (``psw_link``), +3.5 (``psw_top``)
+     - 0
+     - 0 router, 0 deck
+     - as link-014 and top-020

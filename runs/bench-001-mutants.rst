@@ -49,3 +49,16 @@ negative rate limit (``-limit`` with one bit stuck), which survived because
 no run drove a slot to its negative limit. Slot 9 of ``test=registers`` now
 gets a target of three entries, which reads the slot as early, with a 32 LSB
 limit and a slew of 16, and the scoreboard's limit check then catches it.
+
+The falling-edge configuration memory came back in later draws (mutant 13
+from top-017 on). A scratch monitor on every output port of the top, over
+all twelve bench runs, recorded the same changes at the same times for the
+real and the mutated design, while the memory's read data changed in the
+low phase of ``core_clk`` 1,300 to 11,753 times a run in the mutant and
+never in the design. The bench itself may not reach inside the design, so
+an extra bench (``tb/psw_top_memories.sv``, ``test=registers``) binds a
+checker to every memory macro that fails when its read data change while
+``core_clk`` is low. It fails on the sign-off command's mutant 13 netlist
+(4,383 errors) and on a copy with the state memory's read clock inverted,
+and passes on the design. The sign-off command counts no extra bench at a
+release, so a release run still lists the mutant as a survivor.
