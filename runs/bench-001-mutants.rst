@@ -60,5 +60,8 @@ an extra bench (``tb/psw_top_memories.sv``, ``test=registers``) binds a
 checker to every memory macro that fails when its read data change while
 ``core_clk`` is low. It fails on the sign-off command's mutant 13 netlist
 (4,383 errors) and on a copy with the state memory's read clock inverted,
-and passes on the design. The sign-off command counts no extra bench at a
-release, so a release run still lists the mutant as a survivor.
+and passes on the design. In CI at commit 38aeaf5 the sign-off command's
+mutant run marked mutant 13 caught, by the extra bench's ``test=registers``
+run, and left no survivor at the top. The command counts no extra bench at
+a release, so the release run release-1.0 still lists the mutant as a
+survivor.
