@@ -11,6 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# clock-path transition
+# the sign-off command's 60 ps at the register clock pins at TT, held at every
+# pin of every tree and at every corner, so the slow corner binds
+set_max_transition -clock_path 60 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

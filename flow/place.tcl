@@ -16,6 +16,12 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # scan chains by placement
 scan_stitch $scan_chains $scan_cell $build/4_scan_chains.txt
 
+# spare cells, after the chains so that no chain takes a spare flop
+source flow/spares.tcl
+foreach {region box columns rows} $spare_regions {
+  spare_grid $region $box $columns $rows
+}
+
 # port buffers; buffer_ports passes over inputs under case analysis, so
 # scan_mode gets its buffer by name
 estimate_parasitics -placement

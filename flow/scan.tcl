@@ -298,6 +298,7 @@ proc remove_dangling_drivers {} {
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {![string match TIE* $master] && ![string match BUF* $master]} continue
+      if {[$inst isDoNotTouch]} continue
       set loads 0
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue

@@ -313,9 +313,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# flops: scan cells, or reset synchronizers out of the chains
+# flops: scan cells, or reset synchronizers out of the chains. Spare
+# flops are tied off and join no chain
 set scan_flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [$inst getMaster]
   set name [$master getName]
   if {$name eq $scan_cell} {
@@ -345,6 +347,7 @@ proc input_port {iterm} {
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {$name ne $scan_cell && ![string match ICG* $name]} continue
+  if {[string match spare_* [$inst getName]]} continue
   if {[input_port [$inst findITerm SE]] ne "scan_en"} {
     fail "test enable of [$inst getName] does not come from scan_en"
   }

@@ -35,10 +35,17 @@ set hold_area 0.0
 set hold_count 0
 set hold_masters {}
 set hold_master_area {}
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   # the hold repair's buffers (hold*) and the ECO rounds' own delay cells
   # for hold (eco_hold*, eco2_hold*, eco_shift*)
@@ -65,6 +72,7 @@ if {$share > $limit} {
 foreach {name count} [lsort -stride 2 $hold_masters] {
   puts [format "  %-24s %6d" $name $count]
 }
+puts [format "%s spare cells, outside the standard-cell area: %d, %.2f um2" $level $spare_count $spare_area]
 
 # worst hold slack per mode and corner from the sign-off report
 set channel [open $report]
@@ -101,7 +109,8 @@ if {$table ne ""} {
       "[grouped $count] ([grouped [dict get $hold_master_area $name] 2] $square)"
   }
   lappend rows "Cells added for hold" "[grouped $hold_count] ([grouped $hold_area 2] $square)"
-  lappend rows "Standard-cell area" "[grouped $cell_area 2] $square"
+  lappend rows "Standard-cell area, spare cells aside" "[grouped $cell_area 2] $square"
+  lappend rows "Spare cells" "[grouped $spare_count] ([grouped $spare_area 2] $square)"
   lappend rows "Hold cell area against the standard-cell area" [format "%.2f %% (budget %g %%)" $share $limit]
   foreach mode {func shift} {
     foreach corner {SS TT FF} {

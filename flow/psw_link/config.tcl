@@ -33,3 +33,10 @@ set scan_cell SDFHx1_ASAP7_75t_R
 
 # placement
 set place_density 0.70
+
+# spare cell clusters by region, columns and rows; the recovered side is
+# the south 60 % of the rows, where the rx flops lie
+set spare_regions {
+  recovered {1.08 1.08 107.676 24.0} 6 2
+  core {1.08 24.0 107.676 40.23} 6 1
+}

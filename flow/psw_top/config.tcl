@@ -33,4 +33,15 @@ set scan_first_chain 16
 set scan_cell SDFHx1_ASAP7_75t_R
 
 # placement
+# spare cell clusters by region, columns and rows
+set spare_regions {
+  row_channel 12 2
+  middle 4 3
+  pin_channel_a_low 1 3
+  pin_channel_a_high 1 3
+  pin_channel_b_low 1 3
+  pin_channel_b_high 1 3
+  west 1 2
+  east 1 2
+}
 set place_density 0.60

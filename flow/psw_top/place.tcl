@@ -20,6 +20,19 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # the top's own chains by placement
 top_scan_stitch $scan_chains $scan_first_chain $scan_cell $build/4_scan_chains.txt
 
+# spare cells over every logic region and the west and east edge bands,
+# after the chains so that no chain takes a spare flop
+source flow/spares.tcl
+set regions [[odb::dbStringProperty_find [ord::get_db_block] logic_regions] getValue]
+set row_channel [dict get $regions row_channel]
+set core [[ord::get_db_block] getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}]
+dict set regions west [list [lindex $core_box 0] [lindex $core_box 1] [lindex $row_channel 0] [lindex $row_channel 3]]
+dict set regions east [list [lindex $row_channel 2] [lindex $core_box 1] [lindex $core_box 2] [lindex $row_channel 3]]
+foreach {region columns rows} $spare_regions {
+  spare_grid $region [dict get $regions $region] $columns $rows
+}
+
 # port buffers, the static scan mode input included
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
