@@ -38,7 +38,7 @@ $(LINK)/stamps/%: FORCE
 $(LINK)/stamps/synth: $(LINK_RTL) flow/synth.tcl $(LINK_CONFIG)
 $(LINK)/stamps/floorplan: $(LINK)/1_synth.v flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/psw_link/pins.tcl $(LINK_CONFIG) $(LINK_SDC)
 $(LINK)/stamps/pdn: $(LINK)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl $(LINK_CONFIG)
-$(LINK)/stamps/place: $(LINK)/3_pdn.odb flow/setup.tcl flow/scan.tcl flow/place.tcl flow/report.tcl $(LINK_CONFIG) $(LINK_SDC)
+$(LINK)/stamps/place: $(LINK)/3_pdn.odb flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl flow/report.tcl $(LINK_CONFIG) $(LINK_SDC)
 
 # run a stage, keep its log and its run time
 stage = /usr/bin/time -f "$(2) %e s" -a -o $(LINK)/logs/times.txt $(1) 2>&1 | tee $(LINK)/logs/$(2).log
@@ -99,7 +99,7 @@ LINK_VIEW_ENV = $(LINK_ENV) DATABASE=$(LINK_VIEW_SOURCE) $(if $(LINK_VIEW_SPEF),
 
 link-views: $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.typical.lib $(LINK)/psw_link.fast.lib
 
-$(LINK)/stamps/views: $(LINK_VIEW_SOURCE) $(LINK_VIEW_SPEF) flow/setup.tcl flow/views.tcl $(LINK_CONFIG) constraints/psw_link.func.sdc
+$(LINK)/stamps/views: $(LINK_VIEW_SOURCE) $(LINK_VIEW_SPEF) flow/setup.tcl flow/views.tcl flow/view_checks.tcl flow/early_model.tcl $(LINK_CONFIG) constraints/psw_link.func.sdc
 
 $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib &: $(LINK)/stamps/views
 	$(call stage,env $(LINK_VIEW_ENV) CORNER=SS LIBERTY=$(LINK)/psw_link.slow.lib LEF=$(LINK)/psw_link.lef $(OPENROAD) flow/views.tcl,views_slow)
@@ -107,8 +107,13 @@ $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib &: $(LINK)/stamps/views
 $(LINK)/psw_link.typical.lib: $(LINK)/stamps/views
 	$(call stage,env $(LINK_VIEW_ENV) CORNER=TT LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_typical)
 
-$(LINK)/psw_link.fast.lib: $(LINK)/stamps/views
-	$(call stage,env $(LINK_VIEW_ENV) CORNER=FF LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_fast)
+# Hold binds at FF, so the fast view the top reads is the early model, and
+# setup binds at SS, so the slow and typical views are late ones. A single
+# clock-to-output table serves both checks in a parent that reads one view
+# a corner, and the late one read hold 9 to 17 ps optimistic at SS.
+$(LINK)/psw_link.fast.lib $(LINK)/psw_link.fast.late.lib &: $(LINK)/stamps/views
+	$(call stage,env $(LINK_VIEW_ENV) CORNER=FF LIBERTY=$(LINK)/psw_link.fast.late.lib EARLY_LIBERTY=$(LINK)/psw_link.fast.lib \
+	  $(OPENROAD) flow/views.tcl,views_fast)
 
 # floorplan and scan targets on the placed partition
 link-check-floorplan: $(LINK)/4_place.odb
@@ -178,6 +183,8 @@ signoff:
 	$(SIGNOFF) run $(LINK_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/psw_link || failed=1; \
 	$(SIGNOFF) run $(TOP_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/psw_top || failed=1; \
 	$(MAKE) -k checks || failed=1; \
+	$(MAKE) model-check || failed=1; \
 	$(MAKE) scan-shift four-state || failed=1; \
+	$(MAKE) scan-enable-check || failed=1; \
 	$(MAKE) top-check-floorplan || failed=1; \
 	test $$failed = 0

@@ -1,10 +1,7 @@
 # Procedures of the ECO rounds on a routed database: the record of
 # violations, sessions of their own for extraction and the shift reports,
-# and the legalization and rerouting of what a round changed.
-#
-# flow/eco.tcl, the first round, still holds its own copies of the first
-# procedures here, since a change to it reruns that round (68 minutes on
-# run top-017); they merge at the next full run of the top.
+# the estimate of what a round changed, and the legalization and rerouting
+# of those changes.
 
 proc read_extraction {spef} {
   global corners
@@ -67,12 +64,34 @@ proc record_violations {stage mode} {
   close $channel
 }
 
-# Extraction and the shift reports run in sessions of their own: the
-# extractor rewrites the wires of every net in the database, and one session
-# holds the constraints of one mode.
+# Extraction and the shift reports run in sessions of their own. The
+# extractor rewrites the wires of every net in the database, and a detailed
+# route after it read some 730,000 violations into a routing that had none.
+# One session holds the constraints of one mode, and the shift constraints
+# can't be read over the functional ones. The script runs again with
+# ECO_TASK set and calls eco_task.
 proc eco_session {script task database spef {stage ""}} {
   exec env ECO_TASK=$task ECO_DATABASE=$database ECO_SPEF=$spef ECO_STAGE=$stage \
     [info nameofexecutable] -exit -no_init $script >@ stdout 2>@ stderr
+}
+
+# A shift report keeps the enable free, as in the flow, since OpenSTA passes
+# no edge through a clock gate whose test enable is held at 1.
+proc eco_task {} {
+  global platform sdc_shift
+  read_db $::env(ECO_DATABASE)
+  if {$::env(ECO_TASK) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    return
+  }
+  source $platform/setRC.tcl
+  read_extraction $::env(ECO_SPEF)
+  read_sdc $sdc_shift
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock scan_clk 5000 [get_ports scan_en]
+  record_violations $::env(ECO_STAGE) shift
 }
 
 proc net_pins {net} {
@@ -110,24 +129,152 @@ proc routed_nets {block} {
   return $nets
 }
 
-# Legalize only what changed: cells that are new, moved or resized to another
-# footprint. A cell that only changed its threshold voltage keeps its place
-# and its wires, since the three flavors share their layout. Returns the
-# changed cells.
-proc legalize_changed {block routed_cells} {
+# Cells that are new, moved or resized to another footprint. A cell that
+# only changed its threshold voltage keeps its place and its wires, since
+# the three flavors share their layout, and rerouting the scan enable and
+# clock nets of every swapped flop floods the router.
+proc changed_cells {block routed_cells} {
   set changed {}
-  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [[$inst getMaster] getName]
     if {![dict exists $routed_cells $name]} {
       lappend changed $inst
       continue
     }
     lassign [dict get $routed_cells $name] routed_master x y
+    set master [[$inst getMaster] getName]
     if {[list $x $y] ne [$inst getOrigin] || [regsub {_(R|L|SL)$} $master ""] ne [regsub {_(R|L|SL)$} $routed_master ""]} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    }
+  }
+  return $changed
+}
+
+# nets whose pins changed, or which reach a changed cell, by name
+proc changed_nets {block changed routed_nets} {
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}
+
+# The estimate is renewed with the extraction read back only for the nets
+# that are as routed. A changed net keeps its placement estimate, since the
+# extraction would give it its old wires: on top-019 the mask driver's net
+# read 50.5 fF to ten pins that had gone behind delay cells, and 4.4 fF once
+# routed. Reading an extraction drops every estimate, so the changed and new
+# nets are estimated again one by one after it. Needs the routed_cells and
+# routed_nets of the round.
+proc renew_estimate {spef} {
+  global routed_cells routed_nets build record_name
+  set block [ord::get_db_block]
+  set changed [changed_nets $block [changed_cells $block $routed_cells] $routed_nets]
+  set stale [dict keys $changed]
+  dict for {name pins} $routed_nets {
+    if {[$block findNet $name] eq "NULL"} {
+      lappend stale $name
+    }
+  }
+  set unchanged $build/${record_name}_unchanged.spef
+  set left [write_unchanged_extraction $spef $unchanged $stale]
+  estimate_parasitics -placement
+  read_extraction $unchanged
+  file delete $unchanged
+  dict for {name net} $changed {
+    set timer_net [sta::find_net $name]
+    if {$timer_net eq "NULL"} {
+      error "eco: the timer finds no net $name"
+    }
+    est::estimate_parasitic_net $timer_net
+  }
+  puts [format "eco: estimate renewed, %d nets changed, %d removed, %d left out of the extraction" \
+    [dict size $changed] [expr {[llength $stale] - [dict size $changed]}] $left]
+}
+
+# The extraction without the sections of some nets. The file is read and
+# indexed once: a section's net is named through the name map, and names are
+# compared without their escapes, which the database and the file place
+# differently.
+proc write_unchanged_extraction {spef output names} {
+  global extraction_index
+  if {![info exists extraction_index] || [dict get $extraction_index file] ne $spef} {
+    set extraction_index [index_extraction $spef]
+  }
+  set left_out {}
+  foreach name $names {
+    dict set left_out [string map {\\ {}} $name] 1
+  }
+  set text [dict get $extraction_index text]
+  set sections [dict get $extraction_index sections]
+  set channel [open $output w]
+  puts -nonewline $channel [string range $text 0 [lindex $sections 1]-1]
+  set left 0
+  foreach {name start end} $sections {
+    if {[dict exists $left_out $name]} {
+      incr left
+      continue
+    }
+    puts -nonewline $channel [string range $text $start $end]
+  }
+  close $channel
+  return $left
+}
+
+proc index_extraction {spef} {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  set first [string first "\n*D_NET " $text]
+  if {$first < 0} {
+    error "eco: no net in $spef"
+  }
+  incr first
+  set map {}
+  set in_map 0
+  foreach line [split [string range $text 0 $first-1] "\n"] {
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      dict set map $index [string map {\\ {}} $name]
+    } else {
+      set in_map 0
+    }
+  }
+  set sections {}
+  set start $first
+  while {$start >= 0} {
+    set next [string first "\n*D_NET " $text $start]
+    set end [expr {$next < 0 ? [string length $text] - 1 : $next}]
+    set token [lindex [split [string range $text $start+7 [string first "\n" $text $start]-1] " "] 0]
+    set name [expr {[dict exists $map $token] ? [dict get $map $token] : [string map {\\ {}} $token]}]
+    lappend sections $name $start $end
+    set start [expr {$next < 0 ? -1 : $next + 1}]
+  }
+  return [dict create file $spef text $text sections $sections]
+}
+
+# Legalize only what changed, and return the changed cells.
+proc legalize_changed {block routed_cells} {
+  set changed [changed_cells $block $routed_cells]
+  set moving {}
+  foreach inst $changed {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -140,24 +287,9 @@ proc legalize_changed {block routed_cells} {
   return $changed
 }
 
-# nets whose pins changed, or which reach a changed cell, lose their wires
-# and are routed again
+# changed nets lose their wires and are routed again
 proc reroute_changed {block changed routed_nets drc_report} {
-  set rerouted {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set rerouted [$net getName] $net
-      }
-    }
-  }
-  foreach net [signal_nets $block] {
-    set name [$net getName]
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
-      dict set rerouted $name $net
-    }
-  }
+  set rerouted [changed_nets $block $changed $routed_nets]
   set largest 0
   dict for {name net} $rerouted {
     set largest [expr {max($largest, [llength [$net getITerms]])}]
@@ -277,4 +409,53 @@ proc record_changes {block routed_cells rerouted drc_report start {notes {}}} {
   puts $channel "run time: [expr {[clock seconds] - $start}] s"
   close $channel
   puts [read [set channel [open $record]]][close $channel]
+}
+
+# slack of the worst endpoints of each corner and check, or of the endpoints
+# given, keyed by corner, check and pin; the pins are kept as objects, since
+# a name with a bus index is a pattern to get_pins
+proc endpoint_slacks {{count 20} {keys {}}} {
+  global corners
+  set slacks {}
+  if {![llength $keys]} {
+    foreach corner $corners {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+          lappend keys [list $corner $delay [$end pin]]
+        }
+      }
+    }
+  }
+  foreach key [lsort -unique $keys] {
+    lassign $key corner delay pin
+    set end [lindex [find_timing_paths -path_delay $delay -scenes $corner -to $pin -group_path_count 1] 0]
+    if {$end ne ""} {
+      dict set slacks $key [sta::time_sta_ui [$end slack]]
+    }
+  }
+  return $slacks
+}
+
+# the repairs' estimate against the routed result on the same endpoints,
+# which sets the margins of the next round
+proc record_agreement {estimated routed} {
+  global record
+  set worst {}
+  dict for {key slack} $estimated {
+    lassign $key corner delay
+    if {![dict exists $routed $key]} continue
+    set difference [expr {$slack - [dict get $routed $key]}]
+    set group "[expr {$delay eq "max" ? "setup" : "hold"}] $corner"
+    if {![dict exists $worst $group] || abs($difference) > abs([lindex [dict get $worst $group] 0])} {
+      dict set worst $group [list $difference [get_full_name [lindex $key 2]]]
+    }
+  }
+  set channel [open $record a]
+  puts $channel ""
+  puts $channel "estimate less routed slack, worst endpoints of the estimate:"
+  foreach group [lsort [dict keys $worst]] {
+    lassign [dict get $worst $group] difference name
+    puts $channel [format "  %-9s %+7.1f ps at %s" $group $difference $name]
+  }
+  close $channel
 }

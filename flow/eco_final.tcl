@@ -42,42 +42,28 @@ set eco_clock_slew 62.0
 set eco_clock_reach 30.0
 set eco_skew_step 25.0
 
-# A shift report keeps the enable free, as in the flow, since OpenSTA passes
-# no edge through a clock gate whose test enable is held at 1. Before the
-# repairs it also lists the endpoints whose shift hold falls short of the
-# margin, with their worst slack over the corners.
+# Before the repairs the shift report also lists the endpoints whose shift
+# hold falls short of the margin, with their worst slack over the corners.
 set ::clock_tree_built 1
 if {[info exists ::env(ECO_TASK)]} {
-  read_db $::env(ECO_DATABASE)
-  if {$::env(ECO_TASK) eq "extract"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(ECO_SPEF)
-  } else {
-    read_sdc $sdc_shift
-    source $platform/setRC.tcl
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock scan_clk 5000 [get_ports scan_en]
-    read_extraction $::env(ECO_SPEF)
-    record_violations $::env(ECO_STAGE) shift
-    if {$::env(ECO_STAGE) eq "before"} {
-      set short {}
-      foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-        set pin [$end pin]
-        if {[$pin is_top_level_port]} continue
-        set name [get_full_name $pin]
-        set slack [sta::time_sta_ui [$end slack]]
-        if {![dict exists $short $name] || $slack < [dict get $short $name]} {
-          dict set short $name $slack
-        }
+  eco_task
+  if {$::env(ECO_TASK) eq "shift" && $::env(ECO_STAGE) eq "before"} {
+    set short {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+      set pin [$end pin]
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name $pin]
+      set slack [sta::time_sta_ui [$end slack]]
+      if {![dict exists $short $name] || $slack < [dict get $short $name]} {
+        dict set short $name $slack
       }
-      set channel [open $shift_list w]
-      dict for {name slack} $short {
-        puts $channel [list $name [format %.2f $slack]]
-      }
-      close $channel
-      puts "eco: [dict size $short] endpoints short of hold in shift"
     }
+    set channel [open $shift_list w]
+    dict for {name slack} $short {
+      puts $channel [list $name [format %.2f $slack]]
+    }
+    close $channel
+    puts "eco: [dict size $short] endpoints short of hold in shift"
   }
   exit
 }
@@ -94,22 +80,20 @@ set block [ord::get_db_block]
 # The placement estimate comes before the extraction, so that the nets the
 # repairs touch are estimated again while the others keep their extracted
 # values.
-estimate_parasitics -placement
-read_extraction $input_spef
-set_case_analysis 0 [get_ports scan_en]
+set routed_cells [routed_cells $block]
+set routed_nets [routed_nets $block]
+renew_estimate $input_spef
+read_sdc $sdc_func
 
 record_header
 record_violations before func
 eco_session flow/eco_final.tcl shift $input $input_spef before
 
-set routed_cells [routed_cells $block]
-set routed_nets [routed_nets $block]
 global_route -start_incremental
 
 proc update_estimate {} {
   global input_spef
-  estimate_parasitics -placement
-  read_extraction $input_spef
+  renew_estimate $input_spef
 }
 
 # A clock pin over the slew limit sits far out on its leaf net. It moves to
@@ -404,9 +388,11 @@ set shift_cells [delay_shift_endpoints $shift_list]
 
 set changed [legalize_changed $block $routed_cells]
 
+# the repairs' own estimate, against which the routed result is measured;
 # a dry run stops here, to judge the repairs before a detailed route
+record_violations estimate func
+set estimated [endpoint_slacks 20]
 if {[info exists ::env(ECO_DRY_RUN)]} {
-  record_violations estimate func
   puts [read [set channel [open $record]]][close $channel]
   exit
 }
@@ -417,7 +403,9 @@ save_stage $output
 # violations after, on the parasitics of the new routing
 eco_session flow/eco_final.tcl extract $output $build/6_4_eco.spef
 read_extraction $build/6_4_eco.spef
+read_sdc $sdc_func
 record_violations after func
+record_agreement $estimated [endpoint_slacks 20 [dict keys $estimated]]
 eco_session flow/eco_final.tcl shift $output $build/6_4_eco.spef after
 
 record_changes $block $routed_cells $rerouted $drc_report $start [list \

@@ -27,8 +27,11 @@ set eco_vt_rounds 8
 set ::clock_tree_built 1
 set start [clock seconds]
 load_stage $input
-read_extraction $input_spef
 set block [ord::get_db_block]
+set routed_cells [routed_cells $block]
+set routed_nets [routed_nets $block]
+renew_estimate $input_spef
+read_sdc $sdc_func
 
 record_header
 record_violations before func
@@ -233,7 +236,7 @@ foreach name $names {
 }
 
 # the extraction read again, which the swaps left valid, for the record
-read_extraction $input_spef
+renew_estimate $input_spef
 record_violations after func
 save_stage $output
 

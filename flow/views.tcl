@@ -4,6 +4,11 @@ set ::env(CORNERS) $::env(CORNER)
 source flow/setup.tcl
 set corner $::env(CORNER)
 
+# the top has views in shift as well, from its shift constraints
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set mode_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+set library_name [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+
 # a routed database comes with its extracted parasitics and its clock trees;
 # a placed one, for an early look at the top, is estimated with ideal clocks
 read_db $::env(DATABASE)
@@ -15,18 +20,15 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Functional constraints without the input drivers, since write_timing_model
-# counts a driving cell into every arc of the model. The top's view also
-# leaves out the output load, which its output tables would otherwise count
-# a second time under the parent's own load (34 ps at SS on top-015).
-set channel [open $sdc_func]
+# Constraints without the input drivers, since write_timing_model counts a
+# driving cell into every arc of the model, and without the output load,
+# which the output tables would otherwise count a second time under the
+# parent's own load (34 ps at SS on top-015).
+set channel [open $mode_sdc]
 set lines [split [read $channel] "\n"]
 close $channel
-set dropped {^set_driving_cell }
-if {$block_name ne "psw_link"} {
-  set dropped {^set_(driving_cell|load) }
-}
-set view_sdc $build/views_$corner.sdc
+set dropped {^set_(driving_cell|load) }
+set view_sdc $build/views_${mode}_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines $dropped] "\n"]
 close $channel
@@ -36,13 +38,16 @@ read_sdc $view_sdc
 # shift paths into the chains besides the functional ones
 unset_case_analysis [get_ports scan_en]
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $::env(LIBERTY)
+write_timing_model -library_name $library_name -cell_name $top $::env(LIBERTY)
+if {$block_name eq "psw_link"} {
+  source flow/view_checks.tcl
+}
 
-# The model's checks are single numbers with no transition limit on the
-# inputs, so a long net at the parent could reach a pin with any slew and
-# the parent would neither see nor repair it. Each input takes the cells'
-# own limit (the kit's default_max_transition), so the parent's repair and
-# electrical checks hold its nets to it.
+# The model sets no transition limit on the inputs, so a long net at the
+# parent could reach a pin with any slew and the parent would neither see
+# nor repair it. Each input takes the cells' own limit (the kit's
+# default_max_transition), which the partition's check tables also reach,
+# so the parent's repair and electrical checks hold its nets to it.
 set input_max_transition 320
 set channel [open $::env(LIBERTY)]
 set text [read $channel]
@@ -89,4 +94,9 @@ if {[info exists ::env(LEF)] && $block_name eq "psw_link"} {
 # the top's abstract for the hand-off, as written
 if {[info exists ::env(LEF)] && $block_name ne "psw_link"} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
+}
+
+# an early model beside the late one, where one is asked for
+if {[info exists ::env(EARLY_LIBERTY)]} {
+  source flow/early_model.tcl
 }

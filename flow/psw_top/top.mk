@@ -24,7 +24,7 @@ $(TOP)/stamps/%: FORCE
 $(TOP)/stamps/synth: $(TOP_RTL) rtl/link/psw_link.v flow/synth.tcl $(TOP_CONFIG)
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TOP_LINK_LEF) $(TOP_LINK_LIB) flow/setup.tcl flow/scan.tcl flow/psw_top/floorplan.tcl flow/psw_top/regions.tcl $(TOP_CONFIG) $(TOP_SDC)
 $(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb flow/setup.tcl flow/psw_top/pdn.tcl $(TOP_CONFIG)
-$(TOP)/stamps/place: $(TOP)/3_pdn.odb flow/setup.tcl flow/scan.tcl flow/report.tcl flow/psw_top/scan.tcl flow/psw_top/place.tcl $(TOP_CONFIG) $(TOP_SDC)
+$(TOP)/stamps/place: $(TOP)/3_pdn.odb flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl flow/psw_top/scan.tcl flow/psw_top/place.tcl $(TOP_CONFIG) $(TOP_SDC)
 
 top_stage = /usr/bin/time -f "$(2) %e s" -a -o $(TOP)/logs/times.txt $(1) 2>&1 | tee $(TOP)/logs/$(2).log
 
@@ -69,7 +69,7 @@ TOP_LINK_VIEWS = $(TOP_LINK_LEF) $(TOP_LINK_LIB) $(subst .slow.,.typical.,$(TOP_
 $(TOP)/stamps/cts: $(TOP)/4_place.odb $(TOP_LINK_VIEWS) flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/cts.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/global_route: $(TOP)/5_cts.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/global_route.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/detail_route: $(TOP)/6_1_global_route.odb flow/setup.tcl flow/detail_route.tcl $(TOP_CLOSURE)
-$(TOP)/stamps/eco: $(TOP)/6_2_route.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/eco.tcl flow/psw_top/eco.tcl $(TOP_CLOSURE) $(TOP_SDC)
+$(TOP)/stamps/eco: $(TOP)/6_2_route.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/eco_common.tcl flow/eco.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/eco_final: $(TOP)/6_3_eco.odb flow/setup.tcl flow/scan.tcl flow/clock.tcl flow/eco_common.tcl flow/eco_final.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/eco_vt: $(TOP)/6_4_eco.odb flow/setup.tcl flow/eco_common.tcl flow/eco_vt.tcl $(TOP_CLOSURE) $(TOP_SDC)
 $(TOP)/stamps/finish: $(TOP)/6_5_eco.odb flow/setup.tcl flow/finish.tcl flow/report.tcl $(TOP_CLOSURE) $(TOP_SDC)
@@ -108,21 +108,38 @@ TOP_MACRO_LEFS = $(foreach sram,fakeram7_256x256 fakeregfile_128x64 fakeram7_128
 $(TOP)/6_final.gds: $(TOP)/stamps/gds
 	$(call top_stage,$(call def_to_gds,$(TOP)/6_final.def,psw_top,$(KIT_CELL_LEFS) $(TOP_MACRO_LEFS),$(KIT_CELL_GDS) $(LINK)/6_final.gds,$@.partial.gds,^fake) && mv $@.partial.gds $@,6_gds)
 
-# the top's own timing views and abstract, one session for each corner
+# the top's own timing views and abstract, one session for each mode and
+# corner, which writes the late model and the early one beside it
 TOP_VIEW_ENV = $(TOP_ENV) DATABASE=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef
+TOP_VIEW_LIBS = $(foreach stem,psw_top psw_top.shift,$(foreach view,slow typical fast,$(TOP)/$(stem).$(view).lib $(TOP)/$(stem).$(view).early.lib))
 .PHONY: top-views
-top-views: $(TOP)/psw_top.lef $(TOP)/psw_top.slow.lib $(TOP)/psw_top.typical.lib $(TOP)/psw_top.fast.lib
+top-views: $(TOP)/psw_top.lef $(TOP_VIEW_LIBS)
 
-$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/setup.tcl flow/views.tcl $(TOP_CONFIG) constraints/psw_top.func.sdc
+$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/setup.tcl flow/views.tcl flow/early_model.tcl $(TOP_CONFIG) $(TOP_SDC)
 
-$(TOP)/psw_top.lef $(TOP)/psw_top.slow.lib &: $(TOP)/stamps/views
-	$(call top_stage,env $(TOP_VIEW_ENV) CORNER=SS LIBERTY=$(TOP)/psw_top.slow.lib LEF=$(TOP)/psw_top.lef $(OPENROAD) flow/views.tcl,views_slow)
+$(TOP)/psw_top.lef $(TOP)/psw_top.slow.lib $(TOP)/psw_top.slow.early.lib &: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) MODE=func CORNER=SS LIBERTY=$(TOP)/psw_top.slow.lib EARLY_LIBERTY=$(TOP)/psw_top.slow.early.lib \
+	  LEF=$(TOP)/psw_top.lef $(OPENROAD) flow/views.tcl,views_slow)
 
-$(TOP)/psw_top.typical.lib: $(TOP)/stamps/views
-	$(call top_stage,env $(TOP_VIEW_ENV) CORNER=TT LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_typical)
+$(TOP)/psw_top.typical.lib $(TOP)/psw_top.typical.early.lib &: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) MODE=func CORNER=TT LIBERTY=$(TOP)/psw_top.typical.lib EARLY_LIBERTY=$(TOP)/psw_top.typical.early.lib \
+	  $(OPENROAD) flow/views.tcl,views_typical)
 
-$(TOP)/psw_top.fast.lib: $(TOP)/stamps/views
-	$(call top_stage,env $(TOP_VIEW_ENV) CORNER=FF LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_fast)
+$(TOP)/psw_top.fast.lib $(TOP)/psw_top.fast.early.lib &: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) MODE=func CORNER=FF LIBERTY=$(TOP)/psw_top.fast.lib EARLY_LIBERTY=$(TOP)/psw_top.fast.early.lib \
+	  $(OPENROAD) flow/views.tcl,views_fast)
+
+$(TOP)/psw_top.shift.slow.lib $(TOP)/psw_top.shift.slow.early.lib &: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) MODE=shift CORNER=SS LIBERTY=$(TOP)/psw_top.shift.slow.lib EARLY_LIBERTY=$(TOP)/psw_top.shift.slow.early.lib \
+	  $(OPENROAD) flow/views.tcl,views_shift_slow)
+
+$(TOP)/psw_top.shift.typical.lib $(TOP)/psw_top.shift.typical.early.lib &: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) MODE=shift CORNER=TT LIBERTY=$(TOP)/psw_top.shift.typical.lib EARLY_LIBERTY=$(TOP)/psw_top.shift.typical.early.lib \
+	  $(OPENROAD) flow/views.tcl,views_shift_typical)
+
+$(TOP)/psw_top.shift.fast.lib $(TOP)/psw_top.shift.fast.early.lib &: $(TOP)/stamps/views
+	$(call top_stage,env $(TOP_VIEW_ENV) MODE=shift CORNER=FF LIBERTY=$(TOP)/psw_top.shift.fast.lib EARLY_LIBERTY=$(TOP)/psw_top.shift.fast.early.lib \
+	  $(OPENROAD) flow/views.tcl,views_shift_fast)
 
 # hand-off views of both levels in one folder each. The final netlist is the
 # scan netlist, and the top's chain order file lists all twenty chains with
@@ -142,7 +159,35 @@ handoff: link-gds link-views top-gds top-views
 	cp $(TOP)/6_final.gds $(HANDOFF)/psw_top/psw_top.gds
 	cp $(TOP)/6_final.v $(HANDOFF)/psw_top/psw_top.scan.v
 	for corner in SS TT FF; do cp $(TOP)/6_final.spef $(HANDOFF)/psw_top/psw_top.$$corner.spef; done
-	cp $(TOP)/psw_top.lef $(TOP)/psw_top.slow.lib $(TOP)/psw_top.typical.lib $(TOP)/psw_top.fast.lib $(HANDOFF)/psw_top/
+	cp $(TOP)/psw_top.lef $(TOP_VIEW_LIBS) $(HANDOFF)/psw_top/
 	$(PYTHON) scripts/chain_order.py --netlist $(TOP)/6_final.v --chains $(TOP)/5_scan_chains.txt --top psw_top \
 	  --partition-chains $(LINK)/5_scan_chains.txt --out $(HANDOFF)/psw_top/psw_top.scan_chains.txt
 	cp $(TOP_SDC) $(HANDOFF)/psw_top/
+
+# The ECO's own reading of its last database and extraction against the
+# sign-off command's reading of its own parasitics, on the worst setup and
+# hold endpoints at SS and FF, one session at a time. The planted test gives
+# one net on the state memory's mask path twenty times its capacitance in the
+# ECO's extraction, which must fail hold at FF on that path.
+.PHONY: top-eco-agreement test-top-eco-agreement
+TOP_AGREEMENT_OPENROAD ?= openroad -exit -no_init -threads 4
+TOP_AGREEMENT ?= build/checks/eco_agreement
+TOP_AGREEMENT_SIGNOFF ?= build/signoff/psw_top
+TOP_AGREEMENT_ENV = ECO_DATABASE=$(TOP)/6_5_eco.odb SIGNOFF_OUT=$(TOP_AGREEMENT_SIGNOFF) LINK_VIEWS=$(LINK)
+
+top-eco-agreement:
+	@mkdir -p $(TOP_AGREEMENT)
+	env $(TOP_AGREEMENT_ENV) ECO_SPEF=$(TOP)/6_4_eco.spef OUT=$(TOP_AGREEMENT) \
+	  $(TOP_AGREEMENT_OPENROAD) scripts/eco_agreement.tcl 2>&1 | tee $(TOP_AGREEMENT)/eco_agreement.log
+
+test-top-eco-agreement:
+	@mkdir -p $(TOP_AGREEMENT)/test
+	env SPEF=$(TOP)/6_4_eco.spef NET=net12580 FACTOR=20 OUT=$(TOP_AGREEMENT)/test/planted.spef \
+	  $(TOP_AGREEMENT_OPENROAD) tests/cases/eco_agreement_fault.tcl
+	if env $(TOP_AGREEMENT_ENV) ECO_SPEF=$(TOP_AGREEMENT)/test/planted.spef OUT=$(TOP_AGREEMENT)/test \
+	  $(TOP_AGREEMENT_OPENROAD) scripts/eco_agreement.tcl > $(TOP_AGREEMENT)/test/eco_agreement.log 2>&1; then \
+	  echo "$@: a planted fault passed"; exit 1; fi
+	grep '^FAIL hold FF: ' $(TOP_AGREEMENT)/test/eco_agreement.log
+	awk '/^hold +FF +u_state_a.u_ram.u_macro\/wmask_in/ && ($$(NF - 1) > 3.0 || $$(NF - 1) < -3.0) {print; found = 1} END {exit !found}' \
+	  $(TOP_AGREEMENT)/test/eco_agreement.log
+	echo "eco_agreement caught the planted capacitance"
