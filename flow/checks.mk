@@ -21,7 +21,7 @@ CHECK_CORNERS ?= SS TT FF
 CHECK_IDEAL_CLOCKS ?= 0
 CHECK_STA ?= sta -no_splash -exit -threads 4
 CHECK_OPENROAD ?= openroad -exit -no_init -threads 4
-CHECK_ENV = LINK_OUT=$(CHECK_LINK_OUT) TOP_OUT=$(CHECK_TOP_OUT) IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS)
+CHECK_ENV = LINK_OUT=$(CHECK_LINK_OUT) TOP_OUT=$(CHECK_TOP_OUT) IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) OUT=$(CHECK_BUILD)
 
 checks: flat-timing clock-tree clock-slew hold-account floorplan-figures
 
@@ -34,7 +34,7 @@ define check_sessions
 	  echo "== $(1) $$level $$mode $$corner ($$log)"; \
 	  if ! env $(CHECK_ENV) LEVEL=$$level MODE=$$mode CORNER=$$corner $(CHECK_STA) scripts/$(1).tcl > $$log 2>&1; then \
 	    failed=1; grep -q '^FAIL' $$log || echo "FAIL $(1) stopped, see $$log"; fi; \
-	  grep -E '^(PASS|FAIL)|^no clock' $$log || true; \
+	  grep -E '^(PASS|FAIL)' $$log || true; \
 	done; done; done; exit $$failed
 endef
 
@@ -56,20 +56,56 @@ clock-tree:
 clock-slew:
 	$(call check_sessions,clock_slew,psw_link psw_top)
 
-# the top's timing model against flat timing at its ports, a session for
-# each corner with that corner's view
+# the top's late and early timing models against flat timing at its ports,
+# a session for each mode and corner with that mode's and corner's views.
+# With CHECK_MODEL_TABLES set to a folder (doc for the committed tables), the
+# comparison and the models' clock insertion are also written there, and
+# CHECK_TOP_RUN and CHECK_TOP_COMMIT must name the run of the views
+CHECK_MODEL_TABLES ?=
+
 .PHONY: model-check test-model-check
 model-check:
 	@mkdir -p $(CHECK_BUILD)/logs
-	@failed=0; for corner in $(CHECK_CORNERS); do \
+	@rm -f $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/model_check_$(mode)_$(corner).txt))
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  view=$$(echo $$corner | sed 's/SS/slow/; s/TT/typical/; s/FF/fast/'); \
-	  log=$(CHECK_BUILD)/logs/model_check_psw_top_func_$$corner.log; \
-	  echo "== model_check psw_top func $$corner ($$log)"; \
-	  if ! env $(CHECK_ENV) MODE=func CORNER=$$corner MODEL=$(CHECK_TOP_VIEWS)/psw_top.$$view.lib OUT=$(CHECK_BUILD) \
+	  prefix=psw_top$$(test $$mode = func || echo .$$mode); \
+	  log=$(CHECK_BUILD)/logs/model_check_psw_top_$${mode}_$$corner.log; \
+	  echo "== model_check psw_top $$mode $$corner ($$log)"; \
+	  if ! env $(CHECK_ENV) MODE=$$mode CORNER=$$corner OUT=$(CHECK_BUILD) \
+	    LATE_MODEL=$(CHECK_TOP_VIEWS)/$$prefix.$$view.lib EARLY_MODEL=$(CHECK_TOP_VIEWS)/$$prefix.$$view.early.lib \
 	    $(CHECK_STA) scripts/model_check.tcl > $$log 2>&1; then \
 	    failed=1; grep -q '^FAIL' $$log || echo "FAIL model_check stopped, see $$log"; fi; \
 	  grep -E '^(PASS|FAIL)' $$log || true; \
-	done; exit $$failed
+	done; done; \
+	$(if $(CHECK_MODEL_TABLES),env FIGURES=$(CHECK_BUILD) RUN=$(CHECK_TOP_RUN) COMMIT=$(CHECK_TOP_COMMIT) \
+	  CHECK_TABLE=$(CHECK_MODEL_TABLES)/model_check_psw_top.rst INSERTION_TABLE=$(CHECK_MODEL_TABLES)/insertion_psw_top.rst \
+	  tclsh scripts/model_tables.tcl || failed=1;) \
+	exit $$failed
+
+# the top's slack across the partition boundary read with the partition's
+# views against flat timing, on the cell outputs, tod and the status
+# outputs, a session for each mode and corner
+CHECK_LINK_VIEWS ?= build/psw_link
+
+.PHONY: view-agreement test-view-agreement
+view-agreement: CHECK_ENV += LINK_VIEWS=$(CHECK_LINK_VIEWS)
+view-agreement:
+	$(call check_sessions,view_agreement,psw_top)
+
+# a view that is missing, and one with every tod setup check 200 ps longer,
+# on the sign-off layouts
+test-view-agreement:
+	mkdir -p $(CHECK_TESTS)/views
+	if env $(CHECK_ENV) LINK_VIEWS=$(CHECK_TESTS)/no_views MODE=func CORNER=TT OUT=$(CHECK_TESTS) \
+	  $(CHECK_STA) scripts/view_agreement.tcl > $(CHECK_TESTS)/view_agreement_missing.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL view_agreement func TT: .*no_views/psw_link.typical.lib is missing' $(CHECK_TESTS)/view_agreement_missing.log
+	env VIEW=$(CHECK_LINK_VIEWS)/psw_link.typical.lib RAISE=200 OUT=$(CHECK_TESTS)/views/psw_link.typical.lib \
+	  tclsh tests/cases/view_agreement_fault.tcl
+	if env $(CHECK_ENV) LINK_VIEWS=$(CHECK_TESTS)/views MODE=func CORNER=TT OUT=$(CHECK_TESTS) \
+	  $(CHECK_STA) scripts/view_agreement.tcl > $(CHECK_TESTS)/view_agreement_raised.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL tod *setup func TT .* difference *-[12][0-9][0-9]\.[0-9] ps' $(CHECK_TESTS)/view_agreement_raised.log
+	echo "view_agreement caught every planted fault"
 
 # with CHECK_HOLD_TABLES set to a folder (doc for the committed tables), each
 # level's account is also written there as hold_account_LEVEL.rst, and each
@@ -140,7 +176,7 @@ CHECK_TESTS = $(CHECK_BUILD)/tests
 CHECK_STANDIN_ENV = LINK_OUT=$(CHECK_STANDIN)/psw_link TOP_OUT=$(CHECK_STANDIN)/psw_top MODE=func CORNER=TT
 PLANTED_PASSED = { echo "$@: a planted fault passed"; exit 1; }
 
-test-checks: test-flat-timing test-clock-tree test-clock-slew test-hold-account test-floorplan-figures
+test-checks: test-flat-timing test-clock-tree test-clock-slew test-hold-account test-floorplan-figures test-scan-enable-check
 
 test-flat-timing: checks-standin
 	mkdir -p $(CHECK_TESTS)/link_out/layout $(CHECK_TESTS)/link_out/parasitics
@@ -172,14 +208,30 @@ test-clock-tree: checks-standin
 	grep '^FAIL shift TT skew scan_clk across every tree *200.0 ps' $(CHECK_TESTS)/clock_tree_late_reg.log
 	echo "clock_tree caught every planted fault"
 
+# the stand-in has no tree, so a limit that a tree exceeds is planted on the
+# partition's sign-off layout
+CHECK_SLEW_ENV = LEVEL=psw_link OUT=$(CHECK_TESTS)
+
 test-clock-slew: checks-standin
-	env $(CHECK_STANDIN_ENV) LEVEL=psw_link $(CHECK_STA) scripts/clock_slew.tcl > $(CHECK_TESTS)/clock_slew_plain.log 2>&1
-	grep '^no clock-path slew limit in the SDC' $(CHECK_TESTS)/clock_slew_plain.log
-	printf 'source constraints/psw_link.func.sdc\nset_max_transition -clock_path 60 [get_clocks core_clk]\n' > $(CHECK_TESTS)/slew_limit.sdc
-	if env $(CHECK_STANDIN_ENV) LEVEL=psw_link SDC=$(CHECK_TESTS)/slew_limit.sdc $(CHECK_STA) scripts/clock_slew.tcl \
-	  > $(CHECK_TESTS)/clock_slew_limit.log 2>&1; then $(PLANTED_PASSED); fi
-	grep '^FAIL clock slew func TT core_clk' $(CHECK_TESTS)/clock_slew_limit.log
-	echo "clock_slew caught the planted limit"
+	mkdir -p $(CHECK_TESTS)
+	sed '/set_max_transition.*-clock_path/d' constraints/psw_link.func.sdc > $(CHECK_TESTS)/slew_none.sdc
+	if env $(CHECK_STANDIN_ENV) $(CHECK_SLEW_ENV) SDC=$(CHECK_TESTS)/slew_none.sdc $(CHECK_STA) scripts/clock_slew.tcl \
+	  > $(CHECK_TESTS)/clock_slew_none.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL clock slew func TT: no clock-path slew limit' $(CHECK_TESTS)/clock_slew_none.log
+	printf 'source $(CHECK_TESTS)/slew_none.sdc\nset_max_transition -clock_path 60 [all_clocks]\n' > $(CHECK_TESTS)/slew_limit.sdc
+	if env $(CHECK_STANDIN_ENV) $(CHECK_SLEW_ENV) IDEAL_CLOCKS=1 SDC=$(CHECK_TESTS)/slew_limit.sdc $(CHECK_STA) scripts/clock_slew.tcl \
+	  > $(CHECK_TESTS)/clock_slew_ideal.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL clock slew func TT: the clocks are ideal' $(CHECK_TESTS)/clock_slew_ideal.log
+	if env $(CHECK_STANDIN_ENV) $(CHECK_SLEW_ENV) SDC=$(CHECK_TESTS)/slew_limit.sdc $(CHECK_STA) scripts/clock_slew.tcl \
+	  > $(CHECK_TESTS)/clock_slew_untreed.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL clock slew func TT core_clk: no tree' $(CHECK_TESTS)/clock_slew_untreed.log
+	grep '^FAIL clock slew func TT rx_clk: no tree' $(CHECK_TESTS)/clock_slew_untreed.log
+	printf 'source $(CHECK_TESTS)/slew_none.sdc\nset_max_transition -clock_path 25 [all_clocks]\n' > $(CHECK_TESTS)/slew_tight.sdc
+	if env LINK_OUT=$(CHECK_LINK_OUT) TOP_OUT=$(CHECK_TOP_OUT) MODE=func CORNER=TT $(CHECK_SLEW_ENV) SDC=$(CHECK_TESTS)/slew_tight.sdc \
+	  $(CHECK_STA) scripts/clock_slew.tcl > $(CHECK_TESTS)/clock_slew_tight.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL clock slew func TT rx_clk: worst .* limit 25.0 ps, [1-9][0-9]* of [0-9]* pins over' $(CHECK_TESTS)/clock_slew_tight.log
+	grep '^PASS clock slew func TT netlist' $(CHECK_TESTS)/clock_slew_tight.log
+	echo "clock_slew caught every planted fault"
 
 test-hold-account:
 	mkdir -p $(CHECK_TESTS)
@@ -209,15 +261,30 @@ test-hold-account:
 
 test-model-check: checks-standin
 	mkdir -p $(CHECK_TESTS)
-	if env $(CHECK_STANDIN_ENV) MODEL=$(CHECK_TESTS)/no_model.lib OUT=$(CHECK_TESTS) $(CHECK_STA) scripts/model_check.tcl \
-	  > $(CHECK_TESTS)/model_check_missing.log 2>&1; then $(PLANTED_PASSED); fi
-	grep '^FAIL model_check TT: model .*no_model.lib is missing' $(CHECK_TESTS)/model_check_missing.log
+	if env $(CHECK_STANDIN_ENV) LATE_MODEL=$(CHECK_TESTS)/no_model.lib EARLY_MODEL=$(CHECK_TESTS)/no_model.early.lib OUT=$(CHECK_TESTS) \
+	  $(CHECK_STA) scripts/model_check.tcl > $(CHECK_TESTS)/model_check_missing.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL model_check func TT: late model .*no_model.lib is missing' $(CHECK_TESTS)/model_check_missing.log
 	env $(CHECK_STANDIN_ENV) IDEAL_CLOCKS=1 OUT=$(CHECK_TESTS) $(CHECK_STA) tests/cases/model_check_faults.tcl \
 	  > $(CHECK_TESTS)/model_check_faults.log 2>&1
-	if env $(CHECK_STANDIN_ENV) IDEAL_CLOCKS=1 MODEL=$(CHECK_TESTS)/model_planted.lib OUT=$(CHECK_TESTS) $(CHECK_STA) scripts/model_check.tcl \
-	  > $(CHECK_TESTS)/model_check_planted.log 2>&1; then $(PLANTED_PASSED); fi
-	grep '^FAIL func TT core_clk setup .* worst  *+50.0 ps (tod\[0\] rise)' $(CHECK_TESTS)/model_check_planted.log
-	grep '^FAIL model_check TT: hold core_clk ^ tod\[1\] rise has no figure in the model' $(CHECK_TESTS)/model_check_planted.log
+	if env $(CHECK_STANDIN_ENV) MODE=shift LATE_MODEL=$(CHECK_TESTS)/model_written.lib EARLY_MODEL=$(CHECK_TESTS)/no_model.early.lib \
+	  OUT=$(CHECK_TESTS) $(CHECK_STA) scripts/model_check.tcl > $(CHECK_TESTS)/model_check_missing_shift.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL model_check shift TT: early model .*no_model.early.lib is missing' $(CHECK_TESTS)/model_check_missing_shift.log
+	if env $(CHECK_STANDIN_ENV) IDEAL_CLOCKS=1 LATE_MODEL=$(CHECK_TESTS)/model_planted.lib EARLY_MODEL=$(CHECK_TESTS)/model_planted.early.lib \
+	  OUT=$(CHECK_TESTS) $(CHECK_STA) scripts/model_check.tcl > $(CHECK_TESTS)/model_check_planted.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL func TT setup *core_clk tod .* worst  *+50.0 ps (tod\[0\] rise)' $(CHECK_TESTS)/model_check_planted.log
+	grep '^FAIL model_check func TT: hold core_clk ^ tod\[1\] rise has no figure in the model' $(CHECK_TESTS)/model_check_planted.log
+	grep '^FAIL model_check func TT: hold core_clk ^ tod\[1\] rise is in the late model only' $(CHECK_TESTS)/model_check_planted.log
+	grep '^FAIL func TT output_min *core_clk out_valid .* worst  *+[0-9.]* ps (out_valid rise)  1 over' $(CHECK_TESTS)/model_check_planted.log
+	if env FIGURES=$(CHECK_TESTS) RUN=planted COMMIT=none CHECK_TABLE=$(CHECK_TESTS)/model_check.rst \
+	  INSERTION_TABLE=$(CHECK_TESTS)/insertion.rst tclsh scripts/model_tables.tcl > $(CHECK_TESTS)/model_tables_missing.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL model_tables: .*model_check_shift_SS.txt is missing' $(CHECK_TESTS)/model_tables_missing.log
+	mkdir -p $(CHECK_TESTS)/figures
+	for name in func_SS func_TT func_FF shift_SS shift_TT shift_FF; do \
+	  cp $(CHECK_TESTS)/model_check_func_TT.txt $(CHECK_TESTS)/figures/model_check_$$name.txt; done
+	env FIGURES=$(CHECK_TESTS)/figures RUN=planted COMMIT=none CHECK_TABLE=$(CHECK_TESTS)/model_check.rst \
+	  INSERTION_TABLE=$(CHECK_TESTS)/insertion.rst tclsh scripts/model_tables.tcl
+	head -n 1 $(CHECK_TESTS)/model_check.rst | grep -x '.. generated by scripts/model_tables.tcl from run planted at commit none'
+	grep -A5 'Input setup, late model' $(CHECK_TESTS)/model_check.rst | grep -A3 '``tod``' | grep '+50.0, 1 over'
 	echo "model_check caught every planted fault"
 
 test-floorplan-figures:
@@ -229,3 +296,40 @@ test-floorplan-figures:
 	for fault in "SLVT" "partition utilization"; do \
 	  grep "^FAIL $$fault" $(CHECK_TESTS)/floorplan_figures.log || { echo "missed: $$fault"; exit 1; }; done
 	echo "floorplan_figures caught every planted fault"
+
+# the shift mode's hold false path to every synchronizer's first stage
+# holds only while each first stage's scan enable follows scan_en, which
+# this proves on the final databases of both levels
+.PHONY: scan-enable-check test-scan-enable-check
+scan-enable-check:
+	@mkdir -p $(CHECK_BUILD)/logs
+	@failed=0; for run in "psw_link $(CHECK_LINK_DB)" "psw_top $(CHECK_TOP_DB)"; do \
+	  set -- $$run; log=$(CHECK_BUILD)/logs/scan_enable_$$1.log; \
+	  echo "== scan_enable_check $$1 ($$log)"; \
+	  if ! env LEVEL=$$1 DATABASE=$$2 $(CHECK_OPENROAD) scripts/scan_enable_check.tcl > $$log 2>&1; then \
+	    failed=1; grep -q '^FAIL' $$log || echo "FAIL scan_enable_check $$1 stopped, see $$log"; fi; \
+	  grep -E '^(PASS|FAIL)' $$log || true; \
+	done; exit $$failed
+
+# copies of both databases with an inverter, a gate and a tie on scan
+# enables and a first stage without scan, each reported by name, and a
+# scan cell whose enable selects D
+test-scan-enable-check:
+	@mkdir -p $(CHECK_TESTS)
+	@for run in "psw_link $(CHECK_LINK_DB)" "psw_top $(CHECK_TOP_DB)"; do \
+	  set -- $$run; faulty=$(CHECK_TESTS)/scan_enable_$$1; \
+	  env LEVEL=$$1 DATABASE=$$2 OUT=$$faulty.odb EXPECTED=$$faulty.expected $(CHECK_OPENROAD) \
+	    tests/cases/scan_enable_faults.tcl > $$faulty.plant.log 2>&1; \
+	  if env LEVEL=$$1 DATABASE=$$faulty.odb $(CHECK_OPENROAD) scripts/scan_enable_check.tcl > $$faulty.log 2>&1; then \
+	    $(PLANTED_PASSED); fi; \
+	  while read -r line; do grep -F -- "$$line" $$faulty.log || { echo "missed: $$line"; exit 1; }; done < $$faulty.expected; \
+	  if [ "$$(grep -c "^FAIL $$1 " $$faulty.log)" != "$$(wc -l < $$faulty.expected)" ]; then \
+	    echo "scan_enable_check failed an unplanted first stage of $$1"; exit 1; fi; \
+	  grep "^FAIL $$1:" $$faulty.log; \
+	done
+	@sed 's/(!D \* !SE) + (!D \* !SI) + (SE \* !SI)/(!D * SE) + (!D * !SI) + (!SE * !SI)/' \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib > $(CHECK_TESTS)/scan_enable_inverted.lib
+	@if env LEVEL=psw_link DATABASE=$(CHECK_LINK_DB) SCAN_CELL_LIBERTY=$(CHECK_TESTS)/scan_enable_inverted.lib \
+	  $(CHECK_OPENROAD) scripts/scan_enable_check.tcl > $(CHECK_TESTS)/scan_enable_inverted.log 2>&1; then $(PLANTED_PASSED); fi
+	@grep -m 1 '^FAIL psw_link .*: next_state ".*" of SDFHx1_ASAP7_75t_R does not take D with SE low' $(CHECK_TESTS)/scan_enable_inverted.log
+	@echo "scan_enable_check caught every planted fault"

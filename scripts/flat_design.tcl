@@ -6,8 +6,9 @@ set top_out $::env(TOP_OUT)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.$mode.sdc"}]
 set partitions {u_link0 u_link1 u_link2 u_link3}
 set platform $::env(FLOW_HOME)/platforms/asap7
-set logs build/checks/logs
-file mkdir $logs build/checks/liberty
+set work [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks"}]
+set logs $work/logs
+file mkdir $logs $work/liberty
 
 # placed stand-ins have no tree, so their clocks stay ideal
 set ::clock_tree_built [expr {!([info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS))}]
@@ -44,7 +45,7 @@ foreach file $liberty_files {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    set copy build/checks/liberty/[file tail $file]
+    set copy $work/liberty/[file tail $file]
     set channel [open $copy.[pid] w]
     puts -nonewline $channel [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text ""]
     close $channel
@@ -182,8 +183,10 @@ if {$unannotated} {
 puts "PASS $level $mode $corner: parasitics on every driver with loads, $bare drivers without loads aside"
 
 # clock network pins from a source pin, through wires, buffers, gates and
-# muxes down to the register and macro clock pins
-proc clock_network {source {stops {}}} {
+# muxes down to the register and macro clock pins. With timed set, the walk
+# leaves out the arcs that case analysis turns off, such as a root mux's
+# unselected input, and keeps to the pins that the clock reaches in the mode
+proc clock_network {source {stops {}} {timed 0}} {
   set seen {}
   set waiting [$source vertices]
   while {[llength $waiting]} {
@@ -195,6 +198,7 @@ proc clock_network {source {stops {}}} {
     set edges [$vertex out_edge_iterator]
     while {[$edges has_next]} {
       set edge [$edges next]
+      if {$timed && [$edge is_disabled_constant]} continue
       if {[$edge role] in {wire combinational}} {
         lappend waiting [$edge to]
       }

@@ -1,17 +1,27 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : ""}]
 set tolerance [expr {[info exists ::env(TOLERANCE_PS)] ? double($::env(TOLERANCE_PS)) : 10.0}]
 set work [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks"}]
 file mkdir $work
+set figures_file $work/model_check_${mode}_$corner.txt
+file delete $figures_file
 
-if {$mode ne "func"} {
-  puts "FAIL model_check $corner: the timing model is written in func, not $mode"
+if {$mode ni {func shift}} {
+  puts "FAIL model_check $mode $corner: no timing model is written in $mode"
   exit 1
 }
-if {$model eq "" || ![file readable $model]} {
-  puts "FAIL model_check $corner: model $model is missing"
-  exit 1
+
+# the late model for setup and the latest outputs, the early one for hold
+# and the earliest outputs
+set models {}
+foreach bound {late early} {
+  set name [string toupper $bound]_MODEL
+  set file [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  if {$file eq "" || ![file readable $file]} {
+    puts "FAIL model_check $mode $corner: $bound model $file is missing"
+    exit 1
+  }
+  dict set models $bound $file
 }
 
 # the constraints as write_timing_model takes them: views.tcl leaves out the
@@ -35,7 +45,8 @@ close $channel
 source scripts/flat_design.tcl
 
 # write_timing_model sets the derates aside too, and its checks count no
-# clock uncertainty; the scan enable is left free, as in views.tcl
+# clock uncertainty; the scan enable is left free in both modes, as in
+# views.tcl
 unset_timing_derate
 unset_case_analysis [get_ports scan_en]
 
@@ -63,53 +74,99 @@ proc table_value {index values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# model figures: {kind clock edge port} -> {rise value fall value}
-set figures_model {}
-set channel [open $model]
-set pin ""
-set related ""
-set type ""
-set table ""
-set index {}
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
-    set related ""
-    set type ""
-  } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
-    set related ""
-    set type ""
-  } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-  } elseif {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
-  } elseif {[regexp {^\s*(\w+)\(\S*\)\s*\{} $line -> table]} {
-    set index {}
-  } elseif {[regexp {index_1\("([^"]*)"\)} $line -> text]} {
-    set index [split [string map {" " ""} $text] ,]
-  } elseif {[regexp {values\("([^"]*)"\)} $line -> text]} {
-    set values [split [string map {" " ""} $text] ,]
-    if {![dict exists $port_clocks $related]} continue
-    set clock [dict get $port_clocks $related]
-    if {[regexp {^(setup|recovery|hold|removal)_(rising|falling)$} $type -> check edge]
-        && [regexp {^(rise|fall)_constraint$} $table -> rf]} {
-      set kind [expr {$check in {setup recovery} ? "setup" : "hold"}]
-      set edge [expr {$edge eq "rising" ? "^" : "v"}]
-      dict set figures_model [list $kind $clock $edge $pin] $rf [lindex $values 0]
-    } elseif {[regexp {^(rising|falling)_edge$} $type -> edge]
-              && [regexp {^cell_(rise|fall)$} $table -> rf]} {
-      set edge [expr {$edge eq "rising" ? "^" : "v"}]
-      set port [get_ports $pin]
-      set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
-      set value [expr {[llength $values] > 1 ? [table_value $index $values $load] : [lindex $values 0]}]
-      # one table serves both bounds, as the parent reads it
-      foreach kind {output_max output_min} {
-        dict set figures_model [list $kind $clock $edge $pin] $rf $value
+# a model's figures, {kind clock edge port} -> {rise value fall value}, and
+# its clock insertion, {clock side} -> {rise value fall value}
+proc read_model {file} {
+  global port_clocks
+  set figures {}
+  set insertion {}
+  set channel [open $file]
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set index {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\(\S*\)\s*\{} $line -> table]} {
+      set index {}
+    } elseif {[regexp {index_1\("([^"]*)"\)} $line -> text]} {
+      set index [split [string map {" " ""} $text] ,]
+    } elseif {[regexp {values\("([^"]*)"\)} $line -> text]} {
+      set values [split [string map {" " ""} $text] ,]
+      if {[regexp {^(min|max)_clock_tree_path$} $type -> side] && [regexp {^cell_(rise|fall)$} $table -> rf]
+          && [dict exists $port_clocks $pin]} {
+        dict set insertion [list [dict get $port_clocks $pin] $side] $rf [lindex $values 0]
+        continue
+      }
+      if {![dict exists $port_clocks $related]} continue
+      set clock [dict get $port_clocks $related]
+      if {[regexp {^(setup|recovery|hold|removal)_(rising|falling)$} $type -> check edge]
+          && [regexp {^(rise|fall)_constraint$} $table -> rf]} {
+        set kind [expr {$check in {setup recovery} ? "setup" : "hold"}]
+        set edge [expr {$edge eq "rising" ? "^" : "v"}]
+        dict set figures [list $kind $clock $edge $pin] $rf [lindex $values 0]
+      } elseif {[regexp {^(rising|falling)_edge$} $type -> edge]
+                && [regexp {^cell_(rise|fall)$} $table -> rf]} {
+        set edge [expr {$edge eq "rising" ? "^" : "v"}]
+        set port [get_ports $pin]
+        set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+        set value [expr {[llength $values] > 1 ? [table_value $index $values $load] : [lindex $values 0]}]
+        dict set figures [list output $clock $edge $pin] $rf $value
       }
     }
   }
+  close $channel
+  return [list $figures $insertion]
 }
-close $channel
+
+# the parent reads the late model for setup and the latest arrivals, and
+# the early one for hold and the earliest
+set bound_figures {}
+foreach bound {late early} {
+  lassign [read_model [dict get $models $bound]] figures insertion_$bound
+  dict set bound_figures $bound $figures
+}
+set insertion $insertion_late
+set figures_model {}
+foreach {bound kind model_kind} {late setup setup early hold hold late output output_max early output output_min} {
+  set figures [dict get $bound_figures $bound]
+  foreach key [lsearch -all -inline -index 0 [dict keys $figures] $kind] {
+    dict set figures_model [lreplace $key 0 0 $model_kind] [dict get $figures $key]
+  }
+}
 if {![dict size $figures_model]} {
-  puts "FAIL model_check $corner: $model has no setup, hold or clock-to-output arc"
+  puts "FAIL model_check $mode $corner: the models have no setup, hold or clock-to-output arc"
   exit 1
+}
+
+# The parent maps the early model's arcs onto the late one's, so both must
+# hold the same arcs.
+set failures 0
+set arcs {}
+dict for {bound figures} $bound_figures {
+  dict for {key values} $figures {
+    foreach rf [dict keys $values] {
+      dict set arcs [list {*}$key $rf] $bound 1
+    }
+  }
+}
+set unmatched 0
+dict for {arc bounds} $arcs {
+  if {[dict size $bounds] < 2} {
+    puts "FAIL model_check $mode $corner: [join $arc] is in the [dict keys $bounds] model only"
+    incr unmatched
+  }
+}
+if {$unmatched} {
+  incr failures
 }
 
 # flat clock-to-output, from the launch edge at the clock port
@@ -176,7 +233,13 @@ proc figure {figures key rf} {
   return "-"
 }
 
-set failures 0
+# ports by clock and bus, the four links' alike taken together
+proc port_class {name} {
+  regsub {\[[0-9]+\]$} $name "" name
+  regsub {^rx[0-9]_} $name rxN_ name
+  return $name
+}
+
 set rows {}
 set keys [lsort -unique [concat [dict keys $figures_model] [dict keys $figures_flat]]]
 set keys [lsort -index 1 [lsort -index 3 -dictionary $keys]]
@@ -184,16 +247,13 @@ set keys [concat {*}[lmap kind {setup hold output_max output_min} {lsearch -all 
 puts [format "%-10s %-8s %-4s %-20s %18s %18s %18s" kind clock edge port "model rise/fall" "flat rise/fall" "model - flat"]
 foreach key $keys {
   lassign $key kind clock edge port
-  set row [list $kind $clock]
-  if {$row ni $rows} {
-    lappend rows $row
-    dict set row_count $row 0
-    dict set row_over $row 0
-    dict set row_missing $row 0
-    dict set row_worst $row 0.0
-    dict set row_worst_at $row ""
+  set row [list $kind [port_class $clock] [port_class $port]]
+  if {![dict exists $rows $row]} {
+    dict set rows $row {count 0 over 0 missing 0 worst 0.0 worst_at ""}
   }
-  dict incr row_count $row
+  dict with rows $row {
+    incr count
+  }
   set differences {}
   set mark ""
   foreach rf {rise fall} {
@@ -202,7 +262,7 @@ foreach key $keys {
     if {!$in_model && !$in_flat} {
       lappend differences ""
     } elseif {!$in_model || !$in_flat} {
-      puts "FAIL model_check $corner: $kind $clock $edge $port $rf has no figure in the [expr {$in_model ? "flat timing" : "model"}]"
+      puts "FAIL model_check $mode $corner: $kind $clock $edge $port $rf has no figure in the [expr {$in_model ? "flat timing" : "model"}]"
       lappend differences "-"
       set mark "  missing"
     } else {
@@ -211,40 +271,59 @@ foreach key $keys {
       if {abs($difference) > $tolerance && $mark eq ""} {
         set mark "  over"
       }
-      if {abs($difference) > abs([dict get $row_worst $row]) || [dict get $row_worst_at $row] eq ""} {
-        dict set row_worst $row $difference
-        dict set row_worst_at $row "$port $rf"
+      dict with rows $row {
+        if {abs($difference) > abs($worst) || $worst_at eq ""} {
+          set worst $difference
+          set worst_at "$port $rf"
+        }
       }
     }
   }
-  if {$mark eq "  over"} {
-    dict incr row_over $row
-  } elseif {$mark ne ""} {
-    dict incr row_missing $row
+  dict with rows $row {
+    if {$mark eq "  over"} {
+      incr over
+    } elseif {$mark ne ""} {
+      incr missing
+    }
   }
   puts [format "%-10s %-8s %-4s %-20s %9s %8s %9s %8s %9s %8s%s" $kind $clock $edge $port \
     [figure $figures_model $key rise] [figure $figures_model $key fall] \
     [figure $figures_flat $key rise] [figure $figures_flat $key fall] {*}$differences $mark]
 }
 
-# per clock and kind
+# per check, clock and port class
 puts ""
 puts [format "model against flat timing, %s %s, tolerance %.1f ps" $mode $corner $tolerance]
-foreach row $rows {
-  lassign $row kind clock
-  set figures [format "%s %s %-8s %-10s %4d ports  worst %+7.1f ps (%s)  %d over  %d without a figure" \
-    $mode $corner $clock $kind [dict get $row_count $row] [dict get $row_worst $row] [dict get $row_worst_at $row] \
-    [dict get $row_over $row] [dict get $row_missing $row]]
-  if {[dict get $row_over $row] || [dict get $row_missing $row]} {
-    puts "FAIL $figures"
+dict for {row figures} $rows {
+  lassign $row kind clock class
+  dict with figures {
+    set line [format "%s %s %-10s %-8s %-12s %4d ports  worst %+7.1f ps (%s)  %d over  %d without a figure" \
+      $mode $corner $kind $clock $class $count $worst $worst_at $over $missing]
+  }
+  if {[dict get $figures over] || [dict get $figures missing]} {
+    puts "FAIL $line"
     incr failures
   } else {
-    puts "PASS $figures"
+    puts "PASS $line"
   }
 }
 
+# figures for the documents' tables
+set channel [open $figures_file.partial w]
+puts $channel [list models [dict get $models late] [dict get $models early]]
+puts $channel [list tolerance $tolerance]
+dict for {row figures} $rows {
+  puts $channel [list class {*}$row {*}$figures]
+}
+dict for {key values} $insertion {
+  puts $channel [list insertion {*}$key {*}$values]
+}
+puts $channel [list failures $failures]
+close $channel
+file rename -force $figures_file.partial $figures_file
+
 if {$failures} {
-  puts "model_check $corner: $failures failures"
+  puts "model_check $mode $corner: $failures failures"
   exit 1
 }
-puts "model_check $corner: pass"
+puts "model_check $mode $corner: pass"

@@ -1,6 +1,7 @@
-# the stand-in's own model, written with the constraints views.tcl gives
-# write_timing_model, then one setup value moved by 50 ps and one hold arc
-# taken out
+# the stand-in's own late and early models, written with the constraints
+# views.tcl gives write_timing_model; then one setup value of the late model
+# moved by 50 ps, one hold arc taken out of the early model and one of its
+# clock-to-output tables moved 30 ps later
 set out $::env(OUT)
 file mkdir $out
 
@@ -15,10 +16,22 @@ close $channel
 source scripts/flat_design.tcl
 unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name psw_top_$corner -cell_name psw_top $out/model_written.lib
+set ::env(LIBERTY) $out/model_written.lib
+set ::env(EARLY_LIBERTY) $out/model_written.early.lib
+source flow/early_model.tcl
 
-set channel [open $out/model_written.lib]
-set lines [split [read $channel] "\n"]
-close $channel
+proc read_lines {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  return $lines
+}
+
+proc write_lines {file lines} {
+  set channel [open $file w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+}
 
 # a timing group of a pin, as the range of its lines
 proc timing_group {lines pin type} {
@@ -36,18 +49,26 @@ proc timing_group {lines pin type} {
 }
 
 # tod[0] rise setup to core_clk, 50 ps later
+set lines [read_lines $out/model_written.lib]
 lassign [timing_group $lines {tod[0]} setup_rising] first last
 set line [lsearch -start $first -regexp $lines {^\s*rise_constraint}]
 incr line
 regexp {values\("([-0-9.]+)"\)} [lindex $lines $line] -> value
 set shifted [format %.5f [expr {$value + 50.0}]]
 lset lines $line "          values(\"$shifted\");"
+write_lines $out/model_planted.lib $lines
 
-# tod[1] without its hold arc
+# tod[1] without its hold arc in the early model
+set lines [read_lines $out/model_written.early.lib]
 lassign [timing_group $lines {tod[1]} hold_rising] first last
 set lines [lreplace $lines $first $last]
 
-set channel [open $out/model_planted.lib w]
-puts -nonewline $channel [join $lines "\n"]
-close $channel
-puts "model_check_faults: tod\[0\] rise setup moved from $value to $shifted ps, tod\[1\] hold arc removed"
+# out_valid rising 30 ps later in the early model
+lassign [timing_group $lines out_valid rising_edge] first last
+set line [lsearch -start $first -regexp $lines {^\s*cell_rise}]
+set line [lsearch -start $line -regexp $lines {^\s*values}]
+regexp {^(\s*values\(")([^"]*)("\).*)$} [lindex $lines $line] -> head text tail
+lset lines $line "$head[join [lmap delay [split $text ,] {format %.5f [expr {$delay + 30.0}]}] ,]$tail"
+write_lines $out/model_planted.early.lib $lines
+
+puts "model_check_faults: tod\[0\] rise setup moved from $value to $shifted ps, tod\[1\] hold arc removed, out_valid rise 30 ps later"
