@@ -60,6 +60,7 @@
       "+test=rx_reset",
       "+test=core_reset",
       "+test=both_reset",
+      "+test=rx_reset_in_core_reset",
       "+test=upset"
     ]
   },

@@ -5,7 +5,7 @@ SIMS ?= build/sims
 SIM_THREADS ?= 4
 SIM_OPENROAD = openroad -exit -no_init -threads $(SIM_THREADS)
 
-.PHONY: scan-shift scan-shift-link scan-shift-top test-scan-shift test-scan-order four-state test-four-state FORCE
+.PHONY: scan-shift scan-shift-link scan-shift-top test-scan-shift test-scan-order four-state test-four-state test-link-bench FORCE
 
 # scan shift on the final netlists, or on netlists written from the placed
 # databases until the final ones exist. The databases are read as they stand
@@ -92,5 +92,38 @@ test-four-state:
 	    || { echo "$$level failed without an unknown control output"; exit 1; }; \
 	  grep -m 3 '^FOUR STATE FAIL' $(FOUR_STATE_TEST)/$$level.log; done
 	echo "four-state simulation caught the reset left out at both levels"
+
+# the partition bench's rx reset within a core reset must pass on the design
+# and fail on two planted faults: the delineator held by the core reset, and a
+# write side that writes while the flush request is still high. The clock
+# gate is the model that the scan shift uses
+LINK_BENCH_TEST = $(SIMS)/test_link_bench
+LINK_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/psw_link.json"))["files"]))')
+LINK_BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+  --top-module psw_link_tb -o bench
+
+test-link-bench:
+	mkdir -p $(LINK_BENCH_TEST)/design $(LINK_BENCH_TEST)/delineator $(LINK_BENCH_TEST)/write_side
+	cp rtl/link/psw_link.v $(LINK_BENCH_TEST)/design/psw_link.v
+	sed '/u_delineate (/,/);/ s/(rx_reset_n)/(rx_reset_n \&\& core_reset_n)/' rtl/link/psw_link.v \
+	  > $(LINK_BENCH_TEST)/delineator/psw_link.v
+	sed 's/assign write_hold = .*;/assign write_hold = flush_busy;/' rtl/link/link_fifo.v \
+	  > $(LINK_BENCH_TEST)/write_side/link_fifo.v
+	for case in design delineator write_side; do \
+	  dir=$(LINK_BENCH_TEST)/$$case; file=$$(cd $$dir && ls *.v); \
+	  if [ $$case != design ] && cmp -s $$dir/$$file rtl/link/$$file; then echo "the $$case fault was not planted"; exit 1; fi; \
+	  sources=$$(echo $(LINK_BENCH_FILES) | sed "s|rtl/link/$$file|$$dir/$$file|"); \
+	  $(LINK_BENCH_VERILATOR) --Mdir $$dir/obj tests/scan_icg.v $$sources tb/psw_link_tb.sv > $$dir/build.log 2>&1 \
+	    || { tail -n 20 $$dir/build.log; echo "the $$case bench did not build"; exit 1; }; \
+	  $$dir/obj/bench +test=rx_reset_in_core_reset > $$dir/run.log 2>&1 || true; \
+	done
+	if grep -m 5 -E '^(ERROR|BENCH FAIL)' $(LINK_BENCH_TEST)/design/run.log \
+	  || ! grep -q '^BENCH PASS' $(LINK_BENCH_TEST)/design/run.log; then echo "the design failed"; exit 1; fi
+	for case in delineator write_side; do \
+	  if grep -q '^BENCH PASS' $(LINK_BENCH_TEST)/$$case/run.log; then echo "the $$case fault passed"; exit 1; fi; done
+	for fault in "delineator:link_sync high at core cycle" "delineator:link_fault low at core cycle" \
+	  "delineator:expected first" "write_side:drop_pulse, at most 0 expected"; do \
+	  grep -m 1 "^ERROR .*$${fault#*:}" $(LINK_BENCH_TEST)/$${fault%%:*}/run.log || { echo "missed: $$fault"; exit 1; }; done
+	echo "the partition bench caught both planted faults"
 
 FORCE:

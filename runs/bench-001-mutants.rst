@@ -65,3 +65,93 @@ mutant run marked mutant 13 caught, by the extra bench's ``test=registers``
 run, and left no survivor at the top. The command counts no extra bench at
 a release, so the release run release-1.0 still lists the mutant as a
 survivor.
+
+Survivor 18 and an rx reset within a core reset
+-----------------------------------------------
+
+The argument for survivor 18 above rested on two facts: the read side's
+request is seen before an rx reset ends, and nothing is written before the
+delineator is back in SYNC. An rx reset released while the core reset is
+still held, for longer than the delineator needs to acquire, removes the
+second. The partition bench's run ``test=rx_reset_in_core_reset`` covers that
+case. It starts an rx reset of the minimum length 9 and 4 core cycles before
+the core reset, together with it and 20 core cycles into it, and holds the
+core reset 60, 90, 150 and 250 rx cycles past the rx release, against the 30
+words that the delineator needs for SYNC. Traffic runs through both releases
+and ``cell_ready`` stays high. From the first cycle after the core reset the
+scoreboard checks every cell, and only cells that start within seven words
+of the release may be missing. ``link_sync`` must be high by the sixth core
+cycle and ``link_fault`` low by the sixteenth, and no cell may be bad,
+dropped or cut. The run simulates 4 µs in about 0.1 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - Mutants caught, overall and control
+     - Survivors
+   * - before, commit 5c494ec
+     - 11
+     - 96.7 % and 100 %
+     - 18
+   * - with ``test=rx_reset_in_core_reset``
+     - 12
+     - 96.7 % and 100 %
+     - 18
+
+::
+
+    PASS  bench        16 of 16 items passed, 88 s
+    PASS  mutants      2 of 2 items passed, 162 s
+            note: survivor 18 (all): rtl/link/link_fifo.v:116: the value after 'end else if (request_seen) begin' stuck at 0, in the logic of u_fifo.flush_busy
+
+The mutant survives because it cannot change a port. It differs from the
+design only at an ``rx_clk`` edge at which the write side is out of reset,
+in WAIT (``flush_busy`` high, ``flush_ack`` low), and does not see the
+request. There the design stays in WAIT and the mutant goes to IDLE. WAIT is
+entered only by an rx reset and left at the first edge that sees the
+request, and both versions agree everywhere else. The mutant therefore
+changes nothing unless ``request_seen`` is low at the first edge after an rx
+reset.
+
+Let e1 be the first ``rx_clk`` edge at which the write side sees its reset,
+and r1 the first edge after ``rx_rst_n`` rises. The reset synchronizer holds
+the write side in reset at r1 and r2, so r3 is its first edge out of reset,
+and ``request_seen`` at r3 is ``flush_request`` as captured at r1. The rx
+reset lasts at least eight ``rx_clk`` cycles, so r1 comes at least seven
+periods (8.4 ns) after e1. From e1 until r3 the busy flag is high and the
+acknowledge low. Both cross in the same two-flop synchronizer, and the read
+side acts on them from the third core edge after e1 (c3). Up to c2,
+REQUEST can still leave for RELEASE on a stale acknowledge. RELEASE then
+returns to IDLE at c3, and IDLE enters REQUEST at c4 on the busy flag. A
+core reset enters REQUEST directly. REQUEST is left only on a high
+acknowledge, which cannot come before r3, so the request is high from c4
+until after r3. c4 falls at most four core periods (3.8 ns) after e1, or
+4.7 ns with a late-resolving first stage, at least 3.7 ns before r1.
+``request_seen`` is therefore high at every r3, and the mutant's registers
+equal the design's in every cycle after the first reset. At power-up the rx
+reset synchronizer may need one more edge, which leaves 2.5 ns.
+
+The argument needs the rx reset's minimum length, counted in cycles of a
+running ``rx_clk``, and a running ``core_clk``. The sign-off proof starts
+from zeros with every input free, so it allows rx resets of any length, and
+it stops undecided:
+
+::
+
+    No output failed in 7 frames.  Time =     0.05 sec
+    Reached limit on the number of timeframes (8).
+    Output 1 of miter "spread" was asserted in frame 11.  Time =     1.68 sec
+
+A scratch lock-step simulation, outside the repository, ran the design and
+a copy with the mutant's change side by side through the bench's ten tests,
+three seeds each. ``flush_busy`` was equal in every cycle and no port differed.
+With the rx reset cut to 0.3 of a cycle, or pulsed while ``rx_clk`` was
+stopped, ``flush_busy`` differed for about two cycles at each reset, and
+still no port changed, because no word is written before the delineator is
+back in SYNC, long after the flush has closed.
+
+The bench's new checks were each seen to fail on a planted fault (``make
+test-link-bench``): with the delineator held by the core reset, and with a
+write side that writes while the request is still high.

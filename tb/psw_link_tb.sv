@@ -835,6 +835,62 @@ module psw_link_tb;
     expect_counts(0, 0, 16, 0, "core and rx resets");
   endtask
 
+  // the rx side regains sync while the core reset still holds the flush request
+  task automatic run_rx_reset_in_core_reset();
+    int offsets [4] = '{-9, -4, 0, 20};
+    int holds [4] = '{60, 90, 150, 250};
+    int open_words;
+    int sync_edge;
+    int clear_edge;
+    for (int index = 0; index < 4; index++) begin
+      #($urandom_range(300, 600));
+      align_rx(index + 1, 0.23 * index);
+      begin_disturbance();
+      ready_high = 1'b1;
+      fork
+        begin
+          if (offsets[index] < 0)
+            #(-offsets[index] * core_period);
+          core_rst_n = 1'b0;
+        end
+        begin
+          if (offsets[index] > 0)
+            #(offsets[index] * core_period);
+          pulse_rx_reset();
+        end
+      join
+
+      // the delineator reaches SYNC after six cells, 30 words, half the shortest hold
+      #(holds[index] * rx_period);
+      core_rst_n = 1'b1;
+
+      // the write side leaves ACK within three core and three rx cycles, and later cells are written
+      open_words = int'($ceil((3.0 * core_period + 3.0 * rx_period) / rx_period)) + 1;
+      end_disturbance(open_words);
+      sync_edge = 0;
+      clear_edge = 0;
+      for (int cycle = 1; cycle <= 200; cycle++) begin
+        @(posedge core_clk);
+        if (link_sync && sync_edge == 0)
+          sync_edge = cycle;
+        if (!link_fault && clear_edge == 0)
+          clear_edge = cycle;
+      end
+      ready_high = 1'b0;
+
+      // the rx side is in SYNC, so link_sync waits for the reset synchronizer and link_fault for the flush
+      if (sync_edge == 0 || sync_edge > 6)
+        fail($sformatf("link_sync high at core cycle %0d after the core reset, the rx side was in SYNC",
+                       sync_edge));
+      if (clear_edge == 0 || clear_edge > flush_close_edge() + 8)
+        fail($sformatf("link_fault low at core cycle %0d after the core reset, only the flush was open",
+                       clear_edge));
+      settle("rx reset within a core reset");
+    end
+    #600;
+    expect_counts(0, 0, 0, 0, "rx resets within core resets");
+  endtask
+
   task automatic run_upset();
     int positions [5] = '{0, 2, 3, 4, 4};
     for (int index = 0; index < 5; index++) begin
@@ -951,6 +1007,7 @@ module psw_link_tb;
       "rx_reset": run_rx_reset();
       "core_reset": run_core_reset();
       "both_reset": run_both_reset();
+      "rx_reset_in_core_reset": run_rx_reset_in_core_reset();
       "upset": run_upset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
