@@ -15,7 +15,21 @@ foreach cell $fill_cells {
   }
 }
 filler_placement $fillers
+
+# global_connect passes over dont_touch cells, which left the spare cells of
+# link-015's first routing without supplies, so their flags are lifted
+# around it
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 save_stage $build/6_final.odb

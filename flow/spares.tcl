@@ -28,7 +28,6 @@ proc spare_cluster {name x y width} {
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${name}_tie_$kind]
     set net [odb::dbNet_create $block ${name}_low_$kind]
     [$tie findITerm L] connect $net
-    $tie setDoNotTouch 1
     dict set ties $kind $net
   }
   set cells [lmap kind {logic flop} {$block findInst ${name}_tie_$kind}]
@@ -40,10 +39,23 @@ proc spare_cluster {name x y width} {
         $iterm connect $tie
       }
     }
-    if {$kind ne "flop"} {
+    lappend cells $inst
+  }
+
+  # supplies before the flags, since global_connect passes over dont_touch
+  # cells
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER"} {
+        $iterm connect [$block findNet VDD]
+      } elseif {$type eq "GROUND"} {
+        $iterm connect [$block findNet VSS]
+      }
+    }
+    if {[$inst getName] ne "${name}_flop"} {
       $inst setDoNotTouch 1
     }
-    lappend cells $inst
   }
   dict for {kind net} $ties {
     $net setDoNotTouch 1
