@@ -21,7 +21,7 @@ set failures 0
 
 # constraints: every endpoint timed, every input and output budgeted
 set report $build/reports/check_setup_$mode.txt
-check_setup -verbose > $report
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks > $report
 set channel [open $report]
 set text [string trim [read $channel]]
 close $channel
@@ -29,6 +29,22 @@ if {$text ne ""} {
   puts "FAIL check_setup in $mode:\n$text"
   incr failures
 }
+
+# every register clocked, but the spare flip-flops, whose clocks are tied
+set report $build/reports/check_clocks_$mode.txt
+check_setup -verbose -no_clock > $report
+set channel [open $report]
+set unclocked {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> pin] && ![string match spare_*_flop/CLK $pin]} {
+    lappend unclocked $pin
+  }
+}
+close $channel
+foreach pin $unclocked {
+  puts "FAIL unclocked register pin $pin in $mode"
+}
+incr failures [llength $unclocked]
 set unconstrained [find_timing_paths -unconstrained -path_delay max -group_path_count 1000 -endpoint_path_count 1]
 set open_ends 0
 foreach end $unconstrained {
