@@ -1,8 +1,9 @@
 Partition with spare cells and new views
 ========================================
 
-Run link-015 builds the partition from RTL to GDS at commits efe8efd,
-3b8102d and 3a36356 with three changes against link-014: 18 spare clusters
+Run link-015 builds the partition from RTL to GDS with three changes
+against link-014, placed and routed with the scripts of commit efe8efd,
+finished with those of 3a36356 and its views written with those of 3b8102d: 18 spare clusters
 (180 cells) placed after the scan chains, a 60 ps clock-path transition
 limit in both modes' constraints, and views written without the output load,
 with their input checks as tables over the input transition and with the
