@@ -10,8 +10,12 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # the trees run on the upper clock layer, whose resistance is well below the
-# platform's mean clock wire
-set_wire_rc -clock -layer [lindex $clock_layers end]
+# platform's mean clock wire, unless the level names another
+if {[info exists cts_clock_wire_layer]} {
+  set_wire_rc -clock -layer $cts_clock_wire_layer
+} else {
+  set_wire_rc -clock -layer [lindex $clock_layers end]
+}
 
 # a level may build its own tree; the others take the tree builder's
 if {[file exists flow/$block_name/tree.tcl]} {

@@ -2,15 +2,38 @@
 set memory_masters $sram_masters
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+set cts_cluster_size 10
+set cts_cluster_diameter 30
 
 # trunk, taps, groups and the delay stages that balance them
-set tree_trunk_buffer BUFx12_ASAP7_75t_SL
+set tree_trunk_buffer BUFx16f_ASAP7_75t_SL
 set tree_tap_buffer BUFx12_ASAP7_75t_SL
 set tree_group_buffer BUFx8_ASAP7_75t_SL
 set tree_delay_buffer BUFx4_ASAP7_75t_SL
 set tree_balance_tolerance 11.0
+
+# a regfile's two clock pins load its buffer with 50 fF
+set tree_memory_buffer BUFx16f_ASAP7_75t_SL
+
+# a recovered mux drives its partition's 5.3 fF clock pin directly
+set tree_mux_cell AO22x2_ASAP7_75t_SL
+
+# Long clock wires get repeaters 55 um apart at most, which keeps the slew
+# within about 50 ps at the slow corner on the global routes, where some
+# wires of the row channel detour. Heads more than 30 um from their tap get
+# repeaters of their own, the last one 8 um short of the head, and so do
+# leaf tree sinks more than 45 um from their driver.
+set tree_repeater_buffer BUFx12_ASAP7_75t_SL
+set tree_repeater_distance 55.0
+set tree_feed_distance 30.0
+set tree_feed_end 8.0
+set tree_leaf_reach 45.0
+
+# The router takes the top's long clock wires down to M4 and M5. On top-020
+# an M5 estimate of the worst clock pins came within a quarter of their
+# routed slews, where the M7 one read them 25 to 45 % low, so the tree is
+# built on M5.
+set cts_clock_wire_layer M5
 
 # the memories' clock buffers stand in the pin channels beside 84 um macros,
 # and one that lands on a macro must reach the row beyond it

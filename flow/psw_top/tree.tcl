@@ -158,6 +158,235 @@ proc delay_ahead {iterm count name} {
   return $buffers
 }
 
+# macros and partitions, which take no cells, with a micron of halo
+proc blocked_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[um [$box xMin]] - 1.0}] [expr {[um [$box yMin]] - 1.0}] \
+      [expr {[um [$box xMax]] + 1.0}] [expr {[um [$box yMax]] + 1.0}]]
+  }
+  return $boxes
+}
+
+proc path_point {x0 y0 x1 y1 distance} {
+  set along [expr {abs($x1 - $x0)}]
+  if {$distance <= $along} {
+    return [list [expr {$x1 >= $x0 ? $x0 + $distance : $x0 - $distance}] $y0]
+  }
+  set across [expr {$distance - $along}]
+  return [list $x1 [expr {$y1 >= $y0 ? $y0 + $across : $y0 - $across}]]
+}
+
+# the point of a path at a distance, or the nearest one along the path that
+# lies on no macro or partition
+proc free_point {x0 y0 x1 y1 distance boxes} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  for {set step 0} {$step <= 120} {incr step} {
+    foreach sign {-1 1} {
+      set at [expr {$distance + $sign * 0.5 * $step}]
+      if {$at < 0 || $at > $length} continue
+      lassign [path_point $x0 $y0 $x1 $y1 $at] x y
+      set blocked 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+          set blocked 1
+          break
+        }
+      }
+      if {!$blocked} {
+        return [list $x $y]
+      }
+    }
+  }
+  return [path_point $x0 $y0 $x1 $y1 $distance]
+}
+
+proc net_source_point {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    return [iterm_center $driver]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Repeaters on the wire from a net's driver to one of its input pins, along
+# the driver's row first and then across, no two further apart than the
+# repeater distance. With 'first' set one stands beside the driver, which
+# then drives no long wire, and with 'last' set one stands just short of the
+# pin, so that the buffers that balancing puts ahead of the pin drive a
+# short wire. The buffers are returned.
+proc feed {iterm name first last} {
+  global tree_repeater_distance tree_feed_end
+  set net [$iterm getNet]
+  lassign [net_source_point $net] x0 y0
+  lassign [iterm_center $iterm] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set end $length
+  if {$last && $length > 2 * $tree_feed_end} {
+    set end [expr {$length - $tree_feed_end}]
+  }
+  set gaps [expr {max(1, int(ceil($end / $tree_repeater_distance)))}]
+  set distances {}
+  if {$first} {
+    lappend distances 0.0
+  }
+  for {set index 1} {$index < $gaps} {incr index} {
+    lappend distances [expr {$index * $end / $gaps}]
+  }
+  if {$end < $length} {
+    lappend distances $end
+  }
+  return [place_repeaters [list $iterm] $net $x0 $y0 $x1 $y1 $name $distances]
+}
+
+# repeaters fed from a net at the given distances along a path, with the
+# given input pins behind the last one
+proc place_repeaters {iterms source x0 y0 x1 y1 name distances} {
+  global tree_repeater_buffer
+  if {![llength $distances]} {
+    return {}
+  }
+  set master [[ord::get_db] findMaster $tree_repeater_buffer]
+  set boxes [blocked_boxes]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set buffers {}
+  set index 0
+  foreach distance $distances {
+    lassign [free_point $x0 $y0 $x1 $y1 $distance $boxes] x y
+    set source [clock_buffer ${name}_$index $master $source [dbu $x] [dbu $y]]
+    lappend buffers [[ord::get_db_block] findInst ${name}_$index]
+    incr index
+  }
+  foreach iterm $iterms {
+    $iterm connect $source
+  }
+  return $buffers
+}
+
+# A leaf tree's buffer can be left with sinks far outside its region, where
+# the placer put a few registers of a group away from the rest. Such sinks,
+# with those close to them, get a buffer of their own beside the leaf
+# tree's buffer and fed from the same net, and repeaters on to them, so
+# that they arrive about as early as the buffer's other sinks. Below a
+# gate or group buffer the first repeater stands midway instead.
+proc repeat_far_sinks {root_nets} {
+  global tree_leaf_reach tree_repeater_distance
+  set pending $root_nets
+  set roots [lmap net $root_nets {$net getName}]
+  set count 0
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    lassign [net_source_point $net] x0 y0
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [iterm_net $inst Y]
+      }
+      lassign [iterm_center $iterm] x y
+      set length [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$length > $tree_leaf_reach} {
+        lappend far [list $length $iterm $x $y]
+      }
+    }
+    set driver [[net_driver $net] getInst]
+    set beside [expr {[$net getName] ni $roots && [string match BUF* [[$driver getMaster] getName]]}]
+
+    # the farthest sink and those near it, in turn
+    set far [lsort -real -decreasing -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] length iterm x y
+      set group {}
+      set rest {}
+      foreach item $far {
+        lassign $item other_length other other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= $tree_leaf_reach} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set far $rest
+      set x1 [mean [lmap item $group {lindex $item 2}]]
+      set y1 [mean [lmap item $group {lindex $item 3}]]
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+
+      # a net that reaches registers is routed on the signal layers, whose
+      # resistance is about twice that of M5, so its repeaters stand closer
+      set spacing $tree_repeater_distance
+      foreach item $group {
+        if {![string match BUF* [[[[lindex $item 1] getInst] getMaster] getName]]} {
+          set spacing $tree_leaf_reach
+        }
+      }
+      set distances {}
+      if {$beside} {
+        set gaps [expr {int(ceil($length / $spacing))}]
+        for {set index 0} {$index < $gaps} {incr index} {
+          lappend distances [expr {$index * $length / $gaps}]
+        }
+        set source [iterm_net $driver A]
+      } else {
+        set gaps [expr {max(2, int(ceil($length / $spacing)))}]
+        for {set index 1} {$index < $gaps} {incr index} {
+          lappend distances [expr {$index * $length / $gaps}]
+        }
+        set source $net
+      }
+      place_repeaters [lmap item $group {lindex $item 1}] $source $x0 $y0 $x1 $y1 clkreach_$count $distances
+      incr count
+    }
+  }
+  puts "tree: $count groups of leaf sinks beyond [format %.0f $tree_leaf_reach] um of their drivers got buffers of their own"
+}
+
+# A clock port far from its mux gets a buffer beside it and repeaters on
+# to the mux, since the port's own driver is a small buffer. The buffers
+# that placement and repair put on the port's wire leave first, with those
+# that the shift taps left without loads.
+proc feed_port {port} {
+  global tree_feed_distance
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set found 1
+  while {$found} {
+    set found 0
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [iterm_net $inst Y]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set found 1
+      break
+    }
+  }
+  set index 0
+  foreach load [$net getITerms] {
+    lassign [net_source_point $net] x0 y0
+    lassign [iterm_center $load] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= $tree_feed_distance} continue
+    set buffers [feed $load clkport_${port}_$index 1 0]
+    incr index
+    puts [format "tree: port %s feeds %s over %.1f um through %d buffers" $port \
+      "[[$load getInst] getName]/[[$load getMTerm] getName]" $length [llength $buffers]]
+  }
+}
+
 # the trunk: a buffer midway between the outermost taps of a span, which
 # splits into a west and an east span until a span holds three taps at most
 proc build_trunk {name source taps trunk_y} {
@@ -186,16 +415,25 @@ proc build_trunk {name source taps trunk_y} {
     }
     set x [expr {([tcl::mathfunc::min {*}$span_xs] + [tcl::mathfunc::max {*}$span_xs]) / 2}]
     set net [clock_buffer ${name}_$side $master $source [dbu $x] [dbu $trunk_y]]
+    feed [[[ord::get_db_block] findInst ${name}_$side] findITerm A] ${name}_${side}_repeat 0 0
     build_trunk ${name}_$side $net $span_taps $trunk_y
   }
 }
 
 proc build_tree {} {
   global build sram_masters link_lib cts_buffers cts_cluster_size cts_cluster_diameter
-  global tree_trunk_buffer tree_tap_buffer tree_group_buffer tree_delay_buffer
-  global tree_groups tree_shift_sinks
+  global tree_trunk_buffer tree_tap_buffer tree_group_buffer tree_delay_buffer tree_memory_buffer
+  global tree_groups tree_shift_sinks tree_feed_distance tree_mux_cell
   set block [ord::get_db_block]
   set db [ord::get_db]
+
+  # root muxes
+  set mux_master [$db findMaster $tree_mux_cell]
+  foreach inst [$block getInsts] {
+    if {[string match u_clock_root.*u_mux [$inst getName]]} {
+      $inst swapMaster $mux_master
+    }
+  }
 
   # the core tree's root net, behind the test clock mux
   set root_net [iterm_net [$block findInst u_clock_root.u_core_mux.u_mux] Y]
@@ -251,7 +489,7 @@ proc build_tree {} {
     lappend leaf_nets [$net getName]
     dict set tree_groups free_$name [list [[$block findInst clkfree_$name] findITerm A] $iterms 0.0]
   }
-  set memory_master [$db findMaster [lindex $cts_buffers end]]
+  set memory_master [$db findMaster $tree_memory_buffer]
   dict for {name iterms} $memory_pins {
     foreach iterm $iterms {
       set memory [$iterm getInst]
@@ -321,6 +559,7 @@ proc build_tree {} {
   lassign [dict get $taps centre] kind centre_x
   set trunk_net [clock_buffer clktrunk $root_master $root_net [dbu $centre_x] [dbu $trunk_y]]
   build_trunk clktrunk $trunk_net $taps $trunk_y
+  feed [[$block findInst clktrunk] findITerm A] clkroot 1 0
 
   # the shallow trees' registers, for the shift alignment
   set tree_shift_sinks {}
@@ -328,15 +567,47 @@ proc build_tree {} {
   dict set tree_shift_sinks u_clock_root.u_reg_mux.u_mux [list [lsearch -all -inline -not [$reg_net getITerms] [net_driver $reg_net]] 0.0]
   lappend leaf_nets [$reg_net getName]
 
-  # leaf trees
+  # The tree builder splits a region until it holds fewer buffers than the
+  # fanout limit, and with its own limit of 15 a leaf buffer of a wide gated
+  # group drove a star of cluster buffers 70 um across. The limit holds for
+  # the leaf trees alone, so no repair later buffers signal nets for it.
+  set_max_fanout $cts_cluster_size [current_design]
   clock_tree_synthesis -clk_nets $leaf_nets -root_buf [lindex $cts_buffers end] -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+  set_max_fanout 1000000 [current_design]
   set_propagated_clock [all_clocks]
+  repeat_far_sinks [lmap name $leaf_nets {$block findNet $name}]
+
+  # The tree builder moves each gate and group buffer to the middle of its
+  # registers, so the heads that now lie far from their taps get repeaters.
+  foreach tap [dict keys $tap_nets] {
+    set tap_iterm [[$block findInst clktap_$tap] findITerm Y]
+    lassign [iterm_center $tap_iterm] tap_x tap_y
+    foreach iterm [[$tap_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [iterm_center $iterm] x y
+      set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$length <= $tree_feed_distance} continue
+      set head [[$iterm getInst] getName]
+      set buffers [feed $iterm clkfeed_[regsub -all {[^A-Za-z0-9]+} $head _] 1 1]
+      puts [format "tree: tap %s feeds %s over %.1f um through %d buffers" $tap $head $length [llength $buffers]]
+    }
+  }
+  estimate_parasitics -placement
   repair_clock_nets
 
   balance_groups
   align_shift_trees
+
+  # clock ports far from their muxes
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match *clk [$bterm getName]]} {
+      feed_port [$bterm getName]
+    }
+  }
+  estimate_parasitics -placement
+
   report_groups $build/reports/5_tree_groups.txt
 
   # scan_mode reaches every root mux, and the functional mode holds it
@@ -420,14 +691,14 @@ proc remove_last_delay {head} {
   odb::dbNet_destroy $output
 }
 
-# the latest core net that leaves room for a buffer and its wire, near the
-# mux first, or else the earliest
-proc shift_tap {candidates wanted mux_x mux_y} {
+# the latest core net that leaves room for a buffer and its repeated wire,
+# near the mux first, or else the earliest
+proc shift_tap {candidates wanted mux_x mux_y per_micron} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net net_arrival x y
     set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-    set slack [expr {$wanted - $net_arrival - 15.0 - 0.15 * $distance}]
+    set slack [expr {$wanted - $net_arrival - 15.0 - $per_micron * $distance}]
     if {$slack < 0} continue
     set score [expr {$slack + 0.2 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} {
@@ -474,6 +745,11 @@ proc align_shift_trees {} {
     lappend candidates [list [iterm_net $inst Y] [arrival [$inst findITerm Y]] {*}[iterm_center [$inst findITerm Y]]]
   }
 
+  # a repeated wire's delay per micron, from the trunk's west span
+  set trunk [[$block findInst clktrunk] findITerm Y]
+  set west [[$block findInst clktrunk_west] findITerm Y]
+  set per_micron [expr {([arrival $west] - [arrival $trunk]) / abs([lindex [iterm_center $west] 0] - [lindex [iterm_center $trunk] 0])}]
+
   set master [[ord::get_db] findMaster $tree_tap_buffer]
   dict for {mux shallow} $tree_shift_sinks {
     lassign $shallow sinks offset
@@ -483,19 +759,23 @@ proc align_shift_trees {} {
     lassign [iterm_center $input] mux_x mux_y
     set name "clkshift_[regsub -all {[^A-Za-z0-9]+} $mux _]"
 
-    # a strong buffer beside the chosen net drives the wire to the mux; one
-    # that comes late gives way to an earlier net
+    # a strong buffer beside the chosen net drives the repeated wire to the
+    # mux; one that comes late gives way to an earlier net
     for {set attempt 0} {$attempt < 4} {incr attempt} {
-      lassign [shift_tap $candidates $wanted $mux_x $mux_y] net x y earliest
+      lassign [shift_tap $candidates $wanted $mux_x $mux_y $per_micron] net x y earliest
       $input disconnect
       set shift_net [clock_buffer $name $master $net [dbu [expr {$x + 1.0}]] [dbu [expr {$y + 0.5}]]]
       $input connect $shift_net
+      set repeaters [feed $input ${name}_repeat 0 0]
       estimate_parasitics -placement
       set error [expr {[group_arrival $group] - $target}]
       if {$error <= $tree_balance_tolerance || $earliest} break
       $input disconnect
-      odb::dbInst_destroy [$block findInst $name]
-      odb::dbNet_destroy $shift_net
+      foreach buffer [concat [list [$block findInst $name]] $repeaters] {
+        set output [iterm_net $buffer Y]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+      }
       set wanted [expr {$wanted - $error}]
     }
 
