@@ -97,23 +97,31 @@ LINK_VIEW_SOURCE ?= $(LINK)/6_final.odb
 LINK_VIEW_SPEF ?= $(LINK)/6_final.spef
 LINK_VIEW_ENV = $(LINK_ENV) DATABASE=$(LINK_VIEW_SOURCE) $(if $(LINK_VIEW_SPEF),SPEF=$(LINK_VIEW_SPEF))
 
-link-views: $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.typical.lib $(LINK)/psw_link.fast.lib
+link-views: $(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.typical.lib $(LINK)/psw_link.fast.lib \
+  $(foreach view,slow typical fast,$(LINK)/psw_link.$(view).late.lib $(LINK)/psw_link.$(view).early.lib)
 
 $(LINK)/stamps/views: $(LINK_VIEW_SOURCE) $(LINK_VIEW_SPEF) flow/setup.tcl flow/views.tcl flow/view_checks.tcl flow/early_model.tcl $(LINK_CONFIG) constraints/psw_link.func.sdc
 
-$(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib &: $(LINK)/stamps/views
-	$(call stage,env $(LINK_VIEW_ENV) CORNER=SS LIBERTY=$(LINK)/psw_link.slow.lib LEF=$(LINK)/psw_link.lef $(OPENROAD) flow/views.tcl,views_slow)
+# Each corner writes a late and an early model, which the top's views read
+# for max and for min. Setup binds at SS, so the slow and typical views that
+# the top's flow reads are the late models, and hold binds at FF, so the
+# fast view is the early one. A single clock-to-output table serves both
+# checks in a parent that reads one view a corner, and the late one read
+# hold 9 to 17 ps optimistic at SS.
+$(LINK)/psw_link.lef $(LINK)/psw_link.slow.lib $(LINK)/psw_link.slow.late.lib $(LINK)/psw_link.slow.early.lib &: $(LINK)/stamps/views
+	$(call stage,env $(LINK_VIEW_ENV) CORNER=SS LIBERTY=$(LINK)/psw_link.slow.late.lib EARLY_LIBERTY=$(LINK)/psw_link.slow.early.lib \
+	  LEF=$(LINK)/psw_link.lef $(OPENROAD) flow/views.tcl,views_slow)
+	cp $(LINK)/psw_link.slow.late.lib $(LINK)/psw_link.slow.lib
 
-$(LINK)/psw_link.typical.lib: $(LINK)/stamps/views
-	$(call stage,env $(LINK_VIEW_ENV) CORNER=TT LIBERTY=$@ $(OPENROAD) flow/views.tcl,views_typical)
+$(LINK)/psw_link.typical.lib $(LINK)/psw_link.typical.late.lib $(LINK)/psw_link.typical.early.lib &: $(LINK)/stamps/views
+	$(call stage,env $(LINK_VIEW_ENV) CORNER=TT LIBERTY=$(LINK)/psw_link.typical.late.lib EARLY_LIBERTY=$(LINK)/psw_link.typical.early.lib \
+	  $(OPENROAD) flow/views.tcl,views_typical)
+	cp $(LINK)/psw_link.typical.late.lib $(LINK)/psw_link.typical.lib
 
-# Hold binds at FF, so the fast view the top reads is the early model, and
-# setup binds at SS, so the slow and typical views are late ones. A single
-# clock-to-output table serves both checks in a parent that reads one view
-# a corner, and the late one read hold 9 to 17 ps optimistic at SS.
-$(LINK)/psw_link.fast.lib $(LINK)/psw_link.fast.late.lib &: $(LINK)/stamps/views
-	$(call stage,env $(LINK_VIEW_ENV) CORNER=FF LIBERTY=$(LINK)/psw_link.fast.late.lib EARLY_LIBERTY=$(LINK)/psw_link.fast.lib \
+$(LINK)/psw_link.fast.lib $(LINK)/psw_link.fast.late.lib $(LINK)/psw_link.fast.early.lib &: $(LINK)/stamps/views
+	$(call stage,env $(LINK_VIEW_ENV) CORNER=FF LIBERTY=$(LINK)/psw_link.fast.late.lib EARLY_LIBERTY=$(LINK)/psw_link.fast.early.lib \
 	  $(OPENROAD) flow/views.tcl,views_fast)
+	cp $(LINK)/psw_link.fast.early.lib $(LINK)/psw_link.fast.lib
 
 # floorplan and scan targets on the placed partition
 link-check-floorplan: $(LINK)/4_place.odb

@@ -9,6 +9,17 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set mode_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
 set library_name [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
 
+# The top's late model takes the partitions' latest clock-to-output and its
+# early model their earliest. macros.tcl reads each partition's late view
+# for the corner, and the early view is read over it for min.
+if {$block_name eq "psw_top"} {
+  if {![string match *.slow.late.lib $link_lib]} {
+    error "views: LINK_LIB must name the partition's late view at SS, not $link_lib"
+  }
+  set link_view [dict get {SS slow TT typical FF fast} $corner]
+  read_liberty -min [string map [list .slow.late. .$link_view.early.] $link_lib]
+}
+
 # a routed database comes with its extracted parasitics and its clock trees;
 # a placed one, for an early look at the top, is estimated with ideal clocks
 read_db $::env(DATABASE)
@@ -39,9 +50,7 @@ read_sdc $view_sdc
 unset_case_analysis [get_ports scan_en]
 
 write_timing_model -library_name $library_name -cell_name $top $::env(LIBERTY)
-if {$block_name eq "psw_link"} {
-  source flow/view_checks.tcl
-}
+source flow/view_checks.tcl
 
 # The model sets no transition limit on the inputs, so a long net at the
 # parent could reach a pin with any slew and the parent would neither see

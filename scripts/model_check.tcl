@@ -44,10 +44,7 @@ close $channel
 
 source scripts/flat_design.tcl
 
-# write_timing_model sets the derates aside too, and its checks count no
-# clock uncertainty; the scan enable is left free in both modes, as in
-# views.tcl
-unset_timing_derate
+# the scan enable is left free in both modes, as in views.tcl
 unset_case_analysis [get_ports scan_en]
 
 # clocks by source port, and their edge times
@@ -62,32 +59,40 @@ foreach clock [all_clocks] {
   dict set edge_times [get_name $clock] v [sta::time_sta_ui $fall]
 }
 
-# linear on the load axis, extended past its ends
-proc table_value {index values load} {
+# linear on a table's axis, extended past its ends
+proc table_value {index values x} {
   set last [expr {[llength $index] - 1}]
   set segment 0
-  while {$segment < $last - 1 && $load > [lindex $index [expr {$segment + 1}]]} {
+  while {$segment < $last - 1 && $x > [lindex $index [expr {$segment + 1}]]} {
     incr segment
   }
   lassign [lrange $index $segment [expr {$segment + 1}]] x0 x1
   lassign [lrange $values $segment [expr {$segment + 1}]] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
-# a model's figures, {kind clock edge port} -> {rise value fall value}, and
-# its clock insertion, {clock side} -> {rise value fall value}
+# A model's figures, {kind clock edge port} -> {rise value fall value}, and
+# its clock insertion, {clock side} -> {rise value fall value}. A check is
+# kept as its table, {index values}, and read once the flat transition at
+# its pin is known.
 proc read_model {file} {
   global port_clocks
   set figures {}
   set insertion {}
+  set variables {}
   set channel [open $file]
   set pin ""
   set related ""
   set type ""
   set table ""
+  set template ""
   set index {}
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    if {[regexp {^\s*lu_table_template\((\S+)\)} $line -> template]} {
+      set table ""
+    } elseif {[regexp {^\s*variable_1\s*:\s*(\S+)\s*;} $line -> variable]} {
+      dict set variables $template $variable
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
       set related ""
       set type ""
     } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
@@ -95,7 +100,7 @@ proc read_model {file} {
       set type ""
     } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
-    } elseif {[regexp {^\s*(\w+)\(\S*\)\s*\{} $line -> table]} {
+    } elseif {[regexp {^\s*(\w+)\((\S*)\)\s*\{} $line -> table template]} {
       set index {}
     } elseif {[regexp {index_1\("([^"]*)"\)} $line -> text]} {
       set index [split [string map {" " ""} $text] ,]
@@ -110,9 +115,13 @@ proc read_model {file} {
       set clock [dict get $port_clocks $related]
       if {[regexp {^(setup|recovery|hold|removal)_(rising|falling)$} $type -> check edge]
           && [regexp {^(rise|fall)_constraint$} $table -> rf]} {
+        if {[llength $values] > 1 && !([dict exists $variables $template]
+            && [dict get $variables $template] eq "constrained_pin_transition")} {
+          error "$file: the $type table of $pin is not over constrained_pin_transition"
+        }
         set kind [expr {$check in {setup recovery} ? "setup" : "hold"}]
         set edge [expr {$edge eq "rising" ? "^" : "v"}]
-        dict set figures [list $kind $clock $edge $pin] $rf [lindex $values 0]
+        dict set figures [list $kind $clock $edge $pin] $rf [list $index $values]
       } elseif {[regexp {^(rising|falling)_edge$} $type -> edge]
                 && [regexp {^cell_(rise|fall)$} $table -> rf]} {
         set edge [expr {$edge eq "rising" ? "^" : "v"}]
@@ -131,7 +140,11 @@ proc read_model {file} {
 # the early one for hold and the earliest
 set bound_figures {}
 foreach bound {late early} {
-  lassign [read_model [dict get $models $bound]] figures insertion_$bound
+  if {[catch {read_model [dict get $models $bound]} result]} {
+    puts "FAIL model_check $mode $corner: $result"
+    exit 1
+  }
+  lassign $result figures insertion_$bound
   dict set bound_figures $bound $figures
 }
 set insertion $insertion_late
@@ -169,28 +182,17 @@ if {$unmatched} {
   incr failures
 }
 
-# flat clock-to-output, from the launch edge at the clock port
-set figures_flat {}
-sta::worst_slack_cmd max
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-  foreach rf {rise fall} {
-    foreach side {max min} {
-      set paths [$vertex path_iterator $rf $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) ([\^v]) } [$path tag] -> clock edge]} continue
-        if {![dict exists $edge_times $clock]} continue
-        set delay [expr {[sta::time_sta_ui [$path arrival]] - [dict get $edge_times $clock $edge]}]
-        set key [list output_$side $clock $edge $name]
-        if {![dict exists $figures_flat $key $rf]
-            || ($side eq "max" && $delay > [dict get $figures_flat $key $rf])
-            || ($side eq "min" && $delay < [dict get $figures_flat $key $rf])} {
-          dict set figures_flat $key $rf $delay
-        }
-      }
-      $paths finish
+# The models' checks carry the derates and take the transition at their
+# pin, so flat setup and hold are read with the constraints' derates and a
+# transition at every data input. It lies between the tables' points, so
+# that the check also reads the tables where they interpolate.
+set input_transition 30
+set_input_transition $input_transition [all_inputs -no_clocks]
+set transitions {}
+foreach port [all_inputs -no_clocks] {
+  foreach side {max min} {
+    foreach rf {rise fall} {
+      dict set transitions [get_full_name $port] $side $rf [get_property $port slew_${side}_$rf]
     }
   }
 }
@@ -199,6 +201,7 @@ foreach port [all_outputs] {
 # arrival clock as in write_timing_model, against the capture edge at the
 # clock port: data arrival less capture clock latency, plus the register's
 # own setup, and the reverse for hold
+set figures_flat {}
 set ::sta_input_port_default_clock 1
 foreach port [all_inputs] {
   set name [get_full_name $port]
@@ -221,6 +224,55 @@ foreach port [all_inputs] {
       if {![dict exists $figures_flat $key $rf] || $value > [dict get $figures_flat $key $rf]} {
         dict set figures_flat $key $rf $value
       }
+    }
+  }
+}
+set ::sta_input_port_default_clock 0
+
+# each check table read at its pin's flat transition, the latest for setup
+# and the earliest for hold
+dict for {key tables} $figures_model {
+  lassign $key kind clock edge port
+  if {$kind ni {setup hold}} continue
+  set side [expr {$kind eq "setup" ? "max" : "min"}]
+  dict for {rf table} $tables {
+    lassign $table index values
+    if {[llength $values] == 1} {
+      dict set figures_model $key $rf [lindex $values 0]
+    } elseif {[dict exists $transitions $port $side $rf]} {
+      dict set figures_model $key $rf [table_value $index $values [dict get $transitions $port $side $rf]]
+    } else {
+      puts "FAIL model_check $mode $corner: $port has a $kind table but is not a data input"
+      dict unset figures_model $key $rf
+    }
+  }
+}
+
+# Clock-to-output is compared without derates. The parent derates the
+# model's clock-to-output delays itself, so the models hold them nominal.
+unset_timing_derate
+
+# flat clock-to-output, from the launch edge at the clock port
+sta::worst_slack_cmd max
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach rf {rise fall} {
+    foreach side {max min} {
+      set paths [$vertex path_iterator $rf $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) ([\^v]) } [$path tag] -> clock edge]} continue
+        if {![dict exists $edge_times $clock]} continue
+        set delay [expr {[sta::time_sta_ui [$path arrival]] - [dict get $edge_times $clock $edge]}]
+        set key [list output_$side $clock $edge $name]
+        if {![dict exists $figures_flat $key $rf]
+            || ($side eq "max" && $delay > [dict get $figures_flat $key $rf])
+            || ($side eq "min" && $delay < [dict get $figures_flat $key $rf])} {
+          dict set figures_flat $key $rf $delay
+        }
+      }
+      $paths finish
     }
   }
 }
@@ -293,7 +345,7 @@ foreach key $keys {
 
 # per check, clock and port class
 puts ""
-puts [format "model against flat timing, %s %s, tolerance %.1f ps" $mode $corner $tolerance]
+puts [format "model against flat timing, %s %s, tolerance %.1f ps, data inputs at %g ps" $mode $corner $tolerance $input_transition]
 dict for {row figures} $rows {
   lassign $row kind clock class
   dict with figures {

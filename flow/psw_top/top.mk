@@ -109,13 +109,17 @@ $(TOP)/6_final.gds: $(TOP)/stamps/gds
 	$(call top_stage,$(call def_to_gds,$(TOP)/6_final.def,psw_top,$(KIT_CELL_LEFS) $(TOP_MACRO_LEFS),$(KIT_CELL_GDS) $(LINK)/6_final.gds,$@.partial.gds,^fake) && mv $@.partial.gds $@,6_gds)
 
 # the top's own timing views and abstract, one session for each mode and
-# corner, which writes the late model and the early one beside it
-TOP_VIEW_ENV = $(TOP_ENV) DATABASE=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef
+# corner, which writes the late model and the early one beside it. The
+# session reads each partition's late view, and its early view for min.
+TOP_LINK_LATE_LIB = $(subst .slow.,.slow.late.,$(TOP_LINK_LIB))
+TOP_LINK_BOUND_VIEWS = $(foreach view,slow typical fast,$(foreach bound,late early,$(subst .slow.,.$(view).$(bound).,$(TOP_LINK_LIB))))
+TOP_VIEW_ENV = $(filter-out LINK_LIB=%,$(TOP_ENV)) LINK_LIB=$(TOP_LINK_LATE_LIB) DATABASE=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef
 TOP_VIEW_LIBS = $(foreach stem,psw_top psw_top.shift,$(foreach view,slow typical fast,$(TOP)/$(stem).$(view).lib $(TOP)/$(stem).$(view).early.lib))
 .PHONY: top-views
 top-views: $(TOP)/psw_top.lef $(TOP_VIEW_LIBS)
 
-$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/setup.tcl flow/views.tcl flow/early_model.tcl $(TOP_CONFIG) $(TOP_SDC)
+$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_LINK_LEF) $(TOP_LINK_BOUND_VIEWS) flow/setup.tcl flow/views.tcl \
+  flow/view_checks.tcl flow/early_model.tcl $(TOP_CONFIG) $(TOP_SDC)
 
 $(TOP)/psw_top.lef $(TOP)/psw_top.slow.lib $(TOP)/psw_top.slow.early.lib &: $(TOP)/stamps/views
 	$(call top_stage,env $(TOP_VIEW_ENV) MODE=func CORNER=SS LIBERTY=$(TOP)/psw_top.slow.lib EARLY_LIBERTY=$(TOP)/psw_top.slow.early.lib \

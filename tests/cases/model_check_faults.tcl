@@ -1,7 +1,8 @@
-# the stand-in's own late and early models, written with the constraints
-# views.tcl gives write_timing_model; then one setup value of the late model
-# moved by 50 ps, one hold arc taken out of the early model and one of its
-# clock-to-output tables moved 30 ps later
+# the stand-in's own late and early models, written as views.tcl writes
+# them; then one setup table of the late model moved by 50 ps, one hold arc
+# taken out of the early model, one of its clock-to-output tables moved
+# 30 ps later, and a late model whose check tables are over the wrong
+# transition
 set out $::env(OUT)
 file mkdir $out
 
@@ -18,6 +19,13 @@ unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name psw_top_$corner -cell_name psw_top $out/model_written.lib
 set ::env(LIBERTY) $out/model_written.lib
 set ::env(EARLY_LIBERTY) $out/model_written.early.lib
+set view_sdc $::env(SDC)
+
+# view_checks.tcl is an OpenROAD script
+proc suppress_message {tool id} {
+  suppress_msg $id
+}
+source flow/view_checks.tcl
 source flow/early_model.tcl
 
 proc read_lines {file} {
@@ -48,14 +56,18 @@ proc timing_group {lines pin type} {
   error "model_check_faults: no $type arc at $pin"
 }
 
+# a table's values moved by a delay
+proc move_values {lines first table delay} {
+  set line [lsearch -start $first -regexp $lines "^\\s*$table"]
+  set line [lsearch -start $line -regexp $lines {^\s*values}]
+  regexp {^(\s*values\(")([^"]*)("\).*)$} [lindex $lines $line] -> head text tail
+  return [lreplace $lines $line $line "$head[join [lmap value [split $text ,] {format %.5f [expr {$value + $delay}]}] {, }]$tail"]
+}
+
 # tod[0] rise setup to core_clk, 50 ps later
 set lines [read_lines $out/model_written.lib]
 lassign [timing_group $lines {tod[0]} setup_rising] first last
-set line [lsearch -start $first -regexp $lines {^\s*rise_constraint}]
-incr line
-regexp {values\("([-0-9.]+)"\)} [lindex $lines $line] -> value
-set shifted [format %.5f [expr {$value + 50.0}]]
-lset lines $line "          values(\"$shifted\");"
+set lines [move_values $lines $first rise_constraint 50.0]
 write_lines $out/model_planted.lib $lines
 
 # tod[1] without its hold arc in the early model
@@ -65,10 +77,12 @@ set lines [lreplace $lines $first $last]
 
 # out_valid rising 30 ps later in the early model
 lassign [timing_group $lines out_valid rising_edge] first last
-set line [lsearch -start $first -regexp $lines {^\s*cell_rise}]
-set line [lsearch -start $line -regexp $lines {^\s*values}]
-regexp {^(\s*values\(")([^"]*)("\).*)$} [lindex $lines $line] -> head text tail
-lset lines $line "$head[join [lmap delay [split $text ,] {format %.5f [expr {$delay + 30.0}]}] ,]$tail"
+set lines [move_values $lines $first cell_rise 30.0]
 write_lines $out/model_planted.early.lib $lines
 
-puts "model_check_faults: tod\[0\] rise setup moved from $value to $shifted ps, tod\[1\] hold arc removed, out_valid rise 30 ps later"
+# the late model's checks over the clock's transition in place of the pin's
+set lines [read_lines $out/model_written.lib]
+set lines [lmap line $lines {string map {constrained_pin_transition related_pin_transition} $line}]
+write_lines $out/model_variable.lib $lines
+
+puts "model_check_faults: tod\[0\] rise setup 50 ps later, tod\[1\] hold arc removed, out_valid rise 30 ps later, checks over the clock's transition"
