@@ -230,44 +230,14 @@ In ``func`` the remaining ports carry no clocked budget. ``scan_in`` and
 without a hold check. The constraints hold ``scan_mode`` and ``scan_en``
 low. In ``shift`` every reset is bounded to 10 ns.
 
-.. list-table:: Clock insertion delay in the timing model, ps (run top-017)
-   :header-rows: 1
-
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - ``core_clk``
-     - 397.4 to 524.4
-     - 306.4 to 400.2
-     - 252.7 to 333.5
-   * - ``reg_clk``
-     - 152.5 to 173.5
-     - 119.8 to 136.5
-     - 100.2 to 113.9
-   * - ``rx0_clk``
-     - 44.2 to 52.8
-     - 29.7 to 35.3
-     - 21.8 to 25.9
-   * - ``rx1_clk``
-     - 43.9 to 52.4
-     - 29.4 to 35.0
-     - 21.6 to 25.6
-   * - ``rx2_clk``
-     - 43.9 to 52.5
-     - 29.4 to 35.0
-     - 21.6 to 25.6
-   * - ``rx3_clk``
-     - 43.8 to 52.4
-     - 29.3 to 34.9
-     - 21.6 to 25.6
+.. include:: insertion_psw_top.rst
 
 Each range runs from the lower of the rise and fall values of the model's
 ``min_clock_tree_path`` arc to the higher of those of its
 ``max_clock_tree_path`` arc. The models' corners are SS at 0.63 V and 100 C,
-TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. The models are written in
-``func`` with ``scan_en`` left free, so ``scan_clk`` has no arc and the shift
-timing is given by the shift constraints alone.
+TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. The ``shift`` models have
+one clock, ``scan_clk``, which the muxes at the tree roots pass to every
+tree.
 
 ``reg_clk`` clocks only the reg side of the register port. The recovered
 clocks clock no register of the top. Their tree is the root mux and a short
@@ -493,7 +463,16 @@ Hand-off contents
    * - ``psw_top.lef``
      - abstract with the pins, the M9 power pins and the obstructions
    * - ``psw_top.slow.lib``, ``psw_top.typical.lib``, ``psw_top.fast.lib``
-     - timing model at SS, TT and FF
+     - late timing model in ``func`` at SS, TT and FF
+   * - ``psw_top.slow.early.lib``, ``psw_top.typical.early.lib``,
+       ``psw_top.fast.early.lib``
+     - early timing model in ``func`` at SS, TT and FF
+   * - ``psw_top.shift.slow.lib``, ``psw_top.shift.typical.lib``,
+       ``psw_top.shift.fast.lib``
+     - late timing model in ``shift`` at SS, TT and FF
+   * - ``psw_top.shift.slow.early.lib``, ``psw_top.shift.typical.early.lib``,
+       ``psw_top.shift.fast.early.lib``
+     - early timing model in ``shift`` at SS, TT and FF
    * - ``psw_top.scan.v``
      - final netlist, which is the scan netlist, with four instances of
        ``psw_link``
@@ -507,7 +486,7 @@ Hand-off contents
    * - ``psw_link.gds``, ``psw_link.lef``
      - layout and abstract of the partition
    * - ``psw_link.slow.lib``, ``psw_link.typical.lib``, ``psw_link.fast.lib``
-     - timing model of the partition at SS, TT and FF
+     - timing models of the partition, late at SS and TT and early at FF
    * - ``psw_link.scan.v``
      - final netlist of the partition, with its four chains
    * - ``psw_link.SS.spef``, ``psw_link.TT.spef``, ``psw_link.FF.spef``
@@ -516,7 +495,87 @@ Hand-off contents
      - chain order file of the partition's four chains
 
 Only the top's constraints are copied. The partition's are not in the
-hand-off.
+hand-off. The checks of every timing model carry the block's own derates and
+are tables over the transition at the input pin, while its clock-to-output
+delays are nominal, for the chip to derate (see Timing models).
+
+Timing models
+-------------
+
+The block's timing is given by Liberty models of one cell, ``psw_top``,
+written by OpenSTA's ``write_timing_model`` from the routed top with its
+extracted parasitics. Each mode and corner has a late and an early model,
+which the chip reads together, the late one with ``-max`` and the early one
+with ``-min``:
+
+.. list-table:: Timing models
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Late model, ``read_liberty -max``
+     - Early model, ``read_liberty -min``
+   * - ``func``
+     - SS, TT, FF
+     - ``psw_top.slow.lib``, ``psw_top.typical.lib``, ``psw_top.fast.lib``
+     - ``psw_top.slow.early.lib``, ``psw_top.typical.early.lib``,
+       ``psw_top.fast.early.lib``
+   * - ``shift``
+     - SS, TT, FF
+     - ``psw_top.shift.slow.lib``, ``psw_top.shift.typical.lib``,
+       ``psw_top.shift.fast.lib``
+     - ``psw_top.shift.slow.early.lib``, ``psw_top.shift.typical.early.lib``,
+       ``psw_top.shift.fast.early.lib``
+
+For SS in ``func``, for example, OpenSTA and OpenROAD read::
+
+    read_liberty -corner SS -max psw_top.slow.lib
+    read_liberty -corner SS -min psw_top.slow.early.lib
+
+Setup checks and the latest clock-to-output delays are then taken from the
+late model, and hold checks and the earliest clock-to-output delays from
+the early one. A session that reads the late model alone times hold at the
+block's outputs from their latest arrival. Each file has its own library
+name (``psw_top_SS``, ``psw_top_SS_early``, ``psw_top_shift_SS``,
+``psw_top_shift_SS_early`` and so on), so that both models of a corner can
+be read into one session.
+
+The two models of a mode and corner hold the same pins and checks and
+differ only in their clock-to-output tables. ``write_timing_model`` writes
+one clock-to-output table for each output and clock edge, from the latest
+arrival. The early model is the late one with each of these tables moved by
+the earliest arrival at that output less the latest, both found in the same
+session without derates. That session reads each partition's late view of
+the corner for max and its early view for min, so the top's late model
+takes the partitions' latest clock-to-output and its early model their
+earliest.
+
+The clock-to-output delays are nominal, and the chip derates them as it
+derates any cell's delay. A chip cannot derate a model's checks, so these
+carry the block's own derates (5 % on cells and nets, 10 % on the SRAMs),
+which also move the capture clock's latency. Each setup check is taken from
+the latest data and the earliest capture clock, and each hold check from
+the earliest data and the latest capture clock. ``write_timing_model`` leaves
+the derates out and gives each check one value for an ideal input edge, so
+the flow times every check again from its input pin, with no input delay,
+clock uncertainty or exception of its own, at input transitions of 5, 20,
+40, 80, 160 and 320 ps. Each check is then a table over
+``constrained_pin_transition``. Timed the same way without derates, every
+check must reproduce the tool's own value within 0.5 ps, or the views fail
+(0.00 ps at every check of both levels, top-020 and link-014). The chip
+adds its own clock uncertainty. Every input pin carries a 320 ps
+transition limit, the last point of the tables.
+
+The ``shift`` models are written from the shift constraints, so every tree
+runs on ``scan_clk`` and every arc refers to it. Both modes' models leave
+``scan_en`` free, as the flow does, because OpenSTA passes no clock through
+a clock gate whose test enable is held high. The ``func`` models therefore
+also hold the chains' arcs to the functional clocks, and the ``shift``
+models the functional paths on ``scan_clk``. With propagated clocks OpenSTA
+counts a clock-to-output delay from the clock pin, as the tables hold it.
+With ideal clocks it leaves the model's ``max_clock_tree_path`` or
+``min_clock_tree_path`` delay out, so the delay counts from the block's
+registers, as the port budgets do.
 
 Estimates
 ---------
@@ -544,77 +603,51 @@ The following rest on abstract views and are estimates as well:
 - The top's IR drop, which takes each SRAM's rails from its abstract and its
   power from the specification's figures.
 - The top's DRC and LVS, which see the SRAMs as empty cells.
-- The block's own timing model, whose checks are single numbers that do not
-  depend on the input transition. For this reason every input carries the
-  320 ps limit.
+- The block's own timing models at the ports into and out of the
+  partitions, where they take their figures from the partitions' timing
+  models. The model check below gives their difference from flat timing.
 
 Timing model against flat timing
 --------------------------------
 
-The model check (``make model-check``) compares each corner's timing model
-with flat timing of the routed top, both netlists with their extracted
-parasitics, port by port. The flat figures are taken as the model is
-written, without clock uncertainty, derates and port delays. On run top-015
-(model ``psw_top.slow.lib`` and its two siblings of that run) it gave, as
-the model minus flat timing:
+The model check (``make model-check``, which ``make signoff`` runs) compares
+the timing models of each mode and corner with flat timing of the routed top,
+both levels as netlists with their extracted parasitics, port by port. The
+late model's setup checks and clock-to-output delays are compared with flat
+setup and the latest arrivals, and the early model's hold checks and
+clock-to-output delays with flat hold and the earliest arrivals, recovery and
+removal counting as setup and hold. The flat figures are taken as the models
+are written, without clock uncertainty and port delays and with ``scan_en``
+free. The checks are compared with flat timing under the constraints' derates,
+with every data input at a 30 ps transition, and each check table is read at
+the transition at its pin, so that the tables are also read between their
+points. The clock-to-output delays are compared with flat timing without
+derates, and their tables are read at the 10 fF load of the constraints.
 
-.. list-table:: Model against flat timing, worst difference in ps (run top-015)
-   :header-rows: 1
+A port whose model differs from flat timing by more than 10 ps fails the
+check, as do a figure that only one side has and an arc that only one of a
+corner's two models holds. The tables give, for each check, clock and group
+of ports, the worst difference of the model from flat timing and the number
+of ports over the tolerance. The four links' recovered clocks and ports are
+taken together (``rxN_clk``, ``rxN_data``).
 
-   * - Check
-     - Clocks
-     - SS
-     - TT
-     - FF
-   * - Input setup
-     - ``reg_clk``, and ``rxN_data`` of every recovered clock
-     - 0.0 and -3 to -8
-     - 0.0
-     - 0.0
-   * - Input setup
-     - ``core_clk`` and recovered clocks, at ``scan_in``, ``scan_en`` and
-       ``core_rst_n`` (13 ports)
-     - -77.7
-     - -68.2
-     - -53.6
-   * - Input hold
-     - every clock
-     - -0.8 to +29.7
-     - -0.5 to +19.3
-     - -0.3 to +14.1
-   * - Output, latest
-     - every clock
-     - +34.0 to +68.8
-     - +21.4 to +43.3
-     - +14.6 to +30.0
-   * - Output, earliest
-     - every clock
-     - +52.9 to +94.8
-     - +34.1 to +62.2
-     - +24.3 to +44.7
+.. include:: model_check_psw_top.rst
 
-Three causes account for the differences over 10 ps. The 13 inputs meet the
-partition's own checks, which the partition's model states for an ideal
-input transition, while in top-015 those nets reached the partitions with
-up to 445 ps. With the transition at the partitions' first cells forced to
-zero, every setup and hold figure agreed within 2.7 ps. The partition's
-timing models now limit every input to 320 ps, which the top's repairs meet.
-The output tables counted the 10 fF output load of the constraints once more
-under the chip's own load (34 ps at SS), and the top's model is now written
-without it. The model holds one clock-to-output table, the latest, so the
-chip reads the latest arrival for hold as well, and the earliest outputs are
-up to 95 ps earlier at SS than the model says. The chip must time hold at
-the block's outputs from flat timing, or keep that much hold margin at the
-receiving registers. The model also carries no OCV derate, so the chip adds
-its own. The partition's models inside the block still carry their output
-load, which makes the top's setup from the partitions pessimistic, and hold
-at the top's registers after a partition is judged by flat timing.
-
-On runs top-019 and top-020 (each with its own three models, which give the
-same figures at SS) the same check gives input setup at
-``scan_in``, ``scan_en`` and ``core_rst_n`` up to -47.9 ps at SS (the
-``scan_in`` ports into one partition's chains now carry delay cells for
-hold in shift), input hold within 22 ps, outputs latest up to +31.7 ps at SS
-on ``scan_out``, and outputs earliest up to +58.8 ps at SS (every output
-over the 10 ps tolerance at SS, since the model holds only the latest
-clock-to-output). Which of the other ports pass was not tabled here.
+The top's own ports are within 1.8 ps of flat timing in both modes at every
+corner, and the ports into and out of the partitions on ``core_clk``
+(``scan_in``, ``scan_out``, ``scan_en`` and ``core_rst_n``) within 5.6 ps.
+The ports on the recovered clocks are not. At SS the hold checks of
+``rxN_data`` and ``rxN_lock``, of ``scan_en`` and, in ``shift``, of the
+``scan_in`` bits into the recovered-clock chains are 12.7 to 14.4 ps
+optimistic, and the ``scan_out`` bits of those chains are 10.0 to 12.9 ps
+early. At TT and FF they are within the tolerance (8.7 and 6.5 ps at most).
+The partition's views are written with an ideal edge at its ``rx_clk`` pin,
+and their checks and clock-to-output tables do not depend on the clock's
+transition. The top's root mux reaches that pin with a 47 to 53 ps
+transition at SS, which delays the partition's first clock buffer, so the
+clock arrives 11.5 ps later at the partition's registers than the views
+assume (``input_word[0]`` of ``u_link0``, 167.6 ps from an ideal edge and
+179.0 ps from a 53 ps one). These ports will stay over the tolerance until
+the partition's views are written with the transition that the top delivers
+at their clock pins, and until then the chip should time them with the
+table's differences as margin.
