@@ -45,6 +45,21 @@ puts $channel [join [lsearch -all -inline -not -regexp $lines $dropped] "\n"]
 close $channel
 read_sdc $view_sdc
 
+# The partition's clock pins take the transitions that the top's trees
+# deliver there (mean of the four copies, run top-021 on its global routes).
+# From an ideal edge the views read the recovered clock 11.5 ps early at SS
+# against the 47 to 53 ps that the top's root mux gave on top-020.
+if {$block_name eq "psw_link"} {
+  set clock_pin_transitions {
+    SS {core_clk 17 rx_clk 42}
+    TT {core_clk 12 rx_clk 30}
+    FF {core_clk 10 rx_clk 24}
+  }
+  dict for {clock transition} [dict get $clock_pin_transitions $corner] {
+    set_input_transition $transition [get_ports $clock]
+  }
+}
+
 # the scan enable stays free, as in the flow, so that the model carries the
 # shift paths into the chains besides the functional ones
 unset_case_analysis [get_ports scan_en]
