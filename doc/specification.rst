@@ -785,6 +785,85 @@ to 4,530 um² (58 % of its synthesized cell area with its ring) and the top's
 to 75,000 um² (the 3:1 outline above). The partition's height sets the
 top's: from 147 rows on, the 3:1 outline exceeds 75,000 um².
 
+Spare cells
+~~~~~~~~~~~
+
+Each level carries clusters of spare cells for metal-only changes, about
+1.5 % of its standard cells, on a grid over every logic region. A cluster
+is placed after the scan chains are stitched, so no chain takes its
+flip-flop, and detailed placement makes it legal beside its grid point.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Name
+     - Cell
+   * - ``inv``
+     - INVx2
+   * - ``buf``
+     - BUFx2
+   * - ``nand2``
+     - NAND2x1
+   * - ``nor2``
+     - NOR2x1
+   * - ``aoi21``
+     - AOI21x1
+   * - ``oai21``
+     - OAI21x1
+   * - ``ao22``
+     - AO22x1, a mux with the cluster's inverter, since the library has no mux cell
+   * - ``flop``
+     - SDFHx1, the scan flip-flop of the domain around it
+   * - ``tie_logic``, ``tie_flop``
+     - TIELOx1, one for the gates' inputs and one for the flip-flop's
+
+Every cell is RVT, so a change can take a faster flavor in place. Each input
+is tied low and each output is open. The cells of a cluster are named
+``spare_<region>_<index>_<name>``, so an ECO script and a frozen layout's
+exceptions match them as ``spare_*``. The gates, buffers and tie cells are
+``dont_touch``, and the flip-flop is not, because a ``dont_touch``
+flip-flop stops the tree builder.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Grid
+     - Flip-flop domain
+   * - ``psw_link``
+     - recovered side, the south 60 % of the rows
+     - 6 x 2
+     - ``rx_clk``
+   * - ``psw_link``
+     - core side, the north rows
+     - 6 x 1
+     - ``core_clk``
+   * - ``psw_top``
+     - row channel, write registers and partition outputs
+     - 12 x 2
+     - ``core_clk``
+   * - ``psw_top``
+     - middle, playout logic and output register
+     - 4 x 3
+     - ``core_clk``
+   * - ``psw_top``
+     - each of the four pin channels
+     - 1 x 3
+     - ``core_clk``
+   * - ``psw_top``
+     - west edge band, ``plane_fault`` and ``tod`` registers
+     - 1 x 2
+     - ``core_clk``
+   * - ``psw_top``
+     - east edge band, register port
+     - 1 x 2
+     - ``reg_clk``
+
+The partition so holds 18 clusters (180 cells, 1.3 % of its 13,530 placed
+cells in run link-014) and the top 52 (520 cells, 1.6 % of its 33,066).
+A grid point on a macro is left out.
+
 The read path from a plane buffer to the output register is the fixed path
 of the design. At the slow corner it takes the macro's access time with its
 10 % derate (240 ps), about 170 ps of buffered wire from the farthest
@@ -825,13 +904,35 @@ from it along the channel between the rows, splitting at the middle of each
 span, to eleven tap points: each partition's ``core_clk`` pin, each of the
 four pin channels of the buffer macros, the center, and the west and east
 edges. Below each tap the tree builder grows one leaf tree for the tap's
-ungated flip-flops and one behind each clock gate, which stands at its tap.
-No gated group spans two taps. A write gate whose payload registers feed
+ungated flip-flops and one behind each clock gate, and it places each gate
+and each group buffer at the middle of its flip-flops. No gated group spans
+two taps. A write gate whose payload registers feed
 both pin channels of a plane is cloned once per channel, so each plane's two
 write gates become four, with their enables fanned out. Each SRAM gets a clock
 buffer of its own beside its clock pin, fed from the tap of its channel. Each
 recovered clock enters at the south edge under its partition's ``rx_clk``
 pin, and its tree is the mux and a short wire.
+
+Every pin of every tree is held to the clock-path transition limit of
+60 ps at the slow corner, with room for routing. No clock buffer drives a
+wire longer than 55 um, so the trunk's spans, the wires from a tap to a
+group head more than 30 um away, the shift taps' wires and the wires from
+the ``reg_clk`` and ``scan_clk`` ports to their muxes carry repeaters, which
+stand off the macros and partitions. A tap feeds each far head through a
+repeater beside the tap, and the last repeater stands just short of the
+head, so the balancing chain at the head drives a short wire. The tree is
+built on an M5 estimate of its wires, the lowest clock layer, because the
+router takes the long clock wires of the row channel down to M4 and M5.
+
+A leaf tree splits until a buffer drives fewer than ten sinks, in clusters
+of at most ten flip-flops within 30 um. Sinks that the placer left more
+than 45 um from their leaf buffer get repeaters of their own, which start
+as many levels up the leaf tree as there are repeaters, so that those sinks
+see as many stages as their neighbours. For flip-flops the last repeater
+stands among them, because the router takes a net that reaches flip-flops
+on the signal layers. The root muxes are SLVT cells, since a recovered mux
+drives its partition's 5.3 fF clock pin directly, and each SRAM clock
+buffer is a BUFx16f, since a regfile's two clock pins load it with 50 fF.
 
 Each group (a partition with its view's clock latency, the ungated
 flip-flops of a tap, the flip-flops behind one gate, one SRAM) is then brought
@@ -877,6 +978,57 @@ and in ``shift`` the leaves of all trees are held to the core skew limit of
      - 350 ps
    * - Insertion delay of ``core_clk`` at partition flip-flops
      - 595 ps
+   * - Transition at every pin of every clock tree, each corner and mode
+     - 60 ps
+
+The sign-off command limits the transition at register clock pins to 60 ps
+at TT. Clock transitions at SS run 5 % (wire-dominated trunk pins) to 7 %
+(register clock pins) above those at TT on the routed top of run top-020,
+so 60 ps at TT allows about 63 ps at SS. Both levels' constraints set
+``set_max_transition -clock_path 60`` on every clock in both modes. The one
+figure holds at every corner, so it binds at SS, where it is 3 ps tighter
+than the command's limit, and it covers every pin of a tree: root muxes,
+trunk and balancing buffers, clock gates, memory clock buffers and the
+partitions' clock pins as well as register clock pins. The trees are built
+to meet it at SS.
+
+Two figures describe the skew of ``core_clk``, and they are computed
+differently. The sign-off command reports the spread of the rising-edge
+clock latency over the top's own registers, each latency taken midway
+between its early and late arrival, so the 5 % derates cancel. It times the
+partitions by their views, so partition registers and SRAM clock pins are
+not counted. The project's clock tree check reads both levels flat at each
+corner and takes the late arrival, with the derate, at every ``core_clk``
+register and SRAM clock pin. The skew limit above applies to this second
+figure. Neither figure is taken between a launch and a capture register.
+
+.. list-table:: Skew of ``core_clk`` on top-020 at SS
+   :header-rows: 1
+
+   * - Figure
+     - Pins
+     - Arrival
+     - Earliest
+     - Latest
+     - Skew
+   * - Sign-off command
+     - 5,010 top registers
+     - midway between early and late
+     - 411.1 ps
+     - 499.3 ps
+     - 88.2 ps
+   * - Clock tree check
+     - 10,633 (5,010 top, 5,612 partition, 11 SRAM)
+     - late
+     - 439.4 ps
+     - 530.7 ps
+     - 91.2 ps
+
+On top-020 the same two top registers set both figures: the earliest is
+``u_write_a.second_held_payload[261]`` and the latest
+``u_buffer_b.u_select_high.select``, and no path connects them. The
+partition registers and SRAM clock pins arrive within that range, so the
+two figures differ by the derate alone.
 
 Power
 -----
