@@ -258,3 +258,23 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - as link-014 and top-020
+   * - link-015
+     - efe8efd, 3a36356, 3b8102d
+     - ``psw_link``, as link-014 with 180 spare cells, the 60 ps clock-path limit and views without the output load, with derated check tables and an early fast view
+     - GDS, SIGNOFF PASS (28 checks)
+     - +25.9 (SS)
+     - 0
+     - +7.6 (``shift``, FF), +12.0 (``func``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3 (14,352 placed cells, 641 hold and 180 spare)
+   * - top-021
+     - b3cb1c4
+     - ``psw_top`` on link-015's views, with 520 spare cells and trees to the 60 ps clock-path limit (worst 51.1 ps at SS on the global routes)
+     - detailed route, no ECO round (sign-off timing groups on a scratch finish)
+     - -6.0 (SS, 22 endpoints)
+     - -0.086
+     - -3.3 (``func``, FF), -31.9 (``shift``, FF)
+     - 0
+     - 0 router
+     - not read
