@@ -66,6 +66,50 @@ configuration that names it), against top-020 at the same stage:
    * - Hold cells from the flow
      - not recorded
      - 1,934
+   * - Clock skew, the command's figure
+     - 88.2 ps
+     - 67.6 ps
+   * - Clock slew at register clock pins, TT, the command's figure
+     - 52.7 ps
+     - 32.9 ps
+   * - Port skew, the command's figure
+     - 16.6 ps
+     - 12.0 ps
+   * - Latest clock latency, the command's figure
+     - 633.6 ps
+     - 650.9 ps
+   * - Core skew across both levels, own clock tree check, SS
+     - 91.2 ps
+     - 73.1 ps
+   * - Core insertion at partition flops, own check, SS
+     - 457.7 to 467.6 ps
+     - 523.2 to 535.0 ps (limit 595 ps)
+
+The clock tree check first counted the 124 spare flip-flops (52 of the top
+and 18 in each partition), whose clocks are tied, as register clock pins on
+no tree; it now sets them aside by name and says how many.
+
+The partition's views against flat timing at the boundary (``make
+view-agreement`` on this routed top with link-015's views, ``func``; worst
+slack difference, view less flat, ps)::
+
+  class    check     SS     TT     FF
+  write    setup   +3.7   +3.4  +12.8
+  write    hold    +8.9   +5.9   -1.4
+  tod      setup   -3.1   -2.2   -1.4
+  tod      hold    +4.3   +3.0   +2.0
+  status   setup   +4.4   +3.3   +8.3
+  status   hold    +7.7   +4.8   -1.7
+
+Release 1.0's views were up to 71 ps off (``runs/link-015-spares-views.rst``).
+Where each check binds, setup at SS and hold at FF, the views now agree
+within 4.4 ps and 2.0 ps. Two causes remain. The single clock-to-output
+table is the late one at SS and TT, so hold there reads 3 to 9 ps
+optimistic where it has over 40 ps of slack, and the early one at FF, so
+setup there reads 8 to 13 ps optimistic where it has over 180 ps. About
+3 ps of the rest came from the ideal clock edge at the partition's pins,
+which the views written since commit e985b23 replace by the transitions
+that this top delivers.
 
 The shift misses at the partitions' chain inputs are new: the partition's
 hold checks now carry the derates and depend on the input transition, so
@@ -77,6 +121,6 @@ Not run
 -------
 
 The ECO rounds, the final stage, GDS, the full sign-off run, the own
-checks and the view and ECO agreement measurements were not run on
-top-021. The first ECO round's record will give the estimate against the
+checks other than the view agreement and the clock tree check in ``func``
+at SS, and the ECO agreement were not run on top-021. The first ECO round's record will give the estimate against the
 routed result from which the margins of this release are set.

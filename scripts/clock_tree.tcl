@@ -24,9 +24,15 @@ if {$mode eq "func"} {
 # register clock pins by tree and level; each tree starts at its
 # functional clock port, which in shift feeds the same tree through its mux
 set registers {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match *spare_*_flop/CLK [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   dict set registers $pin 1
 }
+puts "INFO $mode $corner: $spares spare flip-flops, whose clocks are tied, aside"
 # The walk enters no root mux by its test input: in shift the reg and
 # recovered muxes take scan_clk from a net of the core tree, and that branch
 # belongs to the tree behind the mux, not to the core tree.
