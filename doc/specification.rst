@@ -926,13 +926,13 @@ router takes the long clock wires of the row channel down to M4 and M5.
 
 A leaf tree splits until a buffer drives fewer than ten sinks, in clusters
 of at most ten flip-flops within 30 um. Sinks that the placer left more
-than 45 um from their leaf buffer get repeaters of their own, which start
-as many levels up the leaf tree as there are repeaters, so that those sinks
-see as many stages as their neighbours. For flip-flops the last repeater
-stands among them, because the router takes a net that reaches flip-flops
-on the signal layers. The root muxes are SLVT cells, since a recovered mux
-drives its partition's 5.3 fF clock pin directly, and each SRAM clock
-buffer is a BUFx16f, since a regfile's two clock pins load it with 50 fF.
+than 45 um from their leaf buffer get a buffer of their own beside it, fed
+from that buffer's input, and repeaters on toward them. Toward flip-flops
+the repeaters stand at most 45 um apart, because the router takes a net
+that reaches flip-flops on the signal layers. The root muxes are SLVT
+cells, since a recovered mux drives its partition's 5.3 fF clock pin
+directly, and each SRAM clock buffer is a BUFx16f, since a regfile's two
+clock pins load it with 50 fF.
 
 Each group (a partition with its view's clock latency, the ungated
 flip-flops of a tap, the flip-flops behind one gate, one SRAM) is then brought

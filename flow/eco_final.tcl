@@ -27,8 +27,8 @@ set shift_list $build/reports/6_4_eco_shift_hold.txt
 set drc_report $build/reports/6_4_eco_drc.rpt
 
 # margins of this round, and the clock slew that a pin may reach at the slow
-# corner before it moves: the sign-off limit is 60 ps at the typical corner,
-# where run top-017's worst pin read 65.8 ps against 70.4 ps at the slow one.
+# corner before it moves: the constraints hold every clock pin to 60 ps at
+# every corner, and a pin moved on the estimate keeps 5 ps for its route.
 # A later clock adds about one buffer's delay at the slow corner (the step).
 # The margins cover the difference between the repairs' estimate and the
 # routed result, which on this round's first run (top-018) came to 12 ps of
@@ -38,7 +38,7 @@ set drc_report $build/reports/6_4_eco_drc.rpt
 set eco_setup_margin 18
 set eco_hold_margin 20
 set eco_slew_margin 10
-set eco_clock_slew 62.0
+set eco_clock_slew 55.0
 set eco_clock_reach 30.0
 set eco_skew_step 25.0
 
