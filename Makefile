@@ -4,7 +4,13 @@ SHELL := bash
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 YOSYS ?= yosys
-OPENROAD ?= openroad -exit -no_init -threads 8
+# Every OpenROAD stage runs at one thread count, since a stage repeats
+# exactly only at a fixed count; flow/setup.tcl reads it from THREADS. Runs
+# side by side keep the default of 8, and the release run, alone on the
+# machine, gives THREADS=14.
+THREADS ?= 8
+export THREADS
+OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
 SIGNOFF ?= signoff
 
 .PHONY: all model ci-link link-synth link-floorplan link-pdn link-place link-cts link-global-route link-route link-final link-gds link-views link-check-floorplan test-check-floorplan FORCE

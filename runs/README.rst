@@ -278,3 +278,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router
      - not read
+   * - link-016
+     - b22b198
+     - ``psw_link``, link-015 rebuilt from placement, since the spare cells' supply fix (3a36356) changed that stage's inputs after link-015 had placed
+     - GDS, SIGNOFF PASS (28 checks)
+     - +25.9 (SS)
+     - 0
+     - +7.6 (``shift``, FF), +12.0 (``func``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3 (14,352 placed cells); every figure of the sign-off report equal to link-015's
