@@ -299,8 +299,38 @@ proc reroute_changed {block changed routed_nets drc_report} {
   }
   puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets to route again, the largest with $largest pins"
   global_route -end_incremental
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  route_with_access_retry $block $drc_report
   return [dict size $rerouted]
+}
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the round did not touch, when a repair window rips it up late in the
+# run: run top-021's first round stopped so at its third iteration, on the
+# scan enable pin of an unchanged flop beside a resized leaf buffer. The
+# pin's net then loses its wires as well and the route starts again, up to
+# three times; any other failure, or a fourth, stops the stage.
+proc route_with_access_retry {block drc_report} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt > 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name term_name]} {
+      error "eco: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: detailed route failed on $inst_name/$term_name, which the database does not hold"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: detailed route failed on $inst_name/$term_name, whose net has no wires to take away"
+    }
+    puts "eco: no access point at $inst_name/$term_name; net [$net getName] loses its wires and routing starts again"
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # Endpoints that the hold repair leaves (RSZ-0064) get delay cells of their
