@@ -395,6 +395,31 @@ proc pin_driver_cell {pin} {
   return [get_full_name [get_cells -of_objects $driver]]
 }
 
+# Hold cells of a list of cells and masters, with their share of the
+# standard-cell area, counted as the hold account counts them: the hold
+# repair's buffers (hold*) and the ECO rounds' delay cells (eco_hold*,
+# eco2_hold*, eco_shift*), against every standard cell but spares, taps and
+# fill.
+proc hold_cells {block cells} {
+  set dbu [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
+  set count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach {name master_name} $cells {
+    set master [$db findMaster $master_name]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    if {[string match spare_* $name]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^(hold|eco2?_hold|eco_shift)} [lindex [split $name /] end]]} {
+      incr count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  return [format "%d, %.2f %%" $count [expr {100.0 * $hold_area / $cell_area}]]
+}
+
 # what a round changed, appended to its record
 proc record_changes {block routed_cells rerouted drc_report start {notes {}}} {
   global record
@@ -435,6 +460,12 @@ proc record_changes {block routed_cells rerouted drc_report start {notes {}}} {
   }
   puts $channel "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lmap {master count} [lsort -stride 2 $added] {string cat "$master $count"}] {, }])"
   puts $channel "cells resized: $resized, threshold voltage swapped: $swapped, removed: $removed"
+  set before [dict map {name cell} $routed_cells {lindex $cell 0}]
+  set after {}
+  foreach inst [$block getInsts] {
+    lappend after [$inst getName] [[$inst getMaster] getName]
+  }
+  puts $channel "hold cells of the standard-cell area: [hold_cells $block $before] before, [hold_cells $block $after] after"
   puts $channel "nets rerouted: $rerouted, router violations: $drc"
   puts $channel "run time: [expr {[clock seconds] - $start}] s"
   close $channel
