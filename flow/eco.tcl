@@ -11,12 +11,18 @@ set record_name 6_3_eco
 set record $build/reports/$record_name.txt
 set drc_report $build/reports/6_3_eco_drc.rpt
 
-# The repairs judge the nets they change on the placement estimate, so setup
-# is repaired past zero to leave room for their detailed routes, and hold
-# keeps more than the flow's 8 ps: on top-013 the ECO left hold at -11.2 ps
-# at the fast corner once routed.
-set eco_setup_margin 10
-set eco_hold_margin 15
+# The repairs judge the nets they change on the placement estimate, which
+# the routed result differs from, and the top's partitions on their views,
+# which differ from flat timing. Both were measured, and the margins cover
+# the sum. On run top-022 this round's estimate read, on the worst 20
+# endpoints of each check and corner, at most 3.5 ps more setup slack than
+# routed (SS) and 1.7 ps less hold slack (FF); the partition views read
+# setup at SS within 4.4 ps and hold at FF within 2.0 ps of flat timing on
+# top-021. Setup keeps 8 ps and hold 5 ps (top-019 to top-022 had 10 and 15
+# here, and 18 and 20 in the second round, set before the estimate kept
+# changed nets apart).
+set eco_setup_margin 8
+set eco_hold_margin 5
 
 set ::clock_tree_built 1
 if {[info exists ::env(ECO_TASK)]} {

@@ -30,13 +30,14 @@ set drc_report $build/reports/6_4_eco_drc.rpt
 # corner before it moves: the constraints hold every clock pin to 60 ps at
 # every corner, and a pin moved on the estimate keeps 5 ps for its route.
 # A later clock adds about one buffer's delay at the slow corner (the step).
-# The margins cover the difference between the repairs' estimate and the
-# routed result, which on this round's first run (top-018) came to 12 ps of
-# setup (+6.8 ps estimated, -5.4 ps routed) and 13 ps of hold (+10.0 and
-# -3.1 ps); slew is repaired with a margin of its own for the same reason (a
-# pin repaired on the estimate read 325.5 ps against 320 ps once routed).
-set eco_setup_margin 18
-set eco_hold_margin 20
+# The setup and hold margins are the first round's (flow/eco.tcl gives the
+# measurement they rest on); on top-018, before changed nets kept their
+# estimate apart from stale wires, this round's estimate and routed result
+# were 12 ps of setup and 13 ps of hold apart, and its margins were 18 and
+# 20 ps. Slew is repaired with a margin of its own (a pin repaired on the
+# estimate read 325.5 ps against 320 ps once routed).
+set eco_setup_margin 8
+set eco_hold_margin 5
 set eco_slew_margin 10
 set eco_clock_slew 55.0
 set eco_clock_reach 30.0
