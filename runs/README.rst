@@ -288,3 +288,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 2,686.3 (14,352 placed cells); every figure of the sign-off report equal to link-015's
+   * - top-022
+     - 4e79583 to ec7bd74
+     - ``psw_top`` on link-016's views; both ECO rounds (first at margins 10/15 ps, second at the measured 8/5 ps), the threshold-voltage step and GDS, at 14 threads
+     - GDS; the sign-off command fails slew (``u_link3/tod[5]``, 338 ps at SS) and hold in ``shift`` at FF (-5.1 ps, ``reg_req``)
+     - +7.9 (SS, the ECO's reading)
+     - 0
+     - +14.6 (``func``, FF, the ECO's reading), -5.1 (``shift``, FF, the command)
+     - 0
+     - 0 router
+     - not read; hold cells 2,114 (4.44 %)
