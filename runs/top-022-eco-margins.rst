@@ -133,12 +133,21 @@ lines of its log::
         fail hold/shift/FF: -0.005146 ns (at least 0), reg_req to
         u_registers.request_q$_DFF_P_/D; 1 of 13316 endpoints miss
 
-Every other group that had ended when this record was written passed:
-lock, placement, size, design, structure, grid, crossings, equiv,
-parasitics, corners, bench, macros, coverage, power, gatesim, lvs, ir,
-routing, exceptions, clocks, constrained, sdc and rtl. Its drc, mutants and
-the closing groups had not ended, and the project's own checks, the model
-check and the ECO agreement were not run on top-022.
+  FAIL  levels       psw_link: no run of its own has judged this GDS
+  FAIL  record       110 of 111 items passed
+        fail power_mw: 147.12, recorded as 180.81 (within 3.62)
+  SIGNOFF FAIL psw_top (not signed off): 26 passed; failed: slack,
+  electrical, levels, record
+
+Its setup slack is +7.9 ps at SS. The other 26 groups passed, drc and
+mutants among them. ``levels`` failed because link-016 was judged into a
+folder of its own (``build/signoff_l16``) and not where ``make signoff``
+puts it. ``record`` compares with release 1.0's figures in
+``runs/signoff.csv``: power at TT fell from 180.8 to 147.1 mW, whose cause
+was not traced here, and the figures of this release must be recorded by
+a run with ``--record`` before a release run can compare them. The
+project's own checks, the model check and the ECO agreement were not run
+on top-022.
 
 Both misses are ones the ECO rounds did not see as the command does:
 
