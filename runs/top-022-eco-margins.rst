@@ -143,7 +143,7 @@ Its setup slack is +7.9 ps at SS. The other 26 groups passed, drc and
 mutants among them. ``levels`` failed because link-016 was judged into a
 folder of its own (``build/signoff_l16``) and not where ``make signoff``
 puts it. ``record`` compares with release 1.0's figures in
-``runs/signoff.csv``: power at TT fell from 180.8 to 147.1 mW, whose cause
+``runs/signoff.csv``: its power figure fell from 180.8 to 147.1 mW, whose cause
 was not traced here, and the figures of this release must be recorded by
 a run with ``--record`` before a release run can compare them. The
 project's own checks, the model check and the ECO agreement were not run
