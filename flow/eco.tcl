@@ -79,8 +79,14 @@ if {[llength [info procs rebalance_groups]]} {
   read_sdc $sdc_func
 }
 
-# slew and capacitance
+# slew and capacitance; a load pin that still reads over the slew limit on
+# its extracted wire is split from its driver, and its new nets repaired
 repair_design
+set slew_split [split_slow_loads $build/reports/${record_name}_slew_split.txt BUFx4f_ASAP7_75t_R eco_slew]
+if {$slew_split} {
+  renew_estimate $build/6_2_route.spef
+  repair_design
+}
 
 # Hold cells on paths that miss setup at the slow corner are sized down
 # while the hold slack through them keeps the flow's margin, since the hold
@@ -158,5 +164,6 @@ record_agreement $estimated [endpoint_slacks 20 [dict keys $estimated]]
 eco_session flow/eco.tcl shift $build/6_3_eco.odb $build/6_3_eco.spef after
 
 record_changes $block $routed_cells $rerouted $drc_report $start [list \
+  "load pins over the slew limit given a buffer halfway from their driver: $slew_split" \
   "hold cells sized down on paths short of setup: [dict size $relieved]" \
   "cells legalized: [llength $changed]"]

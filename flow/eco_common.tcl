@@ -333,6 +333,54 @@ proc route_with_access_retry {block drc_report} {
   }
 }
 
+# A load pin over its slew limit, as the current reading gives it, gets a
+# buffer of its own halfway between its net's driver and the pin, which the
+# legalization then moves to the nearest free site. The slew repair judges a
+# net by its estimated wire, and on run top-022 both rounds left
+# u_link3/tod[5] at 338 ps against 320 ps at SS: routed, its net ran 117 um
+# along the partitions' upper edge from u_link2's pin with 3.2 kOhm and 24 fF
+# of coupling to its neighbours, where the estimate read it within the
+# limit. Pins with a clock-path limit (under 100 ps) are the clock slew
+# repair's, and a driver pin is the slew repair's.
+proc split_slow_loads {listing {buffer BUFx4f_ASAP7_75t_R} {prefix slew_split}} {
+  report_check_types -max_slew -violators > $listing
+  set names {}
+  set channel [open $listing]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+      if {$limit >= 100.0} {
+        dict set names $name $slew
+      }
+    }
+  }
+  close $channel
+  set block [ord::get_db_block]
+  set split 0
+  dict for {name slew} $names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set load [$block findITerm $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$load eq "NULL" || [llength $driver] != 1} {
+      puts "eco: $name over its slew limit, with no single driver cell, left"
+      continue
+    }
+    set driver_term [$block findITerm [get_full_name $driver]]
+    lassign [$load getAvgXY] found_load load_x load_y
+    lassign [$driver_term getAvgXY] found_driver driver_x driver_y
+    if {!$found_load || !$found_driver} {
+      error "eco: no location for $name or its driver"
+    }
+    set label ${prefix}_[incr split]
+    insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name $label -net_name $label
+    set inst [$block findInst [pin_driver_cell $pin]]
+    $inst setLocation [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]
+    $inst setPlacementStatus PLACED
+    puts [format "eco: %s at %s ps, behind %s" $name $slew [$inst getName]]
+  }
+  return $split
+}
+
 # Endpoints that the hold repair leaves (RSZ-0064) get delay cells of their
 # own: one is sized up while setup keeps its margin, and a further one goes
 # ahead of it while the largest falls short (on run top-017's second round a

@@ -43,12 +43,16 @@ set eco_clock_slew 55.0
 set eco_clock_reach 30.0
 set eco_skew_step 25.0
 
-# Before the repairs the shift report also lists the endpoints whose shift
-# hold falls short of the margin, with their worst slack over the corners.
+# The shift report also lists the endpoints whose shift hold falls short of
+# the margin, with their worst slack over the corners: before the repairs
+# for the delay cells, and after them for the record.
 set ::clock_tree_built 1
 if {[info exists ::env(ECO_TASK)]} {
   eco_task
-  if {$::env(ECO_TASK) eq "shift" && $::env(ECO_STAGE) eq "before"} {
+  if {$::env(ECO_TASK) eq "shift"} {
+    if {$::env(ECO_STAGE) ne "before"} {
+      set shift_list [file rootname $shift_list]_$::env(ECO_STAGE).txt
+    }
     set short {}
     foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
       set pin [$end pin]
@@ -64,7 +68,7 @@ if {[info exists ::env(ECO_TASK)]} {
       puts $channel [list $name [format %.2f $slack]]
     }
     close $channel
-    puts "eco: [dict size $short] endpoints short of hold in shift"
+    puts "eco: [dict size $short] endpoints short of hold in shift, $::env(ECO_STAGE)"
   }
   exit
 }
@@ -301,10 +305,15 @@ proc skew_late_endpoints {} {
   return $skewed
 }
 
-# Hold misses that exist only in shift (a scan input port into a partition's
-# chain) get delay cells ahead of the endpoint, each sized on its fast-corner
-# delay until the listed shortfall and the margin are covered. An endpoint
-# whose functional hold also falls short is the functional repair's.
+# Hold misses of the shift mode (a scan input port into a partition's
+# chain, or a register port input whose budget counts from a core register
+# in shift) get delay cells ahead of the endpoint, each sized on its
+# fast-corner delay until the listed shortfall and the margin are covered,
+# while functional setup keeps its margin. An endpoint whose functional hold
+# also falls short of the margin is the functional repair's. Run top-022 left
+# u_registers.request_q at -5.1 ps in shift at FF (-6.3 ps in this list),
+# since this step then passed over every endpoint timed in both modes, its
+# functional hold of 42.9 ps included.
 proc delay_shift_endpoints {list_file} {
   global hold_cells hold_margin dont_use eco_setup_margin
   set channel [open $list_file]
@@ -320,13 +329,15 @@ proc delay_shift_endpoints {list_file} {
       error "eco: shift endpoint $name not found"
     }
     set func_slack [get_property $pin slack_min]
-    if {[string is double -strict $func_slack] && $func_slack < 1.0e6} {
-      puts [format "eco: shift endpoint %s also timed for hold in func (%.1f ps), left to that repair" $name $func_slack]
+    set timed [expr {[string is double -strict $func_slack] && $func_slack < 1.0e6}]
+    if {$timed && $func_slack < $hold_margin} {
+      puts [format "eco: shift endpoint %s short of hold in func as well (%.1f ps), left to that repair" $name $func_slack]
       continue
     }
     set need [expr {$hold_margin - $slack}]
     set delay 0.0
-    while {$delay < $need} {
+    set short_of_setup 0
+    while {$delay < $need && !$short_of_setup} {
       set label eco_shift_[incr added]
       insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name $label -net_name $label
       set label [pin_driver_cell $pin]
@@ -334,9 +345,20 @@ proc delay_shift_endpoints {list_file} {
       set step [cell_delay_min $label]
       while {$delay + $step < $need && $index + 1 < [llength $hold_cells]} {
         replace_cell $label [lindex $hold_cells [incr index]]
+        if {$timed && [get_property $pin slack_max] < $eco_setup_margin} {
+          replace_cell $label [lindex $hold_cells [incr index -1]]
+          set short_of_setup 1
+          break
+        }
         set step [cell_delay_min $label]
       }
       set delay [expr {$delay + $step}]
+      if {$timed && [get_property $pin slack_max] < $eco_setup_margin} {
+        set short_of_setup 1
+      }
+    }
+    if {$short_of_setup} {
+      puts [format "eco: shift endpoint %s stops short of the hold margin, at the functional setup margin" $name]
     }
     set setup [get_property $pin slack_max]
     puts [format "eco: shift endpoint %s, %.1f ps short, %.1f ps of delay added, functional setup %s" $name $slack $delay $setup]
@@ -365,8 +387,15 @@ proc cell_delay_min {name} {
 # clock pins over the slew limit
 lassign [relieve_clock_slew] clock_moved clock_buffered clock_left
 
-# slew and capacitance, with the margin in percent of the limits
+# slew and capacitance, with the margin in percent of the limits; a load
+# pin that still reads over the slew limit on its extracted wire is split
+# from its driver, and its new nets repaired
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set slew_split [split_slow_loads $build/reports/${record_name}_slew_split.txt BUFx4f_ASAP7_75t_R eco2_slew]
+if {$slew_split} {
+  update_estimate
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+}
 
 # setup, then a later clock where sizing and buffering fell short
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
@@ -411,5 +440,6 @@ eco_session flow/eco_final.tcl shift $output $build/6_4_eco.spef after
 
 record_changes $block $routed_cells $rerouted $drc_report $start [list \
   "clock pins moved to a nearer leaf net: $clock_moved, given a buffer of their own: $clock_buffered, left over the slew limit: $clock_left" \
+  "load pins over the slew limit given a buffer halfway from their driver: $slew_split" \
   "endpoints given a later clock: $skewed" \
   "delay cells for shift hold: $shift_cells"]
