@@ -149,23 +149,45 @@ a run with ``--record`` before a release run can compare them. The
 project's own checks, the model check and the ECO agreement were not run
 on top-022.
 
-Both misses are ones the ECO rounds did not see as the command does:
+Both misses were read again from top-022's final database and the rounds'
+logs after this record was first written, which corrected two of its
+first statements (the pin is a partition input, not an output, and the
+second round did list the shift endpoint):
 
-- The slew pin is the partition's output ``u_link3/tod[5]``, which the
-  rounds' records show as one slew pin 18.0 ps over at SS from the first
-  round on. Its driver is the partition's view, and neither round's
-  repair_design buffered its net.
-- The hold miss is the register port's input ``reg_req`` in ``shift``: its
-  input delay counts from a core register (clock at 409.0 ps at FF), and
-  ``u_registers.request_q`` is clocked through the register clock's shift
-  mux at 475.0 ps, so a 67.5 ps data path misses by 5.1 ps. The rounds'
-  own shift session listed ``u_link3/scan_in[3]`` as the worst shift
-  endpoint (-6.1 ps), which the command reads as met, and did not list
-  ``reg_req``. The ECO's shift session and the command's shift mode
-  therefore disagree on port paths, which the ECO agreement, measured in
-  ``func`` only, does not cover.
+- ``u_link3/tod[5]`` is an input of the partition. Its net is driven by a
+  BUFx16f buffer of the top at (220, 51) um, left of ``u_link2``, and runs
+  to ``u_link2/tod[5]`` at (247, 48) um and on to ``u_link3/tod[5]`` at
+  (364, 48) um along the partitions' upper edge. The extraction gives it
+  4.2 kOhm, 3.2 kOhm of them past ``u_link2``'s pin, and 44.8 fF, of which
+  23.8 fF couple to two neighbouring nets. Every other ``tod`` pin of the
+  partitions reads at most 235.1 ps at SS. The slew repair judges the net
+  on its estimated wire, which meets the limit, so neither round buffered
+  it.
+- The second round's shift list (``reports/6_4_eco_shift_hold.txt``) had
+  ``u_registers.request_q$_DFF_P_/D`` at -6.3 ps, and its log says "also
+  timed for hold in func (42.9 ps), left to that repair": the step that
+  gives shift endpoints delay cells passed over every endpoint timed for
+  hold in func, whether or not func hold fell short, and the functional
+  repair had nothing to do there. The miss comes from the register port's
+  input delay in ``shift``, which counts from a core register (clock at
+  409.0 ps at FF), while ``u_registers.request_q`` is clocked through the
+  register clock's shift mux at 475.0 ps.
+- ``power_mw`` fell from 180.8 to 147.1 mW because the command counts each
+  partition with the power of the partition's own run only when that run
+  judged the partition's GDS (1.0's power group says "each psw_link counts
+  with the 8.948 mW of its own run"); with ``levels`` failing, the
+  partitions counted only what their views state, and the macro power fell
+  from 160.7 to 125.0 mW, 4 x 8.9 mW. The standard cells' own figures moved
+  little, except the clock power, 3.6 mW in 1.0 and 5.8 mW here, which
+  follows the trees built to the 60 ps clock-path limit.
+- The partition's GDS in the build folder was still link-015's when
+  top-022 and ``build/signoff_l16`` were run: link-016's finish rewrote
+  its DEF, and the GDS step had not been run again. It was rewritten from
+  link-016's DEF before the run that follows this one (the file's size is
+  unchanged).
 
-These are the next work before the release run: the ECO's shift session
-read as the command reads the shift mode (its reference register and
-input delays), and a buffer on the partition output nets that the view's
-drive leaves over the limit.
+The rounds were changed (commit c29aa10): a load pin that still reads over
+its slew limit on its extracted wire after the slew repair gets a buffer
+halfway from its driver, and the shift delay cells serve every endpoint
+whose functional hold keeps the margin, stopping at the functional setup
+margin. The next run is top-023.
