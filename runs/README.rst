@@ -298,3 +298,23 @@ that decided something is kept beside this table.
      - 0
      - 0 router
      - not read; hold cells 2,114 (4.44 %)
+   * - link-016 (judged again)
+     - a707978
+     - ``psw_link``, link-016's database with its GDS made again from its DEF (the build folder had kept link-015's GDS)
+     - GDS, SIGNOFF PASS (27 checks, with ``--record``)
+     - +25.9 (SS)
+     - 0
+     - +7.6 (``shift``, FF), +12.0 (``func``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3; every figure equal to link-016's first judgement
+   * - top-023
+     - c29aa10
+     - ``psw_top``, top-022 from its routed database: both ECO rounds with a buffer for a load pin over its slew limit on its extracted wire and shift hold delay cells for endpoints timed in both modes, the threshold-voltage step, GDS and views, at 14 threads
+     - GDS, SIGNOFF PASS (29 checks, with ``--record``)
+     - +8.1 (SS)
+     - 0
+     - +5.0 (``func`` and ``shift``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,880.4 (35,881 placed cells); hold cells 1,980 (4.18 %)

@@ -1,18 +1,18 @@
 name,figure,value
 psw_link,bench_link_cells,2334
-psw_link,cell_area_um2,2664.98
+psw_link,cell_area_um2,2686.26
 psw_link,core_area_um2,4173.23
 psw_link,die_area_um2,4492.71
 psw_link,excepted_endpoints,332
 psw_link,exceptions,15
-psw_link,hold_slack_ns,0.010475
+psw_link,hold_slack_ns,0.007604
 psw_link,max_delays_ns,12.1458
 psw_link,period_ns,0.94118
-psw_link,power_mw,8.94765
-psw_link,setup_slack_ns,0.01594
+psw_link,power_mw,8.95827
+psw_link,setup_slack_ns,0.025923
 psw_link,synth_cells,12314
 psw_link,timed_endpoints,17986
-psw_link,wire_length_um,90376.7
+psw_link,wire_length_um,90700.3
 psw_top,bench_acquire_outside_link0,0
 psw_top,bench_acquire_outside_link1,0
 psw_top,bench_acquire_outside_link2,0
@@ -109,16 +109,16 @@ psw_top,bench_workload_slips,0
 psw_top,bench_workload_switches,0
 psw_top,bench_wrapped_latency_a,44749
 psw_top,bench_wrapped_latency_b,44949
-psw_top,cell_area_um2,4823.28
+psw_top,cell_area_um2,4880.41
 psw_top,core_area_um2,73231.3
 psw_top,die_area_um2,74588.9
 psw_top,excepted_endpoints,277
 psw_top,exceptions,19
-psw_top,hold_slack_ns,0.003512
+psw_top,hold_slack_ns,0.00504
 psw_top,max_delays_ns,12.1458
 psw_top,period_ns,0.94118
-psw_top,power_mw,180.807
-psw_top,setup_slack_ns,0.00961
+psw_top,power_mw,182.94
+psw_top,setup_slack_ns,0.008105
 psw_top,synth_cells,26848
 psw_top,timed_endpoints,27844
-psw_top,wire_length_um,709556
+psw_top,wire_length_um,706676
