@@ -193,6 +193,10 @@ test-flat-timing: checks-standin
 	if env $(CHECK_STANDIN_ENV) IDEAL_CLOCKS=1 SDC=$(CHECK_TESTS)/tight.sdc $(CHECK_STA) scripts/flat_timing.tcl \
 	  > $(CHECK_TESTS)/flat_timing_tight.log 2>&1; then $(PLANTED_PASSED); fi
 	grep '^FAIL setup func TT core_clk' $(CHECK_TESTS)/flat_timing_tight.log
+	printf 'source constraints/psw_top.func.sdc\ndelete_clock [get_clocks reg_clk]\n' > $(CHECK_TESTS)/unclocked.sdc
+	if env $(CHECK_STANDIN_ENV) IDEAL_CLOCKS=1 SDC=$(CHECK_TESTS)/unclocked.sdc $(CHECK_STA) scripts/flat_timing.tcl \
+	  > $(CHECK_TESTS)/flat_timing_unclocked.log 2>&1; then $(PLANTED_PASSED); fi
+	grep '^FAIL func TT: u_registers\..*/CLK is unclocked' $(CHECK_TESTS)/flat_timing_unclocked.log
 	echo "flat_timing caught every planted fault"
 
 test-clock-tree: checks-standin

@@ -8,10 +8,27 @@ set setup_log $logs/setup_${level}_${mode}_$corner.log
 log_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 log_end
+# A spare flip-flop's clock is tied off until a metal-only change connects
+# it (the specification's floorplan section, spare cells), so its clock pin
+# is set aside by name; any other unclocked register pin fails.
 set channel [open $setup_log]
 set bounded 0
+set section ""
+set spares 0
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {^  (\S+)$} $line -> name]} {
+  if {[string match Warning* $line]} {
+    set section $line
+  }
+  if {[string match "*unclocked register/latch pins*" $section] && [regexp {^  (\S+)$} $line -> name]} {
+    if {[string match *spare_*_flop/CLK $name]} {
+      incr spares
+    } else {
+      puts "FAIL $mode $corner: $name is unclocked"
+      incr failures
+    }
+  } elseif {[string match "*unclocked register/latch pins*" $line]} {
+    continue
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
     set endpoint [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
     if {[llength [find_timing_paths -to $endpoint -path_delay max]]} {
       incr bounded
@@ -26,6 +43,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 puts "$mode $corner: $bounded endpoints timed only by set_max_delay"
+puts "INFO $mode $corner: $spares spare flip-flops, whose clocks are tied, aside"
 
 # worst and total negative slack per path group
 foreach side {max min} {
