@@ -177,3 +177,47 @@ and top-023's sign-off runs. Against release 1.0's record:
 Each of these moves lies within the command's tolerance (2 % of the
 figure, or 2 % of the period, 18.8 ps, for a slack). They were recorded so
 that the release run compares with this release's own figures.
+
+Own checks
+----------
+
+Run on top-023 and link-016 after the sign-off runs, each target on its
+own (not as one ``make signoff``):
+
+- ``make checks``: clock tree, clock slew, hold account and floorplan
+  figures passed. Flat timing failed at first in every mode and corner on
+  "124 unclocked register/latch pins": every one is the tied clock pin of
+  a spare flip-flop of either level, which the script then counted as an
+  unconstrained endpoint. The script now sets those pins aside by name and
+  fails any other unclocked register pin (commit 6c0bfb2; its test deletes
+  ``reg_clk`` and is caught); run again, flat timing passed.
+- hold account: the top's hold cells 1,980, 201.74 um2 of 4,822.03 um2,
+  4.18 % (limit 10.0 %); the partition's 641, 1.75 % (limit 8.0 %); the
+  spare cells apart (520 and 180).
+- clock tree at SS in ``func``: core clock skew across both levels
+  78.9 ps (limit 100 ps).
+- ``make model-check``: every port class within its tolerance at SS, TT
+  and FF in both modes (273 lines passed, 0 failed).
+- ``make scan-shift four-state``, ``make scan-enable-check`` and
+  ``make top-check-floorplan`` passed.
+- ``make top-eco-agreement`` failed at first: setup at SS -16.3 ps on the
+  paths from the input port ``out_ready``, hold at SS +12.4 ps on
+  ``out_valid``, every register path +0.0 ps. The check's own ECO reading
+  read the constraints before the extraction and not again after it, as
+  the ECO's last stage does, so the port budgets counted from another
+  reference arrival. With the constraints read again over the extraction
+  (this commit's ``scripts/eco_agreement.tcl``) the ECO's reading and the
+  command's agree on the worst 20 endpoints within +0.1 ps (setup SS),
+  +0.6 ps (setup FF), +0.1 ps (hold SS) and +0.0 ps (hold FF).
+
+The model check's row is taken off ``signoff/pending``, since it passes on
+a layout of this release.
+
+The ECO agreement's planted test named its net (``net12580``, a net of an
+earlier layout) and no longer reached the memory pin it was written for:
+on top-023 it failed setup instead of hold at FF. It now finds the net of
+the pin that binds hold at FF on top-023,
+``u_state_a.u_ram.u_macro/wdata_in[31]``, in the extraction, and its copy
+of the extraction keeps bracketed pin names as written (the list rewrite
+had braced them, which the reader refused). Run again: the check fails
+hold at FF on that pin by +47.4 ps, and passes the other three groups.

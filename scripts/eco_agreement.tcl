@@ -28,8 +28,12 @@ proc write_slacks {file corner_args} {
 }
 
 # The ECO's reading is that of its last stage: the flow's setup with both
-# corners in one session, the constraints read with the database, and the
-# placement estimate under the extraction.
+# corners in one session, the constraints read with the database, the
+# placement estimate under the extraction, and the constraints read again
+# over the extraction, since the port budgets count from a reference
+# register that they choose when they are read (flow/eco_vt.tcl). Without
+# that last read, top-023's ECO reading put the input port out_ready's
+# paths 16.3 ps below the command's setup slack at SS.
 if {[info exists ::env(READING)] && $::env(READING) eq "eco"} {
   source flow/setup.tcl
   source flow/$block_name/closure.tcl
@@ -38,6 +42,7 @@ if {[info exists ::env(READING)] && $::env(READING) eq "eco"} {
   load_stage $::env(DATABASE)
   estimate_parasitics -placement
   read_extraction $::env(SPEF)
+  read_sdc $sdc_func
   foreach corner $corners {
     write_slacks $out/eco_$corner.tsv [list -scenes $corner]
   }

@@ -171,8 +171,9 @@ handoff: link-gds link-views top-gds top-views
 # The ECO's own reading of its last database and extraction against the
 # sign-off command's reading of its own parasitics, on the worst setup and
 # hold endpoints at SS and FF, one session at a time. The planted test gives
-# one net on the state memory's mask path twenty times its capacitance in the
-# ECO's extraction, which must fail hold at FF on that path.
+# the net of the state memory's write data pin that binds hold at FF on
+# top-023 twenty times its capacitance in the ECO's extraction, which must
+# fail hold at FF on that pin.
 .PHONY: top-eco-agreement test-top-eco-agreement
 TOP_AGREEMENT_OPENROAD ?= openroad -exit -no_init -threads 4
 TOP_AGREEMENT ?= build/checks/eco_agreement
@@ -186,12 +187,12 @@ top-eco-agreement:
 
 test-top-eco-agreement:
 	@mkdir -p $(TOP_AGREEMENT)/test
-	env SPEF=$(TOP)/6_4_eco.spef NET=net12580 FACTOR=20 OUT=$(TOP_AGREEMENT)/test/planted.spef \
+	env SPEF=$(TOP)/6_4_eco.spef PIN=u_state_a.u_ram.u_macro/wdata_in[31] FACTOR=20 OUT=$(TOP_AGREEMENT)/test/planted.spef \
 	  $(TOP_AGREEMENT_OPENROAD) tests/cases/eco_agreement_fault.tcl
 	if env $(TOP_AGREEMENT_ENV) ECO_SPEF=$(TOP_AGREEMENT)/test/planted.spef OUT=$(TOP_AGREEMENT)/test \
 	  $(TOP_AGREEMENT_OPENROAD) scripts/eco_agreement.tcl > $(TOP_AGREEMENT)/test/eco_agreement.log 2>&1; then \
 	  echo "$@: a planted fault passed"; exit 1; fi
 	grep '^FAIL hold FF: ' $(TOP_AGREEMENT)/test/eco_agreement.log
-	awk '/^hold +FF +u_state_a.u_ram.u_macro\/wmask_in/ && ($$(NF - 1) > 3.0 || $$(NF - 1) < -3.0) {print; found = 1} END {exit !found}' \
+	awk '/^hold +FF +u_state_a.u_ram.u_macro\/wdata_in\[31\]/ && ($$(NF - 1) > 3.0 || $$(NF - 1) < -3.0) {print; found = 1} END {exit !found}' \
 	  $(TOP_AGREEMENT)/test/eco_agreement.log
 	echo "eco_agreement caught the planted capacitance"

@@ -1,6 +1,30 @@
-# a copy of an extraction with every capacitance of one net scaled
-set net $::env(NET)
+# a copy of an extraction with every capacitance of one net scaled; the net
+# is named (NET), or found as the net of an instance pin (PIN, inst/pin),
+# since the router's net names change from one layout to the next
 set factor $::env(FACTOR)
+if {[info exists ::env(PIN)]} {
+  set cell [string map {\\ {}} [file dirname $::env(PIN)]]
+  set pin [file tail $::env(PIN)]
+  set input [open $::env(SPEF)]
+  set cell_index ""
+  set current ""
+  set net ""
+  while {[gets $input line] >= 0} {
+    if {$cell_index eq "" && [regexp {^(\*[0-9]+) (\S+)$} $line -> number name] && [string map {\\ {}} $name] eq $cell} {
+      set cell_index $number
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> current]} {
+    } elseif {$cell_index ne "" && [regexp {^\*I (\S+) } $line -> connection] && $connection eq "$cell_index:$pin"} {
+      set net $current
+      break
+    }
+  }
+  close $input
+  if {$net eq ""} {
+    error "no net of $::env(PIN) in $::env(SPEF)"
+  }
+} else {
+  set net $::env(NET)
+}
 set input [open $::env(SPEF)]
 set output [open $::env(OUT).partial w]
 set index ""
@@ -19,8 +43,10 @@ while {[gets $input line] >= 0} {
     set section cap
   } elseif {$section eq "cap" && [string match {\**} $line]} {
     set section ""
-  } elseif {$section eq "cap" && [llength $line] >= 3} {
-    set line [lreplace $line end end [expr {[lindex $line end] * $factor}]]
+  } elseif {$section eq "cap" && [regexp {^(.*\s)(\S+)(\s*)$} $line -> head value tail] && [string is double -strict $value]} {
+    # the value alone is replaced, so that a pin name with brackets keeps
+    # its spelling
+    set line "$head[expr {$value * $factor}]$tail"
     incr scaled
   }
   puts $output $line
