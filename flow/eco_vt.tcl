@@ -1,8 +1,9 @@
-# The last ECO step on the routed database: hold misses of a few ps mended
-# by threshold voltage alone. A cell on the short path takes the next slower
-# flavor (SL to L to R), which shares its layout, so no cell moves and no
-# wire changes, and the extraction of the second round stays exact. A swap
-# stands only while every path through the cell keeps the setup margin.
+# The last ECO step on the routed database: hold and then setup misses of a
+# few ps mended by threshold voltage alone. For hold, a cell on the short
+# path takes the next slower flavor (SL to L to R), which shares its layout,
+# so no cell moves and no wire changes, and the extraction of the second
+# round stays exact. A swap stands only while every path through the cell
+# keeps the setup margin.
 # When the data path has no slower flavor left, the launching register's
 # leaf clock buffer may take one (run top-019's last two mask pins stayed at
 # -0.6 ps with every cell of their data path at the slowest flavor).
@@ -36,28 +37,40 @@ read_sdc $sdc_func
 record_header
 record_violations before func
 
-proc slower_flavor {master} {
-  if {[regexp {^(.*)_SL$} $master -> base]} {
-    return ${base}_L
+# the next flavor of a cell in the order SL, L, R: slower towards R,
+# faster towards SL; none past either end
+proc next_flavor {master direction} {
+  set order {SL L R}
+  if {![regexp {^(.*)_(SL|L|R)$} $master -> base flavor]} {
+    return ""
   }
-  if {[regexp {^(.*)_L$} $master -> base]} {
-    return ${base}_R
+  set index [expr {[lsearch -exact $order $flavor] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
   }
-  return ""
+  return ${base}_[lindex $order $index]
 }
 
-# a cell of the database found by the timer: the database keeps a bus
-# register's brackets escaped, as the timer's patterns want them, and a
-# plain name with brackets is escaped first
+# a cell or pin of the database found by the timer: the database keeps a
+# bus register's brackets escaped, as the timer's patterns want them, and a
+# plain name with brackets is escaped when it finds no single object
+proc timer_object {kind name} {
+  set found [get_$kind -quiet $name]
+  if {[llength $found] != 1} {
+    set found [get_$kind -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+  }
+  if {[llength $found] != 1} {
+    error "eco: the timer finds no single [string trimright $kind s] $name"
+  }
+  return $found
+}
+
 proc timer_cell {name} {
-  set cell [get_cells -quiet $name]
-  if {[llength $cell] != 1} {
-    set cell [get_cells -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
-  }
-  if {[llength $cell] != 1} {
-    error "eco: the timer finds no single cell $name"
-  }
-  return $cell
+  return [timer_object cells $name]
+}
+
+proc timer_pin {name} {
+  return [timer_object pins $name]
 }
 
 proc worst_output_setup {name} {
@@ -84,15 +97,16 @@ proc worst_input_hold {name} {
   return $worst
 }
 
-# the combinational cells of an endpoint's worst hold path, endpoint first.
+# the combinational cells of an endpoint's worst hold (min) or setup (max)
+# path, endpoint first.
 # The path's pins begin with the clock network when a register launches it,
 # which is left alone: the cells are taken after the launching register, or
 # after the input port when no register launches the path. The names are
 # taken before any other timing query, which could free the path.
-proc short_path_cells {pin} {
+proc path_cells {pin delay} {
   set ::launch_register ""
   set items {}
-  foreach end [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
     # the path's pins may come endpoint first; they are taken from the start
     set pins [[$end path] pins]
     if {[get_full_name [lindex $pins 0]] eq [get_full_name [$end pin]]} {
@@ -163,7 +177,7 @@ proc slow_launch_leaf {register} {
     return 0
   }
   set master [[$driver getMaster] getName]
-  set slower [slower_flavor $master]
+  set slower [next_flavor $master slower]
   if {$slower eq ""} {
     return 0
   }
@@ -204,14 +218,14 @@ foreach name $names {
   set before [get_property [get_pins $name] slack_min]
   for {set round 0} {$round < $eco_vt_rounds && [get_property [get_pins $name] slack_min] < $eco_vt_hold_margin} {incr round} {
     set done 0
-    foreach cell [short_path_cells [get_pins $name]] {
+    foreach cell [path_cells [get_pins $name] min] {
       set inst [[ord::get_db_block] findInst $cell]
       if {$inst eq "NULL"} {
         error "eco: no cell $cell on the path to $name"
       }
       set master [[$inst getMaster] getName]
       if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
-      set slower [slower_flavor $master]
+      set slower [next_flavor $master slower]
       if {$slower eq ""} continue
       swap_master $cell $slower
       set setup [worst_output_setup $cell]
@@ -233,6 +247,96 @@ foreach name $names {
     error "eco: endpoint $name not found by the timer"
   }
   puts [format "eco: %s hold %.1f to %.1f ps" $name $before [get_property $pin slack_min]]
+}
+
+# Setup misses mended by threshold voltage the other way: a cell of the
+# long path takes the next faster flavor (R to L to SL). The rounds' setup
+# repair leaves the flip-flops alone, since the scan flip-flops are kept
+# from the resizer, and on release 1.1's first full run it had left every
+# gate of the last long paths at the fastest flavor (u_playout.data_phase
+# to u_state_a.update_data, -8.0 ps at SS after the second round), with
+# both registers at R. So the launching and the capturing register are
+# tried first, then any slower gate of the path, endpoint first. A swap
+# stands only while the endpoint gains, every pin of the cell keeps the
+# rounds' hold margin, and its inputs keep their setup or the target.
+set eco_vt_setup_target 5.0
+set eco_vt_setup_hold_margin 5.0
+
+proc cell_slacks {name} {
+  set hold ""
+  set input_setup ""
+  foreach pin [get_pins -of_objects [timer_cell $name]] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set hold [expr {$hold eq "" ? $slack : min($hold, $slack)}]
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set input_setup [expr {$input_setup eq "" ? $slack : min($input_setup, $slack)}]
+      }
+    }
+  }
+  return [list $hold $input_setup]
+}
+
+# one swap to the next faster flavor of a cell for the endpoint, kept when
+# it gains and holds
+proc try_faster {cell endpoint} {
+  global eco_vt_setup_target eco_vt_setup_hold_margin swaps
+  set inst [[ord::get_db_block] findInst $cell]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $cell on the path to $endpoint"
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return 0
+  }
+  set faster [next_flavor $master faster]
+  if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
+    return 0
+  }
+  set before [get_property [timer_pin $endpoint] slack_max]
+  lassign [cell_slacks $cell] hold_before setup_before
+  swap_master $cell $faster
+  set after [get_property [timer_pin $endpoint] slack_max]
+  lassign [cell_slacks $cell] hold setup
+  set setup_floor [expr {$setup_before eq "" ? $eco_vt_setup_target : min($setup_before, $eco_vt_setup_target)}]
+  if {$after <= $before + 0.1 || ($hold ne "" && $hold < $eco_vt_setup_hold_margin) ||
+      ($setup ne "" && $setup < $setup_floor)} {
+    swap_master $cell $master
+    return 0
+  }
+  lappend swaps "$cell $master $faster (setup [format %.1f $before] to [format %.1f $after] ps at $endpoint)"
+  return 1
+}
+
+set setup_names {}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_vt_setup_target] {
+  lappend setup_names [get_full_name [$end pin]]
+}
+foreach name $setup_names {
+  set before [get_property [timer_pin $name] slack_max]
+  for {set round 0} {$round < $eco_vt_rounds && [get_property [timer_pin $name] slack_max] < $eco_vt_setup_target} {incr round} {
+    set cells [path_cells [timer_pin $name] max]
+    set candidates {}
+    if {$::launch_register ne ""} {
+      lappend candidates [$::launch_register getName]
+    }
+    set capture [[timer_pin $name] instance]
+    if {$capture ne "NULL"} {
+      lappend candidates [[sta::sta_to_db_inst $capture] getName]
+    }
+    set done 0
+    foreach cell [concat $candidates $cells] {
+      if {[try_faster $cell $name]} {
+        set done 1
+        break
+      }
+    }
+    if {!$done} break
+  }
+  puts [format "eco: %s setup %.1f to %.1f ps" $name $before [get_property [timer_pin $name] slack_max]]
 }
 
 # the extraction read again, which the swaps left valid, for the record

@@ -94,9 +94,9 @@ $(TOP)/6_3_eco.odb: $(TOP)/stamps/eco
 $(TOP)/6_4_eco.odb: $(TOP)/stamps/eco_final
 	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/eco_final.tcl,6_4_eco)
 
-# hold misses of a few ps mended by threshold voltage on the second round's
-# extraction, which no cell or wire change makes stale; its record is
-# reports/6_5_eco.txt
+# hold and then setup misses of a few ps mended by threshold voltage on the
+# second round's extraction, which no cell or wire change makes stale; its
+# record is reports/6_5_eco.txt
 $(TOP)/6_5_eco.odb: $(TOP)/stamps/eco_vt
 	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/eco_vt.tcl,6_5_eco)
 
