@@ -4,14 +4,13 @@ Chuuk-PSW integration notes
 ``psw_top`` is placed in the chip as one hard block. It contains the playout
 logic, eleven SRAM macros and four copies of the hardened link partition
 ``psw_link``, and runs its core clock at 1.0625 GHz in ASAP7. Layout and
-timing figures are from run top-020 (layout of commit fb17d64), or from the
-earlier runs top-015, top-017 and top-019 where a table names them, and the
-partition's figures from run link-014. Top-020 keeps top-017's floorplan,
-placement and tree above the leaves (its two ECO rounds add cells and leaf
-buffers only, and its last step changes the threshold voltage of two
-buffers), and its abstract's pins agree with the pin table below. Both
-levels are signed off in release 1.0 (SIGNOFF PASS with the release bars,
-run release-1.0 from commit 55b7576), from which the hand-off views come.
+timing figures are from the release run release-1.1 (release commit
+80dff4f), in which both levels were built from an empty build folder and
+signed off with the release bars (SIGNOFF PASS at both levels), and from
+which the hand-off views come; the partition's layout in that run is byte
+for byte run link-016's. A table or figure that names an earlier run
+(top-015, top-019, top-020, link-014) is from that run and was not
+measured again on the release's layout.
 
 Outline and placement
 ---------------------
@@ -222,7 +221,7 @@ the block's registers, using the insertion delays below. Every input is assumed 
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Every input pin of
 the timing model carries a 320 ps transition limit, which the chip's nets into
 the block must meet. At SS, TT and FF the port registers of ``core_clk`` lie
-within 16.6, 7.5 and 11.4 ps of their mean (run top-020, limit 47 ps).
+within 16.8, 13.8 and 13.6 ps of their mean (run release-1.1, limit 47 ps).
 
 In ``func`` the remaining ports carry no clocked budget. ``scan_in`` and
 ``scan_out`` are bounded to 941.18 ps, ``core_rst_n`` and ``reg_rst_n`` to
@@ -243,10 +242,10 @@ tree.
 clocks clock no register of the top. Their tree is the root mux and a short
 wire to the partition's ``rx_clk`` pin, so their arcs end at that pin and
 leave out the partition's own tree. At the partitions' flip-flops the
-project's clock tree check gives a recovered insertion of 264.9 to 265.6 ps
-and a core insertion of 457.7 to 467.6 ps at SS (run top-020), against the
-specification's 350 ps and 595 ps, and a core skew across both levels of
-91.2, 70.5 and 64.2 ps at SS, TT and FF against 100 ps.
+project's clock tree check gives a recovered insertion of 244.5 to 245.1 ps
+and a core insertion of 507.5 to 523.9 ps at SS (run release-1.1), against
+the specification's 350 ps and 595 ps, and a core skew across both levels
+of 74.9, 65.6 and 60.9 ps at SS, TT and FF against 100 ps.
 
 Resets
 ------
@@ -414,37 +413,41 @@ it between the levels. The drops of the two levels add.
    * - ``psw_link``
      - 0.6 %
      - 0.24 %
-     - link-014
+     - release-1.1
    * - ``psw_top``
      - 2.4 %
-     - 1.67 % on VDD, 1.89 % on VSS
-     - top-020
+     - 1.78 % on VDD, 1.81 % on VSS
+     - release-1.1
 
 Hold account
 ------------
 
 The cells added for hold and the worst hold slack of each corner and mode are
-given in the hold account tables "Hold account of ``psw_top``" (run top-020)
-and "Hold account of ``psw_link``" (run link-014). Their totals are:
+given in the hold account tables "Hold account of ``psw_top``" and "Hold
+account of ``psw_link``" (run release-1.1). The spare cells are counted
+apart, outside the standard-cell area. Their totals are:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``psw_top`` (run top-020)
-     - ``psw_link`` (run link-014)
+     - ``psw_top`` (run release-1.1)
+     - ``psw_link`` (run release-1.1)
    * - Cells added for hold
-     - 2,843 (289.21 um²)
-     - 627 (45.71 um²)
+     - 2,009 (204.59 um²)
+     - 641 (46.73 um²)
    * - Against the standard-cell area
-     - 6.00 % of 4,823.28 um² (budget 10 %)
-     - 1.72 % of 2,664.98 um² (budget 8 %)
+     - 4.24 % of 4,826.20 um² (budget 10 %)
+     - 1.75 % of 2,666.06 um² (budget 8 %)
+   * - Spare cells, apart
+     - 520 (58.38 um²)
+     - 180 (20.21 um²)
    * - Worst hold slack in ``func`` at SS, TT and FF
-     - +43.5, +31.2 and +3.7 ps
-     - +48.2, +27.5 and +13.0 ps
+     - +38.5, +18.6 and +5.4 ps
+     - +47.6, +26.3 and +12.0 ps
    * - Worst hold slack in ``shift`` at SS, TT and FF
-     - +29.5, +23.8 and +3.5 ps
-     - +40.7, +24.2 and +10.5 ps
+     - +38.5, +18.6 and +4.7 ps
+     - +47.6, +23.2 and +7.6 ps
 
 Hand-off contents
 -----------------
@@ -562,7 +565,7 @@ clock uncertainty or exception of its own, at input transitions of 5, 20,
 40, 80, 160 and 320 ps. Each check is then a table over
 ``constrained_pin_transition``. Timed the same way without derates, every
 check must reproduce the tool's own value within 0.5 ps, or the views fail
-(0.00 ps at every check of both levels, top-020 and link-014). The chip
+(0.00 ps at every check of both levels in all nine view runs of release-1.1). The chip
 adds its own clock uncertainty. Every input pin carries a 320 ps
 transition limit, the last point of the tables.
 
@@ -586,20 +589,21 @@ corner. At SS and FF their own delays are derated by 10 % in its place. The
 following figures rest on that view and are estimates:
 
 - Every timing path to or from an SRAM pin at SS and FF, among them the read
-  path from a plane buffer to the output register (+80.7 ps at SS) and the
-  write path into the plane buffers (+200.8 ps at SS), both of run top-019.
+  path from a plane buffer to the output register (+73.7 ps at SS) and the
+  write path into the plane buffers (+346.2 ps at SS), both of run
+  release-1.1.
 - The memories' hold checks and the hold cells on their inputs.
-- The SRAMs' power, 160.7 mW of the block's 180.8 mW at TT on the workload
-  (run top-020).
+- The SRAMs' power, 160.8 mW of the block's 183.0 mW at TT on the workload
+  (run release-1.1).
 
 The following rest on abstract views and are estimates as well:
 
 - The top's timing in sign-off, which sees each partition by its timing
-  model. Flat timing agrees with it on the top's worst setup and hold
-  figures in both modes (run top-020, +3.7 ps in ``func`` and +3.5 ps in
-  ``shift`` at FF; on top-017 it read -22.8 ps in ``shift`` at FF where the
-  sign-off command read -13.4 ps, on ``scan_in`` ports into a partition's
-  chains that top-019 has mended).
+  model. On run release-1.1 flat timing gives the same worst setup (+6.5
+  ps at SS) and worst hold in ``func`` (+5.4 ps at FF) as the sign-off
+  command, and in ``shift`` at FF +3.3 ps where the command reads +4.7 ps,
+  on a ``scan_in`` port path into a partition's chain (on top-017 the two
+  were -22.8 and -13.4 ps on such paths).
 - The top's IR drop, which takes each SRAM's rails from its abstract and its
   power from the specification's figures.
 - The top's DRC and LVS, which see the SRAMs as empty cells.

@@ -318,3 +318,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 4,880.4 (35,881 placed cells); hold cells 1,980 (4.18 %)
+   * - release-1.1
+     - ea7038c, then 80dff4f
+     - both levels from an empty build folder in a clean clone, ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``; resumed once after a session's end, and once at 80dff4f after the second ECO round left setup at -8.0 ps (SS), from the threshold-voltage step on
+     - SIGNOFF PASS at both levels with the release bars; the own clock slew check fails at SS (63.6 ps on ``clkreach_3_1/A`` against 60 ps), every other own check passes
+     - +25.9 (``psw_link``), +6.5 (``psw_top``)
+     - 0
+     - +7.6 (``psw_link``), +4.7 (``psw_top``, ``shift``), +5.4 (``psw_top``, ``func``)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3 (``psw_link``, as link-016), 4,884.6 (``psw_top``, 35,984 placed cells)
