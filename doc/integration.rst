@@ -7,10 +7,12 @@ logic, eleven SRAM macros and four copies of the hardened link partition
 timing figures are from the release run release-1.1 (release commit
 80dff4f), in which both levels were built from an empty build folder and
 signed off with the release bars (SIGNOFF PASS at both levels), and from
-which the hand-off views come; the partition's layout in that run is byte
-for byte run link-016's. A table or figure that names an earlier run
-(top-015, top-019, top-020, link-014) is from that run and was not
-measured again on the release's layout.
+which the hand-off views come. That run is not yet a release: the project's
+own clock slew check found one pin of the top's core tree at 63.6 ps at SS
+against the 60 ps clock-path limit (README, status). The partition's layout
+in that run is byte for byte run link-016's. A table or figure that names an
+earlier run (top-015, top-019, top-020, link-014) is from that run and was
+not measured again on the release's layout.
 
 Outline and placement
 ---------------------
@@ -637,21 +639,29 @@ taken together (``rxN_clk``, ``rxN_data``).
 
 .. include:: model_check_psw_top.rst
 
-The top's own ports are within 1.8 ps of flat timing in both modes at every
-corner, and the ports into and out of the partitions on ``core_clk``
-(``scan_in``, ``scan_out``, ``scan_en`` and ``core_rst_n``) within 5.6 ps.
-The ports on the recovered clocks are not. At SS the hold checks of
-``rxN_data`` and ``rxN_lock``, of ``scan_en`` and, in ``shift``, of the
-``scan_in`` bits into the recovered-clock chains are 12.7 to 14.4 ps
-optimistic, and the ``scan_out`` bits of those chains are 10.0 to 12.9 ps
-early. At TT and FF they are within the tolerance (8.7 and 6.5 ps at most).
-The partition's views are written with an ideal edge at its ``rx_clk`` pin,
-and their checks and clock-to-output tables do not depend on the clock's
-transition. The top's root mux reaches that pin with a 47 to 53 ps
-transition at SS, which delays the partition's first clock buffer, so the
-clock arrives 11.5 ps later at the partition's registers than the views
-assume (``input_word[0]`` of ``u_link0``, 167.6 ps from an ideal edge and
-179.0 ps from a 53 ps one). These ports will stay over the tolerance until
-the partition's views are written with the transition that the top delivers
-at their clock pins, and until then the chip should time them with the
-table's differences as margin.
+In run release-1.1 every port class is within the 10 ps tolerance in both
+modes at SS, TT and FF, and no port is over it (273 lines of the check
+passed, none failed). The worst difference of each kind of port, from the
+tables above:
+
+- the top's own ports on ``core_clk`` and ``reg_clk`` (``out_*``,
+  ``cell_*``, ``plane_fault``, ``reg_*`` and the rest): within 1.8 ps in
+  both modes (``out_data`` clock-to-output);
+- the ports into and out of the partitions on ``core_clk`` (``scan_in``,
+  ``scan_out``, ``scan_en``, ``core_rst_n``): within 2.8 ps
+  (``scan_out``);
+- the ports on the recovered clocks (``rxN_data``, ``rxN_lock``,
+  ``rxN_rst_n`` and the recovered-clock chains' ``scan_in``, ``scan_en``
+  and ``scan_out``): within 3.9 ps, the late model's input setup at SS
+  reading 3.8 to 3.9 ps optimistic, and the early model's hold within
+  2.0 ps;
+- in ``shift``, on ``scan_clk``: within 3.9 ps (``scan_in`` setup at SS).
+
+Release 1.0's models were up to 47.9 ps optimistic at the scan and reset
+inputs and up to 58.8 ps off at the outputs' earliest arrival, and on
+release 1.1's scripts with top-020's layout the recovered-clock ports were
+still up to 14.4 ps off at SS. The partitions' views now carry the clock
+transition that the top delivers at their clock pins, their input checks
+depend on the input transition, and the top's models are written as a late
+and an early model per mode and corner; the chip reads the two with
+``read_liberty -max`` and ``-min`` as the section "Timing models" describes.

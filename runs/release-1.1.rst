@@ -25,18 +25,19 @@ UTC, 27 December):
   again from its placed database, and the rest followed.
 - 06:16, the second ECO round's record showed setup at SS of -8.0 ps on
   eight endpoints after its route (below). The threshold-voltage step of
-  ea7038c mended only hold, so the top could not pass. The run was let on
-  into the partition's sign-off and stopped by hand at 06:36.
+  ea7038c mended only hold, so the top could not pass. The run went on
+  into the partition's sign-off and was stopped there at 06:36.
 - Commit 80dff4f gave the threshold-voltage step a setup pass. The clone
   was fast-forwarded to it (the commits between change only the README
   and the layout pictures), and at 06:36 the same command ran again in the
   same folder. Every stage up to the second ECO round kept its database,
   since its stamp, the SHA-256 sums of its inputs, matched the files of
   80dff4f; the threshold-voltage step and everything after it ran again.
-- The run had not ended when this record was written.
+- 08:52, the run ended. ``make signoff`` failed (exit 2) on the clock
+  slew check alone, below.
 
-So the release commit is 80dff4f, and every stage's database in the folder
-is the one that 80dff4f's files give at 14 threads, but the stages up to
+So the release commit is 80dff4f, and every stage in the folder was made
+from inputs equal to 80dff4f's files, at 14 threads, but the stages up to
 the second ECO round were run while the clone stood at ea7038c. A single
 uninterrupted run of 80dff4f from an empty folder was not made.
 
@@ -51,9 +52,9 @@ The top did not. Its grid database equals the one that top-021, top-022
 and top-023 shared, and its placement stamp is the same, but the placed
 database differs. top-021's placement, which top-022 and top-023 kept,
 ran at 8 threads (its log), this one at 14, and a stage repeats exactly
-only at the same thread count. From placement on, the release's top is a layout of
-its own, made by the scripts of this release, and its figures are the
-release's.
+only at the same thread count. From placement on, the release's top is a
+layout of its own, made by the scripts of this release, and its figures
+are the release's.
 
 Stage times of the top at 14 threads: placement 607 s, clock trees 466 s,
 global route 1,264 s, detailed route 3,454 s, first ECO round 3,061 s,
@@ -268,9 +269,18 @@ on the release's layouts. All passed but one:
   the 520 and 180 spare cells are counted apart.
 - Floorplan figures: SLVT 8.5 % of the standard cells (limit 28 %),
   partition utilization 58.0 % at floorplan.
-- The model check, the scan shift and four-state simulations, the
-  scan-enable check and the top's floorplan check had not ended when this
-  record was written.
+- Model check: 273 lines passed, none failed; every port class within
+  the 10 ps tolerance in both modes at SS, TT and FF, the worst 3.9 ps
+  (late model's input setup at SS on the recovered-clock chains'
+  ``scan_in``). The integration notes' model and insertion tables are
+  written from this run by ``scripts/model_tables.tcl``.
+- Scan shift simulation of both levels with the hand-off chain files, and
+  the four-state simulation of both levels: passed.
+- Scan-enable check: every synchronizer's first stage takes its scan
+  enable from ``scan_en`` through buffers alone (18 in the partition, 3 at
+  the top, and the 4 partitions' ``scan_en`` pins); passed.
+- The top's floorplan check (plain channels 8.6 to 8.7 um, every logic
+  region's cell share): passed.
 
 Outside ``make signoff``, in the same folder after it:
 
