@@ -189,15 +189,17 @@ pictures: $(LINK)/6_final.def $(TOP)/6_4_eco.odb
 # every level to GDS, the sign-off command on each, then the project's own
 # checks; every step runs, and the target fails when any of them failed.
 # SIGNOFF_ARGS passes flags to both sign-off runs (--release for a release).
+# The timing checks and the model check run CHECK_JOBS targets side by side,
+# each session at 4 threads; they share no output file.
 SIGNOFF_ARGS ?=
+CHECK_JOBS ?= 3
 .PHONY: signoff
 signoff:
 	failed=0; \
 	$(MAKE) handoff || failed=1; \
 	$(SIGNOFF) run $(LINK_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/psw_link || failed=1; \
 	$(SIGNOFF) run $(TOP_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/psw_top || failed=1; \
-	$(MAKE) -k checks || failed=1; \
-	$(MAKE) model-check || failed=1; \
+	$(MAKE) -k -j$(CHECK_JOBS) checks model-check || failed=1; \
 	$(MAKE) scan-shift four-state || failed=1; \
 	$(MAKE) scan-enable-check || failed=1; \
 	$(MAKE) top-check-floorplan || failed=1; \

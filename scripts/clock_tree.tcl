@@ -1,3 +1,4 @@
+set check clock_tree
 source scripts/flat_design.tcl
 set failures 0
 

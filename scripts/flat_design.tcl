@@ -61,8 +61,13 @@ foreach master $memories {
   read_liberty $platform/lib/NLDM/$master.lib
 }
 
-# both levels as netlists, with each copy's parasitics
-set read_log $logs/read_${level}_${mode}_$corner.log
+# both levels as netlists, with each copy's parasitics. Every check that
+# reads the design names its own logs, since the checks of one mode and
+# corner run side by side
+if {![info exists check]} {
+  error "flat_design: the sourcing check sets 'check' to its name"
+}
+set read_log $logs/read_${check}_${level}_${mode}_$corner.log
 log_begin $read_log
 read_verilog $link_out/layout/final.v
 if {$level eq "psw_top"} {
@@ -143,7 +148,7 @@ puts "PASS $level read in $mode at $corner, every cell linked and every name in 
 
 # parasitics on every driver that has loads; an unused input port keeps a
 # bare net, which the parasitics can leave out
-set annotation_log $logs/annotation_${level}_${mode}_$corner.log
+set annotation_log $logs/annotation_${check}_${level}_${mode}_$corner.log
 log_begin $annotation_log
 report_parasitic_annotation -report_unannotated
 log_end

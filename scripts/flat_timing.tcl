@@ -1,3 +1,4 @@
+set check flat_timing
 source scripts/flat_design.tcl
 set failures 0
 

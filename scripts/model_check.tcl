@@ -42,6 +42,7 @@ set channel [open $::env(SDC) w]
 puts $channel [join $kept "\n"]
 close $channel
 
+set check model_check
 source scripts/flat_design.tcl
 
 # the scan enable is left free in both modes, as in views.tcl

@@ -119,6 +119,7 @@ proc class_figures {reading} {
 
 # flat reading
 set ::env(LEVEL) psw_top
+set check view_agreement
 source scripts/flat_design.tcl
 suppress_msg 1010
 set flat_started [clock seconds]

@@ -158,8 +158,13 @@ proc delay_ahead {iterm count name} {
   return $buffers
 }
 
-# macros and partitions, which take no cells, with a micron of halo
+# macros and partitions, which take no cells, with a micron of halo; they
+# stay where the floorplan put them, so they are read once
 proc blocked_boxes {} {
+  global tree_blocked_boxes
+  if {[info exists tree_blocked_boxes]} {
+    return $tree_blocked_boxes
+  }
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -167,27 +172,99 @@ proc blocked_boxes {} {
     lappend boxes [list [expr {[um [$box xMin]] - 1.0}] [expr {[um [$box yMin]] - 1.0}] \
       [expr {[um [$box xMax]] + 1.0}] [expr {[um [$box yMax]] + 1.0}]]
   }
+  set tree_blocked_boxes $boxes
   return $boxes
 }
 
-proc path_point {x0 y0 x1 y1 distance} {
-  set along [expr {abs($x1 - $x0)}]
-  if {$distance <= $along} {
-    return [list [expr {$x1 >= $x0 ? $x0 + $distance : $x0 - $distance}] $y0]
+# The path of a clock wire as corner points, along the driver's row first
+# and then across. Over a memory or partition the horizontal layer M6 is
+# mostly taken by the power straps, so the router leads a wire whose row
+# crosses one around it instead: on release-1.1 the 43.7 um wire from
+# clkreach_3_0 to clkreach_3_1 across a buffer macro was routed 2 kohm long
+# through the row channel and read 63.6 ps at SS. Such a path turns off its
+# row to pass just beyond the crossed boxes, on the side that makes it
+# shorter, where that row is clear; boxes that hold an end of the path are
+# not counted as crossed.
+proc route_path {x0 y0 x1 y1 boxes} {
+  set low [expr {min($x0, $x1)}]
+  set high [expr {max($x0, $x1)}]
+  set crossed {}
+  set others {}
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set holds 0
+    foreach {x y} [list $x0 $y0 $x1 $y1] {
+      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        set holds 1
+      }
+    }
+    if {$holds} continue
+    lappend others $box
+    if {$y0 > $by0 && $y0 < $by1 && $bx1 > $low && $bx0 < $high} {
+      lappend crossed $box
+    }
   }
-  set across [expr {$distance - $along}]
-  return [list $x1 [expr {$y1 >= $y0 ? $y0 + $across : $y0 - $across}]]
+  set straight [list $x0 $y0 $x1 $y0 $x1 $y1]
+  if {![llength $crossed]} {
+    return $straight
+  }
+  set below [expr {[tcl::mathfunc::min {*}[lmap box $crossed {lindex $box 1}]] - 1.0}]
+  set above [expr {[tcl::mathfunc::max {*}[lmap box $crossed {lindex $box 3}]] + 1.0}]
+  set best $straight
+  set best_length 0.0
+  foreach row [list $below $above] {
+    set clear 1
+    foreach box $others {
+      lassign $box bx0 by0 bx1 by1
+      if {$row > $by0 && $row < $by1 && $bx1 > $low && $bx0 < $high} {
+        set clear 0
+      }
+    }
+    if {!$clear} continue
+    set points [list $x0 $y0 $x0 $row $x1 $row $x1 $y1]
+    set length [path_length $points]
+    if {$best eq $straight || $length < $best_length} {
+      set best $points
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+proc path_length {points} {
+  set length 0.0
+  foreach {x y} [lrange $points 2 end] {xp yp} [lrange $points 0 end-2] {
+    set length [expr {$length + abs($x - $xp) + abs($y - $yp)}]
+  }
+  return $length
+}
+
+# the point of a path at a distance along it
+proc path_point {points distance} {
+  set x [lindex $points 0]
+  set y [lindex $points 1]
+  foreach {x1 y1} [lrange $points 2 end] {
+    set step [expr {abs($x1 - $x) + abs($y1 - $y)}]
+    if {$distance <= $step && $step > 0} {
+      set share [expr {$distance / $step}]
+      return [list [expr {$x + $share * ($x1 - $x)}] [expr {$y + $share * ($y1 - $y)}]]
+    }
+    set distance [expr {$distance - $step}]
+    set x $x1
+    set y $y1
+  }
+  return [list $x $y]
 }
 
 # the point of a path at a distance, or the nearest one along the path that
 # lies on no macro or partition
-proc free_point {x0 y0 x1 y1 distance boxes} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+proc free_point {points distance boxes} {
+  set length [path_length $points]
   for {set step 0} {$step <= 120} {incr step} {
     foreach sign {-1 1} {
       set at [expr {$distance + $sign * 0.5 * $step}]
       if {$at < 0 || $at > $length} continue
-      lassign [path_point $x0 $y0 $x1 $y1 $at] x y
+      lassign [path_point $points $at] x y
       set blocked 0
       foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
@@ -201,7 +278,7 @@ proc free_point {x0 y0 x1 y1 distance boxes} {
       }
     }
   }
-  return [path_point $x0 $y0 $x1 $y1 $distance]
+  return [path_point $points $distance]
 }
 
 proc net_source_point {net} {
@@ -214,8 +291,7 @@ proc net_source_point {net} {
 }
 
 # Repeaters on the wire from a net's driver to one of its input pins, along
-# the driver's row first and then across, no two further apart than the
-# repeater distance. With 'first' set one stands beside the driver, which
+# its path, no two further apart than the repeater distance. With 'first' set one stands beside the driver, which
 # then drives no long wire, and with 'last' set one stands just short of the
 # pin, so that the buffers that balancing puts ahead of the pin drive a
 # short wire. The buffers are returned.
@@ -224,7 +300,8 @@ proc feed {iterm name first last} {
   set net [$iterm getNet]
   lassign [net_source_point $net] x0 y0
   lassign [iterm_center $iterm] x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set points [route_path $x0 $y0 $x1 $y1 [blocked_boxes]]
+  set length [path_length $points]
   set end $length
   if {$last && $length > 2 * $tree_feed_end} {
     set end [expr {$length - $tree_feed_end}]
@@ -240,12 +317,12 @@ proc feed {iterm name first last} {
   if {$end < $length} {
     lappend distances $end
   }
-  return [place_repeaters [list $iterm] $net $x0 $y0 $x1 $y1 $name $distances]
+  return [place_repeaters [list $iterm] $net $points $name $distances]
 }
 
 # repeaters fed from a net at the given distances along a path, with the
 # given input pins behind the last one
-proc place_repeaters {iterms source x0 y0 x1 y1 name distances} {
+proc place_repeaters {iterms source points name distances} {
   global tree_repeater_buffer
   if {![llength $distances]} {
     return {}
@@ -258,7 +335,7 @@ proc place_repeaters {iterms source x0 y0 x1 y1 name distances} {
   set buffers {}
   set index 0
   foreach distance $distances {
-    lassign [free_point $x0 $y0 $x1 $y1 $distance $boxes] x y
+    lassign [free_point $points $distance $boxes] x y
     set source [clock_buffer ${name}_$index $master $source [dbu $x] [dbu $y]]
     lappend buffers [[ord::get_db_block] findInst ${name}_$index]
     incr index
@@ -317,7 +394,8 @@ proc repeat_far_sinks {root_nets} {
       set far $rest
       set x1 [mean [lmap item $group {lindex $item 2}]]
       set y1 [mean [lmap item $group {lindex $item 3}]]
-      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set points [route_path $x0 $y0 $x1 $y1 [blocked_boxes]]
+      set length [path_length $points]
 
       # a net that reaches registers is routed on the signal layers, whose
       # resistance is about twice that of M5, so its repeaters stand closer
@@ -341,7 +419,7 @@ proc repeat_far_sinks {root_nets} {
         }
         set source $net
       }
-      place_repeaters [lmap item $group {lindex $item 1}] $source $x0 $y0 $x1 $y1 clkreach_$count $distances
+      place_repeaters [lmap item $group {lindex $item 1}] $source $points clkreach_$count $distances
       incr count
     }
   }

@@ -14,6 +14,7 @@ set channel [open $::env(SDC) w]
 puts $channel [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
 close $channel
 
+set check model_check_faults
 source scripts/flat_design.tcl
 unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name psw_top_$corner -cell_name psw_top $out/model_written.lib
