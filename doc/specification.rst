@@ -919,12 +919,12 @@ wire longer than 55 um, so the trunk's spans, the wires from a tap to a
 group head more than 30 um away, the shift taps' wires and the wires from
 the ``reg_clk`` and ``scan_clk`` ports to their muxes carry repeaters, which
 stand off the macros and partitions. The 55 um are measured along the
-path that the router takes: over a memory or partition the horizontal
-layer is mostly taken by the power straps, so a path whose row crosses
-one turns off to pass just beyond it, and its repeaters stand along that
-path. Measured straight across, a 43.7 um wire over a buffer macro was
-routed through the row channel at twice its length and read 63.6 ps at SS
-(run release-1.1). A tap feeds each far head through a
+path that the router takes: it leads a wire around a memory or partition
+rather than across it on M6, where the power straps run, so a path whose
+row crosses one turns off to pass just beyond it, and its repeaters stand
+along that path. Spaced straight across, a 43.7 um wire over a buffer
+macro was routed through the row channel in 100.1 um and read 63.6 ps at
+SS (run release-1.1). A tap feeds each far head through a
 repeater beside the tap, and the last repeater stands just short of the
 head, so the balancing chain at the head drives a short wire. The tree is
 built on an M5 estimate of its wires, the lowest clock layer, because the

@@ -256,6 +256,20 @@ on the release's layouts. All passed but one:
   register clock pins only. So no stage of the flow saw it. On top-023 the
   worst pin of that kind read 53.3 ps (``clkreach_2_1/A``). The check
   stays as it is, and the limit too; this miss keeps release 1.1 open.
+
+  The cause, read afterwards from the final DEF and extraction: the two
+  repeaters stand at the same height, 43.7 um apart, on either side of
+  the buffer macro ``u_buffer_b.u_bank1_high``, and the tree build spaced
+  them on the straight path across it. The router did not cross the
+  macro, over which the core's M6 power straps run on, and took the wire
+  down into the row channel and back in a staircase of M5 and M6 with 32
+  vias between them: 100.1 um of wire against the straight 43.7 um, 2,081
+  ohm and 19.1 fF. The other core tree buffer and inverter inputs read at
+  most 46.4 ps at SS on this run. Commit ca831fb
+  has the tree build measure and place its repeaters along the path
+  around a crossed macro or partition; on this run's placement that moves
+  three repeaters (``clkreach_3_1``, ``clkreach_4_1``, ``clkreach_5_1``)
+  and leaves every other tree cell where it was.
 - Flat timing at SS, TT and FF in both modes: worst setup +6.5 ps at SS,
   worst hold +5.4 ps in ``func`` and +3.3 ps in ``shift`` at FF (the
   sign-off command reads +4.7 ps on the same ``scan_in`` path with the
