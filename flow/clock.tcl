@@ -101,3 +101,82 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use $dont_use
 }
+
+# a flip-flop or latch of the kit, by its master's name
+proc is_register_master {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} [$master getName]]
+}
+
+# Clock nets above the leaves (no flip-flop, latch, memory or partition
+# among their loads) whose global route runs mostly below the clock layers,
+# as the guides give it: a box longer than one routing cell counts with its
+# length, and the one-cell boxes of pin access do not. Returns
+# {name below above} in um.
+proc clock_nets_below_layers {clock_layers} {
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer [lindex $clock_layers 0]] getRoutingLevel]
+  set high [[$tech findLayer [lindex $clock_layers end]] getRoutingLevel]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [is_register_master $master]} {
+        set leaf 1
+        break
+      }
+    }
+    if {$leaf} continue
+    set below 0.0
+    set above 0.0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set long [expr {max([$box dx], [$box dy])}]
+      if {$long <= min([$box dx], [$box dy])} continue
+      set level [[$guide getLayer] getRoutingLevel]
+      if {$level >= $low && $level <= $high} {
+        set above [expr {$above + $long / $dbu}]
+      } elseif {$level > 0 && $level < $low} {
+        set below [expr {$below + $long / $dbu}]
+      }
+    }
+    if {$below > $above} {
+      lappend found [list [$net getName] $below $above]
+    }
+  }
+  return $found
+}
+
+# the slowest input pins of the clock networks other than flip-flop and
+# latch clock pins (buffers, inverters, gates, muxes, memory and partition
+# clock pins), as the current parasitics give them, the worst corner's
+proc worst_clock_tree_inputs {count} {
+  set rows {}
+  set unfound {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [is_register_master [[$iterm getInst] getMaster]]} continue
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+      }
+      if {[llength $pin] != 1} {
+        lappend unfound $name
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} {
+        lappend rows [list $slew $name [$net getName]]
+      }
+    }
+  }
+  if {[llength $unfound]} {
+    puts "worst_clock_tree_inputs: [llength $unfound] clock net input pins not found by the timer and not read, [lindex $unfound 0] the first"
+  }
+  return [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]]
+}

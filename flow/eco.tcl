@@ -160,6 +160,11 @@ eco_session flow/eco.tcl extract $build/6_3_eco.odb $build/6_3_eco.spef
 read_extraction $build/6_3_eco.spef
 read_sdc $sdc_func
 record_violations after func
+# the slowest inputs of the trees above the register clock pins, on the
+# extraction, which the own clock slew check holds to 60 ps at SS
+foreach item [worst_clock_tree_inputs 5] {
+  puts [format "eco: clock tree input %s %.1f ps on the extraction (%s)" [lindex $item 1] [lindex $item 0] [lindex $item 2]]
+}
 record_agreement $estimated [endpoint_slacks 20 [dict keys $estimated]]
 eco_session flow/eco.tcl shift $build/6_3_eco.odb $build/6_3_eco.spef after
 

@@ -41,7 +41,9 @@ set cts_legalize_rows 320
 set hold_margin 8
 set hold_buffer_percent 30
 
-# routing
+# routing; the global route stage ends with a full global route, so that
+# the tree's nets above the leaves keep the clock layers (flow/global_route.tcl)
+set route_final_full 1
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 

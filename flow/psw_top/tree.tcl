@@ -177,11 +177,11 @@ proc blocked_boxes {} {
 }
 
 # The path of a clock wire as corner points, along the driver's row first
-# and then across. Over a memory or partition the horizontal layer M6 is
-# mostly taken by the power straps, so the router leads a wire whose row
-# crosses one around it instead: on release-1.1 the 43.7 um wire from
-# clkreach_3_0 to clkreach_3_1 across a buffer macro was routed 2 kohm long
-# through the row channel and read 63.6 ps at SS. Such a path turns off its
+# and then across. The router leads a wire whose row crosses a memory or
+# partition around it rather than over it on M6, where the power straps
+# run: on release-1.1 the 43.7 um wire from clkreach_3_0 to clkreach_3_1
+# across a buffer macro was routed in 100.1 um through the row channel, 2.1
+# kohm, and read 63.6 ps at SS. Such a path turns off its
 # row to pass just beyond the crossed boxes, on the side that makes it
 # shorter, where that row is clear; boxes that hold an end of the path are
 # not counted as crossed.
