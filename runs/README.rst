@@ -328,3 +328,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 2,686.3 (``psw_link``, as link-016), 4,884.6 (``psw_top``, 35,984 placed cells)
+   * - release-1.1b
+     - ca831fb
+     - both levels from an empty build folder in a clean clone, ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``; resumed once after OpenROAD stopped with a segmentation fault in the partition's fast view; stopped in the top's first ECO round
+     - top detailed route with no violations; one upper clock tree net on M2 to M4 and its far input at 62.0 ps at SS on the route's extraction (``runs/release-1.1b.rst``)
+     - +25.9 (``psw_link``, as release-1.1); -42.9 (``psw_top``, global route stage)
+     - not read
+     - +8.0 (``psw_top``, global route stage)
+     - 0
+     - 0 router (``psw_top`` detailed route)
+     - not read
