@@ -1,6 +1,12 @@
 # one corner a session, since with several loaded the fast view gets the
 # slow corner's clock-to-output
 set ::env(CORNERS) $::env(CORNER)
+
+# One thread: at 14 threads OpenROAD stopped with a segmentation fault in
+# sta::Search::deleteFilterTags while writing a partition view, twice in
+# three runs of the same inputs (release-1.1b's fast view, release-1.1c's
+# typical view), where the same stage had run through before
+set ::env(THREADS) 1
 source flow/setup.tcl
 set corner $::env(CORNER)
 
