@@ -341,10 +341,10 @@ that decided something is kept beside this table.
    * - release-1.1c
      - 5e86523, then 7f80412
      - both levels from an empty build folder in a clean clone, ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``; resumed at 7f80412 after OpenROAD stopped with a segmentation fault in the partition's typical view
-     - in progress: top global route stage (five upper tree nets mostly below M5, the longest 41.0 um; slowest tree input 49.6 ps at SS on the estimate)
+     - in progress: top detailed route with no violations; slowest tree input other than flip-flop clock pins 51.8 ps at SS on its extraction (49.6 ps on the global route's estimate; five upper tree nets mostly below M5 there, the longest 41.0 um)
      - +25.9 (``psw_link``, as release-1.1); -33.6 (``psw_top``, global route stage)
      - -1.3 (``psw_top``, global route stage)
      - -13.0 (``psw_top``, global route stage, 37 endpoints)
      - 0
-     - not run
+     - 0 router (``psw_top`` detailed route)
      - not read
