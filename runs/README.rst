@@ -339,12 +339,12 @@ that decided something is kept beside this table.
      - 0 router (``psw_top`` detailed route)
      - not read
    * - release-1.1c
-     - 5e86523, then 7f80412
-     - both levels from an empty build folder in a clean clone, ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``; resumed at 7f80412 after OpenROAD stopped with a segmentation fault in the partition's typical view
-     - in progress: top detailed route with no violations; slowest tree input other than flip-flop clock pins 51.8 ps at SS on its extraction (49.6 ps on the global route's estimate; five upper tree nets mostly below M5 there, the longest 41.0 um)
-     - +25.9 (``psw_link``, as release-1.1); -33.6 (``psw_top``, global route stage)
-     - -1.3 (``psw_top``, global route stage)
-     - -13.0 (``psw_top``, global route stage, 37 endpoints)
+     - 5e86523, then 7f80412, then c981aeb
+     - both levels from an empty build folder in a clean clone, ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``; resumed at 7f80412 after OpenROAD stopped with a segmentation fault in the partition's typical view, after a session's end in the top's first ECO round, and at c981aeb after the second ECO round stopped on a bus register's clock pin name
+     - SIGNOFF PASS at both levels with the release bars; the own flat timing check fails hold at FF in ``shift`` (-1.0 ps inside ``u_link0``), every other own check passes (``runs/release-1.1c.rst``)
+     - +25.9 (``psw_link``), +7.9 (``psw_top``)
      - 0
-     - 0 router (``psw_top`` detailed route)
-     - not read
+     - +7.6 (``psw_link``), +4.3 (``psw_top``, ``shift``), +5.4 (``psw_top``, ``func``); flat -1.0 (``psw_top``, ``shift``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3 (``psw_link``, as link-016), 4,884.5 (``psw_top``, 35,973 placed cells); hold cells 1,988 (4.20 %)
