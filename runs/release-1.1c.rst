@@ -323,7 +323,19 @@ Outside ``make signoff``, in the same folder after it:
   ``scripts/model_tables.tcl`` the model check and insertion tables of the
   integration notes from this run.
 - ``make pictures`` drew the layout pictures from the final databases.
-ECO_AGREEMENT_LINE
+- ``make top-eco-agreement``: the threshold-voltage step's own reading and
+  the sign-off command's agree on the worst 20 endpoints of each check and
+  corner within +0.3 ps (setup SS), +0.0 ps (hold SS) and +0.0 ps (hold
+  FF), but not for setup at FF: FAIL, all 20 endpoints 3.1 ps apart
+  against the 3 ps tolerance (release-1.1: +1.0 ps). All 20 are paths from
+  the input port ``out_ready``, each read 3.1 ps better by the step
+  (``u_playout.retry_seq[10]``: 191.5 against 188.3 ps). The port's input
+  delay counts from the mean clock arrival at the port registers, which
+  the constraints take when they are read; the step's session reads SS and
+  FF together and the command one corner a session, so the likely cause is
+  that reference, taken differently at FF. It was not traced further.
+  Those paths have 188 ps of setup at FF; at SS, where setup binds, the
+  readings agree within 0.3 ps.
 
 Partition views against flat timing
 -----------------------------------
@@ -389,6 +401,9 @@ Not covered
   a port (``runs/bench-001-mutants.rst``).
 - Which of the second ECO round's changed nets made its estimate 18.9 ps
   better than the route was not traced.
+- The ECO's final reading and the command's differ by 3.1 ps on the 20
+  worst setup endpoints at FF (``out_ready`` paths), over the 3 ps
+  tolerance; the cause given above is not confirmed.
 - The ECO rounds' split of load pins over the slew limit still looks the
   pin up by the timer's name; a bus register's pin would be left with a
   line in the log. None came up here.
