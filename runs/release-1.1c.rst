@@ -276,18 +276,24 @@ on the release's layouts. All passed but one:
   neither do the flow's ECO rounds, which read the same views. In
   ``shift`` the top sends ``scan_clk`` to each partition's ``rx_clk`` pin
   through a buffer chain of its own, which the clock tree stage, the
-  global route stage and the first ECO round align with the core
-  registers' mean arrival to within the balance tolerance (11 ps, one
-  buffer 21.9 ps). The first ECO round ended with ``u_link0``'s chain
-  5.4 ps ahead of that mean by its own reading; in release-1.1 it ended
-  10.0 ps behind. So the partition's recovered-to-core paths start from a
-  clock some 15 ps earlier at SS than in release-1.1. This is reasoned
-  from the two rounds' lines; the path was not read on release-1.1's
-  layout, whose worst flat hold in ``shift`` at FF was +3.3 ps on another
-  path. The alignment would need a one-sided tolerance for the
-  recovered-clock chains, or the ECO rounds a flat reading of the
-  partitions in ``shift``; neither is done, and this miss keeps release
-  1.1 open.
+  global route stage and the first ECO round align with the mean arrival
+  of the core tree's groups to within the balance tolerance (11 ps, one
+  buffer 21.9 ps); the first ECO round ended with the four chains at
+  -5.4, +6.0, -4.9 and -6.2 ps from that mean by its own reading. The
+  partitions' own core registers arrive apart from that mean: their
+  insertion is 531.2, 514.3, 519.7 and 528.1 ps in ``u_link0`` to
+  ``u_link3`` (``func``, SS, the clock tree check). A flat session outside
+  the flow, in ``shift`` at FF on the final layout with the check's own
+  design reading, took each partition's registers of the recovered and
+  the core clock (as ``func`` clocks them) and read the worst hold between
+  them: recovered to core -1.0, +24.0, +19.5 and +0.5 ps in ``u_link0`` to
+  ``u_link3``, each on ``u_fifo.entry_data[0][127]`` to
+  ``read_word[127]``; core to recovered, no timed path. The two
+  partitions whose core registers arrive latest are the two short ones;
+  the figures were not split further into their parts. The alignment should
+  aim each chain at its own partition's core registers, or the ECO rounds
+  should read the partitions flat in ``shift``; neither is done, and this
+  miss keeps release 1.1 open.
 - Clock slew: passed at SS, TT and FF in both modes. The top's worst pin
   is 51.8 ps at SS (``clkbuf_leaf_11_u_write_b.second_clock/A``) of 13,195
   core tree pins; the partition's 44.4 ps at SS. The miss of release-1.1
