@@ -359,13 +359,13 @@ proc split_slow_loads {listing {buffer BUFx4f_ASAP7_75t_R} {prefix slew_split}} 
   dict for {name slew} $names {
     set pin [get_pins -quiet $name]
     if {![llength $pin] || [get_property $pin direction] ne "input"} continue
-    set load [$block findITerm $name]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$load eq "NULL" || [llength $driver] != 1} {
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} {
       puts "eco: $name over its slew limit, with no single driver cell, left"
       continue
     }
-    set driver_term [$block findITerm [get_full_name $driver]]
+    set load [db_iterm $pin]
+    set driver_term [db_iterm $driver]
     lassign [$load getAvgXY] found_load load_x load_y
     lassign [$driver_term getAvgXY] found_driver driver_x driver_y
     if {!$found_load || !$found_driver} {
@@ -431,6 +431,22 @@ proc mend_hold {prefix setup_margin {chain 4}} {
   }
   set_dont_use $dont_use
   puts "eco: $mended delay cells put ahead of endpoints that the hold repair left"
+}
+
+# The database's terminal of a timer's pin. The database keeps a bus
+# register's brackets escaped and the timer gives them plain, so a lookup by
+# the timer's name finds nothing for such a register: release-1.1c's second
+# ECO round stopped at u_write_b.second_held_payload[499]$_DFF_P_/CLK, 60.3 ps
+# at SS, the first bus register clock pin over the round's clock slew
+# threshold. The cell is taken from the timer instead.
+proc db_iterm {pin} {
+  set name [get_full_name $pin]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [lindex [split $name /] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no database terminal for $name"
+  }
+  return $iterm
 }
 
 # the cell that drives a pin's net (insert_buffer may number the name that

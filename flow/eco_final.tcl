@@ -101,22 +101,6 @@ proc update_estimate {} {
   renew_estimate $input_spef
 }
 
-# The database's terminal of a timer's pin. The database keeps a bus
-# register's brackets escaped and the timer gives them plain, so a lookup by
-# the timer's name finds nothing for such a register: release-1.1c's second
-# round stopped at u_write_b.second_held_payload[499]$_DFF_P_/CLK, 60.3 ps
-# at SS, the first bus register clock pin over the round's clock slew
-# threshold. The cell is taken from the timer instead.
-proc db_iterm {pin} {
-  set name [get_full_name $pin]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set iterm [$inst findITerm [lindex [split $name /] end]]
-  if {$iterm eq "NULL"} {
-    error "eco: no database terminal for $name"
-  }
-  return $iterm
-}
-
 # A clock pin over the slew limit sits far out on its leaf net. It moves to
 # the leaf net within reach whose other sinks arrive closest to it, if that
 # is within the balance tolerance, and the move stands if the slew then
