@@ -410,8 +410,9 @@ Not covered
 - The ECO's final reading and the command's differ by 3.1 ps on the 20
   worst setup endpoints at FF (``out_ready`` paths), over the 3 ps
   tolerance; the cause given above is not confirmed.
-- The ECO rounds' split of load pins over the slew limit still looks the
-  pin up by the timer's name; a bus register's pin would be left with a
-  line in the log. None came up here.
+- In this run the ECO rounds' split of load pins over the slew limit
+  still looked the pin up by the timer's name, so a bus register's pin
+  would have been left with a line in the log; none came up. Commit
+  e4159e7 changes that after the run.
 - Paths to and from the SRAMs rest on their typical-only timing view, and
   are estimates.
