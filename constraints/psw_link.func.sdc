@@ -101,7 +101,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks co
 # the clocks are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # core to rx carries the Gray read pointer and the flush request into
-# two-flop synchronizers, each within one rx period
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk] $rx_period
+# two-flop synchronizers. The read pointer can step in every core cycle,
+# and an rx sample reads a neighbouring code only while the skew between
+# its bits stays below the time between two steps, so each path gets one
+# core period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk] $core_period
 # the clocks are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]

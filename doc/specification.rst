@@ -216,7 +216,9 @@ of the reflected binary Gray code of the next power of two. For a cycle of
 length 2D taken from the reflected code of width m, the code of count c is the
 reflected code of c + 2^(m-1) - D. Neighbouring codes, including the wrap from
 the last to the first, differ in one bit. Each pointer crosses through a
-two-flop synchronizer. Each entry's storage has its own clock gate (``ICGx1``),
+two-flop synchronizer, and every bit's path to it is bounded by the core
+period, the shorter of the two periods, so the skew between the bits stays
+below the time between two steps of either pointer. Each entry's storage has its own clock gate (``ICGx1``),
 enabled only in the cycle that writes the entry. The read side takes the word
 from the entry that its pointer selects, which is stable because the Gray
 pointer is seen only after the word's write.

@@ -114,11 +114,10 @@ if {[llength $clock_inputs]} {
 # them out, so flat they are bounded here by clock, as inside
 if {$level eq "psw_top" && $mode eq "func"} {
   set core_period [get_property [get_clocks core_clk] period]
-  set rx_period [get_property [get_clocks rx0_clk] period]
   foreach link {0 1 2 3} {
     set_max_delay -ignore_clock_latency -from [get_clocks rx${link}_clk] -to [get_clocks core_clk] $core_period
     set_false_path -hold -from [get_clocks rx${link}_clk] -to [get_clocks core_clk]
-    set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx${link}_clk] $rx_period
+    set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx${link}_clk] $core_period
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx${link}_clk]
   }
 }
