@@ -790,18 +790,34 @@ proc shift_tap {candidates wanted mux_x mux_y per_micron} {
   return [lrange $best 1 end]
 }
 
+# buffers to add (or, negative, to take away) that bring a lead into the
+# window without overshooting its low end
+proc window_count {lead low high stage} {
+  if {$lead < $low} {
+    return [expr {int(ceil(($low - $lead) / $stage))}]
+  }
+  if {$lead > $high} {
+    return [expr {-int(floor(($lead - $low) / $stage))}]
+  }
+  return 0
+}
+
 # In shift, the reg mux and each recovered mux take scan_clk from a net of
-# the core tree, chosen so that the net's arrival and the shallow tree's
-# own depth add up to the core registers' arrival. Both paths are then
-# wire and buffers alike, so the alignment holds at every corner.
+# the core tree, chosen so that the reg tree's leaves meet the core
+# registers' mean arrival and each partition's rx_clk pin falls in the
+# shift window after its own core_clk pin. Both paths are then wire and
+# buffers alike, so the alignment holds at every corner.
 proc align_shift_trees {} {
-  global tree_shift_sinks tree_groups link_lib tree_tap_buffer tree_stage tree_balance_tolerance
+  global tree_shift_sinks tree_groups tree_tap_buffer tree_stage tree_balance_tolerance tree_shift_window
   set block [ord::get_db_block]
+  set partition_pins {}
   foreach index {0 1 2 3} {
     set mux "u_clock_root.g_rx\\\[$index\\\].u_rx_mux.u_mux"
     set pin [[$block findInst u_link$index] findITerm rx_clk]
-    dict set tree_shift_sinks $mux [list [list $pin] [partition_clock_latency $link_lib rx_clk]]
+    dict set tree_shift_sinks $mux [list [list $pin] 0.0]
+    dict set partition_pins $mux [[$block findInst u_link$index] findITerm core_clk]
   }
+  lassign $tree_shift_window window_low window_high
 
   # arrivals in shift
   unset_case_analysis [get_ports scan_mode]
@@ -813,7 +829,7 @@ proc align_shift_trees {} {
   dict for {name group} $tree_groups {
     lappend core_values [group_arrival $group]
   }
-  set target [mean $core_values]
+  set core_target [mean $core_values]
 
   # candidate taps: the root's, the trunk's and the taps' nets
   set root_driver [[$block findInst u_clock_root.u_core_mux.u_mux] findITerm Y]
@@ -832,6 +848,8 @@ proc align_shift_trees {} {
   dict for {mux shallow} $tree_shift_sinks {
     lassign $shallow sinks offset
     set group [list {} $sinks $offset]
+    set target [expr {[dict exists $partition_pins $mux]
+      ? [arrival [dict get $partition_pins $mux]] + ($window_low + $window_high) / 2.0 : $core_target}]
     set input [[$block findInst $mux] findITerm B1]
     set wanted [expr {$target - ([group_arrival $group] - [arrival $input])}]
     lassign [iterm_center $input] mux_x mux_y
@@ -862,8 +880,13 @@ proc align_shift_trees {} {
     set chain {}
     for {set round 0} {$round < 3} {incr round} {
       set error [expr {[group_arrival $group] - $target}]
-      set count [expr {int(round(-$error / $tree_stage))}]
-      if {abs($error) <= $tree_balance_tolerance || $count == 0} break
+      if {[dict exists $partition_pins $mux]} {
+        set count [window_count [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]]}] \
+          $window_low $window_high $tree_stage]
+      } else {
+        set count [expr {abs($error) <= $tree_balance_tolerance ? 0 : int(round(-$error / $tree_stage))}]
+      }
+      if {$count == 0} break
       if {$count > 0} {
         lappend chain {*}[delay_ahead $head $count ${name}_$round]
       } else {
@@ -874,8 +897,14 @@ proc align_shift_trees {} {
       }
       estimate_parasitics -placement
     }
-    puts [format "tree: %s takes scan_clk from %s through %d buffers, its leaves %.1f ps from the core registers in shift" \
-      $mux [$net getName] [expr {[llength $chain] + 1}] [expr {[group_arrival $group] - $target}]]
+    if {[dict exists $partition_pins $mux]} {
+      puts [format "tree: %s takes scan_clk from %s through %d buffers, its partition pin %.1f ps after core_clk in shift" \
+        $mux [$net getName] [expr {[llength $chain] + 1}] \
+        [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]]}]]
+    } else {
+      puts [format "tree: %s takes scan_clk from %s through %d buffers, its leaves %.1f ps from the core registers in shift" \
+        $mux [$net getName] [expr {[llength $chain] + 1}] [expr {[group_arrival $group] - $target}]]
+    }
   }
 
   delete_clock [get_clocks tree_scan_clk]
@@ -1063,17 +1092,20 @@ proc report_groups_brief {} {
 }
 
 # The shallow trees in shift again, on the later estimate: each shift
-# buffer's chain grows or shrinks until its leaves meet the core registers'
-# mean arrival in shift.
+# buffer's chain grows or shrinks until the reg tree's leaves meet the core
+# registers' mean arrival and each rx_clk pin is back in its window.
 proc realign_shift_trees {tag begin update {rounds 2}} {
-  global tree_groups tree_balance_tolerance link_lib
+  global tree_groups tree_balance_tolerance tree_shift_window
   set block [ord::get_db_block]
+  lassign $tree_shift_window window_low window_high
   set shallow {}
+  set partition_pins {}
   set reg_mux [$block findInst u_clock_root.u_reg_mux.u_mux]
   dict set shallow u_clock_root.u_reg_mux.u_mux [list {} [leaf_sinks [iterm_net $reg_mux Y]] 0.0]
   foreach index {0 1 2 3} {
-    dict set shallow "u_clock_root.g_rx\[$index\].u_rx_mux.u_mux" \
-      [list {} [list [[$block findInst u_link$index] findITerm rx_clk]] [partition_clock_latency $link_lib rx_clk]]
+    set mux "u_clock_root.g_rx\[$index\].u_rx_mux.u_mux"
+    dict set shallow $mux [list {} [list [[$block findInst u_link$index] findITerm rx_clk]] 0.0]
+    dict set partition_pins $mux [[$block findInst u_link$index] findITerm core_clk]
   }
 
   unset_case_analysis [get_ports scan_mode]
@@ -1089,10 +1121,16 @@ proc realign_shift_trees {tag begin update {rounds 2}} {
     set target [mean $core_values]
     set edits {}
     dict for {mux group} $shallow {
-      set error [expr {[group_arrival $group] - $target}]
-      set count [expr {int(round(-$error / $stage))}]
-      puts [format "tree: round %d, %s leaves %.1f ps from the core registers in shift" $round $mux $error]
-      if {abs($error) > $tree_balance_tolerance && $count != 0} {
+      if {[dict exists $partition_pins $mux]} {
+        set lead [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]]}]
+        set count [window_count $lead $window_low $window_high $stage]
+        puts [format "tree: round %d, %s partition pin %.1f ps after core_clk in shift" $round $mux $lead]
+      } else {
+        set error [expr {[group_arrival $group] - $target}]
+        set count [expr {abs($error) <= $tree_balance_tolerance ? 0 : int(round(-$error / $stage))}]
+        puts [format "tree: round %d, %s leaves %.1f ps from the core registers in shift" $round $mux $error]
+      }
+      if {$count != 0} {
         lappend edits $mux $count
       }
     }
