@@ -338,10 +338,11 @@ high after a read. The host then lowers ``reg_req``, and ``reg_ack`` falls in
 a later cycle. A new request may be raised once ``reg_ack`` is low. Accesses
 are carried into the core domain and answered from there. While the core or
 the reg domain is in reset, or the core's initialization sweep is running,
-``reg_ack`` stays low and a request waits. A write to a read-only register or
-to a reserved address is acknowledged without waiting for a slot's turn, and
-ignored. A read of a reserved
-address returns zero.
+``reg_ack`` stays low and a request waits. A core reset lowers ``reg_ack`` at
+the next ``reg_clk`` edge, also while ``reg_req`` is still high, and the access
+counts as done. A write to a read-only register or to a reserved address is
+acknowledged without waiting for a slot's turn, and ignored. A read of a
+reserved address returns zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -361,7 +362,7 @@ address returns zero.
    * - 0x008
      - ``SLIPS``
      - RO
-     - bits 15:0 slips, bits 31:16 plane switch events, both wrapping. A switch event is a slot moved at its turn, or every slot of a plane moved at once in the cycle after a ``plane_fault`` rise
+     - bits 15:0 slips, bits 31:16 plane switch events, both wrapping. A switch event is a slot moved at its turn, or every slot of a plane moved at once by the fault rule, counted once, and only if a slot moved. A turn's move and a fault rule's move in one cycle count as one event.
    * - 0x010 + 4N
      - ``LINK_ERRORS``
      - RO
@@ -395,6 +396,7 @@ address returns zero.
      - RO
      - bits 63:32 of plane B's state word of slot s
 
+Bits that the map does not name read as zero and are ignored on a write.
 All counters are 16 bits and wrap. They are cleared by the core reset only.
 
 Where requests meet

@@ -100,10 +100,11 @@ is otherwise cleared when its read is issued. The re-read and the turn read are 
 and the west-edge fault register in F+1.1 itself, with no register between
 them and the buffer address.
 
-In F+1.2 the plane select is the slot's active flag, registered from F+1.1,
-moved to the other plane if its own registered fault is high and the other's
-is low. The selected plane's carried present bit, and its registered fault
-being low, decide the outcome at the clock edge that ends F+1.2.
+In F+1.2 the plane select is the slot's active flag as the edge that ends
+F+1.1 leaves it, moved to the other plane if its own registered fault is high
+and the other's is low. The selected plane's carried present bit, and its
+registered fault being low, decide the outcome at the clock edge that ends
+F+1.2.
 
 .. list-table:: Outcome of read data in F+1.2
    :header-rows: 1
@@ -157,20 +158,23 @@ in F.1, moved as the fault rule moves it in F.2.
    * - slot disabled
      - none, accumulator and rate adjustment kept
    * - a register write in F.1 enables the slot
-     - start of acquisition without anchor, accumulator cleared
+     - start of acquisition without anchor, accumulator cleared, rate adjustment
+       kept
    * - match with the output register or the retire queue
      - none, accumulator set to a + inc (limited to two less one LSB), rate
        loop steps
    * - slot acquiring
      - end of acquisition if both planes have reported, or one has and the
-       accumulator reaches 8 with this turn, accumulator cleared. Otherwise
-       the accumulator counts the turn. With ``anchored`` set, a start point
-       behind ``next_seq`` is replaced by ``next_seq`` and a zero accumulator.
+       accumulator reaches 8 with this turn, accumulator set to the fraction of
+       the start point X. Otherwise the accumulator counts the turn. With
+       ``anchored`` set, a start point behind ``next_seq`` is replaced by
+       ``next_seq`` and a zero accumulator.
    * - match with the retry register
      - as a match, and the retry register issues the held read in F+1.1
        because the turn issues none
    * - next cell present on neither plane, ``outside`` set on a healthy plane
-     - start of acquisition with anchor, accumulator cleared
+     - start of acquisition with anchor, accumulator cleared, rate adjustment
+       kept
    * - otherwise
      - plane switch, then a read if the cell is present on the new active
        plane, or a skip if it is not, when the slot has a credit or its

@@ -163,6 +163,7 @@ The PHY word carries two lanes. Lane 0 is ``rx_data[63:0]`` with lock bit
 ``rx_lock[0]``, lane 1 is ``rx_data[127:64]`` with ``rx_lock[1]``. A lane is
 lost in every cycle in which its registered lock bit is low. While either lane
 is lost, the delineator is held in HUNT and no word is written to the FIFO.
+The words taken meanwhile still enter the window check.
 
 Delineation
 ~~~~~~~~~~~
@@ -290,10 +291,14 @@ Monitor
 
 ``link_fault`` is high while any of the following holds in the core domain: a
 lane is lost, the delineator is not in SYNC, the recovered clock has stopped,
-the rx side is in reset, or the flush handshake is open. A write-side
-heartbeat toggles every second ``rx_clk`` cycle, crosses through a two-flop
-synchronizer, and the recovered clock counts as stopped when the heartbeat has
-not changed for 64 core cycles. ``link_sync`` is the synchronized SYNC state.
+the rx side is in reset, or the flush handshake is open. Each condition
+crosses on its own. The lane-loss condition is taken from the port register,
+four ``rx_clk`` edges before the delineator leaves SYNC, so a lane loss of
+fewer than four words can leave ``link_fault`` low for up to four core cycles
+before the loss of SYNC reaches it. A write-side heartbeat toggles every
+second ``rx_clk`` cycle, crosses through a two-flop synchronizer, and the
+recovered clock counts as stopped when the heartbeat has not changed for 64
+core cycles. ``link_sync`` is the synchronized SYNC state.
 The three event outputs ``bad_crc_pulse``, ``drop_pulse`` and
 ``overflow_pulse`` are one core cycle high for each event. Overflow events
 cross from the rx domain as toggles.
@@ -327,6 +332,20 @@ The following rules complete the link partition's behaviour.
   ``link_fault`` is high, for example while the flush after a core reset is
   open. After a reset ``link_fault`` is 1 and ``link_sync`` is 0.
 - The stopped-clock counter restarts at zero on a core reset.
+
+.. list-table:: Latency with ``rx_clk`` at 830.17 MHz and ``core_clk`` at 1062.5 MHz in asynchronous phase
+   :header-rows: 1
+
+   * - From
+     - To
+     - Core cycles
+   * - ``rx_clk`` edge at which the port register captures a cell's last word
+     - first cycle with ``cell_valid`` high, if the holding register is free
+     - 10.4 to 11.4
+   * - ``rx_clk`` edge that changes the lock register, the SYNC state or the
+       write side's busy flag
+     - change of ``link_fault`` and ``link_sync``
+     - 2 to 3
 
 Top
 ---
@@ -401,7 +420,8 @@ next sequence, and the two copies are always written together.
      - the last arrival on this plane lay ahead of the window
    * - 55:40
      - ``latency``
-     - arrival time less send time of the last accepted cell, saturated to 16 bits
+     - arrival time less send time of the last accepted cell, as a signed 32-bit
+       difference, stored as 0 when negative and as 65,535 above that
    * - 56
      - ``anchored``
      - the acquisition was started by ``outside`` and keeps ``next_seq`` as its anchor (same in both planes)
@@ -590,13 +610,13 @@ averages it out.
 
 While one plane is not healthy, or its ``high_seq`` is behind ``next_seq``,
 the healthy plane's ``high_seq`` stands in for the mean, corrected by half
-the last latency difference of the two planes converted to cells (latency in
-tod units of 1 ns, 411.52 ns to a cell). The error is P less the slot's
-target. The rate target is the error times 2^11 LSB per cell, limited to the
-slot's rate limit. The rate adjustment moves towards the rate target by at
-most the slew limit in each turn. It is held while neither plane is healthy
-and while the slot acquires. Each output cell carries its slot's rate
-adjustment, as read at its turn, on ``out_rate_adj``.
+the last latency difference of the two planes, limited to ±4,095 ns, converted
+to cells (latency in tod units of 1 ns, 411.52 ns to a cell). The error is P
+less the slot's target. The rate target is the error times 2^11 LSB per cell,
+limited to the slot's rate limit. The rate adjustment moves towards the rate
+target by at most the slew limit in each turn. It is held while neither plane
+is healthy and while the slot acquires. Each output cell carries its slot's
+rate adjustment, as read at its turn, on ``out_rate_adj``.
 
 Acquisition
 ~~~~~~~~~~~
