@@ -27,11 +27,11 @@ step() {
 step model_cells python3 model/test_cells.py
 step model_playout python3 model/test_playout.py
 
-# partition: bench and mutants on the RTL
-step link_bench signoff run signoff/psw_link.toml --only lock,design,bench,mutants --out build/ci/link_bench
+# partition: bench, coverage and mutants on the RTL
+step link_bench signoff run signoff/psw_link.toml --only lock,design,bench,coverage,mutants --out build/ci/link_bench
 
-# top: bench and mutants on the RTL
-step top_bench signoff run signoff/psw_top.toml --only lock,design,bench,mutants --out build/ci/top_bench
+# top: bench, coverage and mutants on the RTL
+step top_bench signoff run signoff/psw_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 
 # partition flow through placement, its constraints and floorplan checks
 step link_flow make ci-link
