@@ -36,6 +36,7 @@ module psw_playout (
     input  wire [15:0]  entry_seq,
     input  wire [3:0]   entry_discard_a,
     input  wire [3:0]   entry_discard_b,
+    input  wire [3:0]   entry_starved,
     input  wire         active_write,
     input  wire [6:0]   decision_slot,
     input  wire         active_value,
@@ -271,6 +272,7 @@ module psw_playout (
     reg [15:0] queue_seq [0:DEPTH-1];
     reg [3:0]  queue_discard_a [0:DEPTH-1];
     reg [3:0]  queue_discard_b [0:DEPTH-1];
+    reg [3:0]  queue_starved [0:DEPTH-1];
 
     // new entries: the registered take first, then a turn's entry or a slip
     wire        slip_entry = normal_slip | reread_slip;
@@ -281,6 +283,7 @@ module psw_playout (
     wire [3:0]  slip_bit = 4'b0001 << data_seq[1:0];
     wire [3:0]  first_raw_a = entry_valid ? entry_discard_a : slip_bit;
     wire [3:0]  first_raw_b = entry_valid ? entry_discard_b : slip_bit;
+    wire [3:0]  first_starved = entry_valid ? entry_starved : 4'd0;
 
     // an arrival written before an end entry corrects that entry's discard bit
     function [3:0] corrected;
@@ -329,12 +332,14 @@ module psw_playout (
     reg [15:0] shifted_seq [0:DEPTH];
     reg [3:0]  shifted_discard_a [0:DEPTH];
     reg [3:0]  shifted_discard_b [0:DEPTH];
+    reg [3:0]  shifted_starved [0:DEPTH];
     reg        next_valid [0:DEPTH-1];
     reg [1:0]  next_kind [0:DEPTH-1];
     reg [6:0]  next_slot [0:DEPTH-1];
     reg [15:0] next_seq [0:DEPTH-1];
     reg [3:0]  next_discard_a [0:DEPTH-1];
     reg [3:0]  next_discard_b [0:DEPTH-1];
+    reg [3:0]  next_starved [0:DEPTH-1];
     reg [2:0]  occupied;
     reg [2:0]  arriving;
     reg [2:0]  position;
@@ -351,6 +356,7 @@ module psw_playout (
             shifted_seq[index] = 16'd0;
             shifted_discard_a[index] = 4'd0;
             shifted_discard_b[index] = 4'd0;
+            shifted_starved[index] = 4'd0;
         end
         for (index = 0; index < DEPTH; index = index + 1) begin
             if (dequeue) begin
@@ -361,6 +367,7 @@ module psw_playout (
                     shifted_seq[index - 1] = queue_seq[index];
                     shifted_discard_a[index - 1] = stored_discard_a[index];
                     shifted_discard_b[index - 1] = stored_discard_b[index];
+                    shifted_starved[index - 1] = queue_starved[index];
                 end
             end else begin
                 shifted_valid[index] = queue_valid[index];
@@ -369,6 +376,7 @@ module psw_playout (
                 shifted_seq[index] = queue_seq[index];
                 shifted_discard_a[index] = stored_discard_a[index];
                 shifted_discard_b[index] = stored_discard_b[index];
+                shifted_starved[index] = queue_starved[index];
             end
         end
 
@@ -388,6 +396,7 @@ module psw_playout (
             next_seq[index] = shifted_seq[index];
             next_discard_a[index] = shifted_discard_a[index];
             next_discard_b[index] = shifted_discard_b[index];
+            next_starved[index] = shifted_starved[index];
             position = index[2:0];
             if (!shifted_valid[index]) begin
                 if (taken_valid & (position == occupied)) begin
@@ -397,6 +406,7 @@ module psw_playout (
                     next_seq[index] = taken_seq;
                     next_discard_a[index] = taken_bit;
                     next_discard_b[index] = taken_bit;
+                    next_starved[index] = 4'd0;
                 end else if (first_valid & (position == occupied + {2'd0, taken_valid})) begin
                     next_valid[index] = 1'b1;
                     next_kind[index] = first_kind;
@@ -404,6 +414,7 @@ module psw_playout (
                     next_seq[index] = first_seq;
                     next_discard_a[index] = first_discard_a;
                     next_discard_b[index] = first_discard_b;
+                    next_starved[index] = first_starved;
                 end
             end
         end
@@ -423,6 +434,7 @@ module psw_playout (
                 queue_seq[stored] <= next_seq[stored];
                 queue_discard_a[stored] <= next_discard_a[stored];
                 queue_discard_b[stored] <= next_discard_b[stored];
+                queue_starved[stored] <= next_starved[stored];
             end
         end
     endgenerate
@@ -444,11 +456,11 @@ module psw_playout (
 
     assign queue_write = dequeue;
     assign queue_slot = queue_slot_entry[0];
-    assign queue_data = {7'd0, head_anchored, 18'd0, head_start, 21'd0, queue_seq[0]};
+    assign queue_data = {2'd0, queue_starved[0], 1'b0, head_anchored, 18'd0, head_start, 21'd0, queue_seq[0]};
     wire        head_flags = head_end | head_start;
 
-    assign queue_mask_a = {7'd0, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_a[0], 16'd0, {16{head_seq_write}}};
-    assign queue_mask_b = {7'd0, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_b[0], 16'd0, {16{head_seq_write}}};
+    assign queue_mask_a = {2'd0, 4'hf, head_start, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_a[0], 16'd0, {16{head_seq_write}}};
+    assign queue_mask_b = {2'd0, 4'hf, head_start, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_b[0], 16'd0, {16{head_seq_write}}};
 
     // turn match
     reg     queue_match;

@@ -38,6 +38,7 @@ module psw_schedule (
     output wire [15:0] entry_seq,
     output wire [3:0]  entry_discard_a,
     output wire [3:0]  entry_discard_b,
+    output wire [3:0]  entry_starved,
     output wire        active_write,
     output wire [6:0]  active_slot,
     output wire        active_value,
@@ -55,6 +56,7 @@ module psw_schedule (
     localparam [25:0] NOMINAL = 26'd14734264;
     localparam [25:0] ACCUMULATOR_MAX = 26'h1ff_ffff;
     localparam [63:0] DEFAULT_CONFIG = {25'd0, 16'd0, 12'd250, 8'd16, 2'd2, 1'b1};
+    localparam [3:0]  RESTART_SKIPS = 4'd8;
 
     localparam [1:0] KIND_RETIRE = 2'd0;
     localparam [1:0] KIND_START = 2'd1;
@@ -206,6 +208,9 @@ module psw_schedule (
     reg        stage2_anchored;
     reg [15:0] stage2_latency_a;
     reg [15:0] stage2_latency_b;
+    reg [3:0]  stage2_starved;
+    reg        stage2_late_a;
+    reg        stage2_late_b;
 
     always @(posedge core_clk) begin
         stage2_slot <= stage1_slot;
@@ -213,7 +218,7 @@ module psw_schedule (
         stage2_enable_rise <= cfg_store & ~config_word[0] & cfg_wdata[0];
         stage2_busy <= match_busy;
         stage2_retry <= match_retry;
-        stage2_active <= match_active;
+        stage2_active <= match_active ^ (plane_fault_q[match_active] & ~plane_fault_q[~match_active]);
         stage2_pending <= match_pending;
         stage2_next_seq <= state_word_a[15:0];
         stage2_high_a <= state_word_a[31:16];
@@ -230,6 +235,9 @@ module psw_schedule (
         stage2_anchored <= state_word_a[56];
         stage2_latency_a <= state_word_a[55:40];
         stage2_latency_b <= state_word_b[55:40];
+        stage2_starved <= state_word_a[61:58];
+        stage2_late_a <= state_word_a[57];
+        stage2_late_b <= state_word_b[57];
     end
 
     // stage 2: decision
@@ -249,7 +257,8 @@ module psw_schedule (
     wire        found_a = stage2_present_a[entry] & ~plane_fault_q[0];
     wire        found_b = stage2_present_b[entry] & ~plane_fault_q[1];
 
-    // active flag as the fault rule leaves it in this cycle
+    // active flag read in F.1 as its fault rule left it, moved again by
+    // the fault rule of this cycle
     wire        active_now = stage2_active ^ (plane_fault_q[stage2_active] & ~plane_fault_q[~stage2_active]);
     wire        healthy_active = active_now ? healthy_b : healthy_a;
     wire        healthy_other = active_now ? healthy_a : healthy_b;
@@ -296,11 +305,21 @@ module psw_schedule (
     wire        watched = (stage2_outside_a & healthy_a) | (stage2_outside_b & healthy_b);
     wire        start_acquire = ~found_a & ~found_b & watched;
 
+    // a source whose numbering stepped back delivers only cells behind the
+    // window. Once eight credited turns in a row have skipped, longer than
+    // any late copy can lag the cell played before them, the slot restarts
+    // without anchor.
+    wire        lagging = (stage2_late_a & healthy_a) | (stage2_late_b & healthy_b);
+    wire        restart = ~found_a & ~found_b & lagging & (stage2_starved >= RESTART_SKIPS);
+    wire [3:0]  starved_next = (stage2_starved == 4'hf) ? 4'hf : stage2_starved + 4'd1;
+
     // position inputs
     wire [15:0] offset_a = stage2_high_a - stage2_next_seq;
     wire [15:0] offset_b = stage2_high_b - stage2_next_seq;
-    wire        usable_a = healthy_a & ~offset_a[15];
-    wire        usable_b = healthy_b & ~offset_b[15];
+    // outside acquisition high_seq is raised only within the window, so a
+    // value more than three ahead of next_seq is stale and counts as behind
+    wire        usable_a = healthy_a & (offset_a[15:2] == 14'd0);
+    wire        usable_b = healthy_b & (offset_b[15:2] == 14'd0);
     wire [16:0] latency_difference = {1'b0, stage2_latency_a} - {1'b0, stage2_latency_b};
 
     // latency correction, half the limited difference in cells. The gain of
@@ -349,6 +368,9 @@ module psw_schedule (
             action = ACTION_START;
             new_accumulator = 25'd0;
             anchor = 1'b1;
+        end else if (restart) begin
+            action = ACTION_START;
+            new_accumulator = 25'd0;
         end else begin
             steer = 1'b1;
             switch_write = switch_plane;
@@ -384,6 +406,7 @@ module psw_schedule (
     reg signed [15:0] stage3_latency_five;
     reg signed [15:0] stage3_latency_three;
     reg [24:0] stage3_accumulator_read;
+    reg [3:0]  stage3_starved;
 
     always @(posedge core_clk) begin
         if (core_rst) begin
@@ -413,6 +436,7 @@ module psw_schedule (
         stage3_latency_five <= latency_five;
         stage3_latency_three <= latency_three;
         stage3_accumulator_read <= accumulator;
+        stage3_starved <= starved_next;
     end
 
     // stage 3: queue entry and read descriptor
@@ -443,6 +467,7 @@ module psw_schedule (
     assign entry_seq = stage3_end ? stage3_acquired_seq : skip_seq;
     assign entry_discard_a = stage3_end ? discard_a : (stage3_start ? 4'b1111 : skip_bit);
     assign entry_discard_b = stage3_end ? discard_b : (stage3_start ? 4'b1111 : skip_bit);
+    assign entry_starved = stage3_skip ? stage3_starved : 4'd0;
     assign active_write = stage3_switch;
     assign active_slot = stage3_slot;
     assign active_value = stage3_active;

@@ -254,6 +254,7 @@ module psw_top (
     wire [15:0] entry_seq;
     wire [3:0]  entry_discard_a;
     wire [3:0]  entry_discard_b;
+    wire [3:0]  entry_starved;
     wire        active_write;
     wire [6:0]  decision_slot;
     wire        active_value;
@@ -296,6 +297,7 @@ module psw_top (
         .entry_seq       (entry_seq),
         .entry_discard_a (entry_discard_a),
         .entry_discard_b (entry_discard_b),
+        .entry_starved   (entry_starved),
         .active_write    (active_write),
         .active_slot     (decision_slot),
         .active_value    (active_value),
@@ -513,6 +515,7 @@ module psw_top (
         .entry_seq         (entry_seq),
         .entry_discard_a   (entry_discard_a),
         .entry_discard_b   (entry_discard_b),
+        .entry_starved     (entry_starved),
         .active_write      (active_write),
         .decision_slot     (decision_slot),
         .active_value      (active_value),

@@ -155,6 +155,14 @@ module psw_write (
     wire [2:0]  high_at = {high_seq == check_back3, high_seq == check_back2, high_seq == check_back1};
     wire        in_window = |next_at;
 
+    // the three sequences after the cell, for an acquiring plane's high_seq
+    wire [15:0] check_ahead1 = check_seq + 16'd1;
+    wire [15:0] check_ahead2 = check_seq + 16'd2;
+    wire [15:0] check_ahead3 = check_seq + 16'd3;
+    wire        high_same = high_seq == check_seq;
+    wire        high_near_ahead = (high_seq == check_ahead1) | (high_seq == check_ahead2)
+                                | (high_seq == check_ahead3);
+
     // within the window the cell is later when high_seq lies behind next_seq
     // or between next_seq and the cell
     /* verilator lint_off UNUSEDSIGNAL */
@@ -167,17 +175,32 @@ module psw_write (
 
     // a late copy must not restart the slot behind cells already played, so
     // only a cell ahead of the window sets outside, and an acquisition started
-    // by outside drops cells behind its anchor
+    // by outside drops cells behind its anchor. A cell behind the window sets
+    // late, which restarts the slot only once its turns have skipped for
+    // longer than a late copy can lag.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] next_offset = check_seq - next_seq;
     wire [15:0] acquire_offset = check_seq - high_seq;
     /* verilator lint_on UNUSEDSIGNAL */
     wire        behind = next_offset[15];
     wire        acquire_later = ~reported | ~acquire_offset[15];
-    wire        accept = acquiring ? ~(anchored & behind) : in_window;
-    wire        raise_high = acquiring ? acquire_later : later;
     wire        ahead = ~acquiring & ~in_window & ~behind;
     wire [3:0]  entry_bit = 4'b0001 << check_seq[1:0];
+
+    // while acquiring, entry e must hold the newest sequence up to high_seq
+    // that ends in e, or nothing. A cell four or more behind high_seq would
+    // overwrite a newer one and is dropped, and a cell that raises high_seq
+    // clears the entries of the sequences that it passes over.
+    wire        acquire_stale = reported & acquire_offset[15] & ~high_near_ahead;
+    wire        passes_one = reported & ~acquire_offset[15] & ~high_same & ~high_at[0];
+    wire        passes_two = passes_one & ~high_at[1];
+    wire        passes_three = passes_two & ~high_at[2];
+    wire [3:0]  passed_entries = ({4{passes_one}} & {entry_bit[0], entry_bit[3:1]})
+                               | ({4{passes_two}} & {entry_bit[1:0], entry_bit[3:2]})
+                               | ({4{passes_three}} & {entry_bit[2:0], entry_bit[3]});
+
+    wire        accept = acquiring ? ~(anchored & behind) & ~acquire_stale : in_window;
+    wire        raise_high = acquiring ? acquire_later : later;
 
     reg [63:0] new_mask;
     reg [63:0] new_data;
@@ -186,7 +209,7 @@ module psw_write (
         new_mask = 64'd0;
         new_data = 64'd0;
         if (accept) begin
-            new_mask[35:32] = entry_bit;
+            new_mask[35:32] = entry_bit | (acquiring ? passed_entries : 4'd0);
             new_data[35:32] = entry_bit;
             new_mask[31:16] = {16{raise_high}};
             new_data[31:16] = check_seq;
@@ -197,9 +220,12 @@ module psw_write (
             new_mask[39] = 1'b1;
             new_mask[55:40] = 16'hffff;
             new_data[55:40] = check_latency;
+            new_mask[57] = 1'b1;
         end else begin
             new_mask[39] = ahead;
             new_data[39] = 1'b1;
+            new_mask[57] = ~acquiring;
+            new_data[57] = behind;
         end
     end
 
