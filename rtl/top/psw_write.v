@@ -205,28 +205,25 @@ module psw_write (
     reg [63:0] new_mask;
     reg [63:0] new_data;
 
+    // the data fields do not wait for the acceptance, which comes last
     always @(*) begin
-        new_mask = 64'd0;
         new_data = 64'd0;
-        if (accept) begin
-            new_mask[35:32] = entry_bit | (acquiring ? passed_entries : 4'd0);
-            new_data[35:32] = entry_bit;
-            new_mask[31:16] = {16{raise_high}};
-            new_data[31:16] = check_seq;
-            new_mask[36] = 1'b1;
-            new_data[36] = check_link;
-            new_mask[38] = acquiring;
-            new_data[38] = 1'b1;
-            new_mask[39] = 1'b1;
-            new_mask[55:40] = 16'hffff;
-            new_data[55:40] = check_latency;
-            new_mask[57] = 1'b1;
-        end else begin
-            new_mask[39] = ahead;
-            new_data[39] = 1'b1;
-            new_mask[57] = ~acquiring;
-            new_data[57] = behind;
-        end
+        new_data[31:16] = check_seq;
+        new_data[35:32] = entry_bit;
+        new_data[36] = check_link;
+        new_data[38] = 1'b1;
+        new_data[39] = ahead;
+        new_data[55:40] = check_latency;
+        new_data[57] = ~acquiring & behind;
+
+        new_mask = 64'd0;
+        new_mask[31:16] = {16{accept & raise_high}};
+        new_mask[35:32] = {4{accept}} & (entry_bit | (acquiring ? passed_entries : 4'd0));
+        new_mask[36] = accept;
+        new_mask[38] = accept & acquiring;
+        new_mask[39] = accept | ahead;
+        new_mask[55:40] = {16{accept}};
+        new_mask[57] = accept | ~acquiring;
     end
 
     // update, written in the cycle after the check
