@@ -78,13 +78,18 @@ module psw_plane_state #(
         read_slot_q <= read_address;
     end
 
-    // bypass of the writes in the read cycle and the cycle after it
+    // bypass of the writes in the read cycle and the cycle after it. No read
+    // runs during the sweep, so the write of the read cycle is an update or
+    // the queue head, each compared on its own.
     wire        previous_hit = previous_valid & (previous_slot == read_slot_q);
-    wire        current_hit = write_enable & (write_address == read_slot_q);
+    wire        update_hit = update_valid & (update_slot == read_slot_q);
+    wire        queue_hit = queue_write & ~update_valid & (queue_slot == read_slot_q);
     wire [63:0] previous_part = previous_hit ? previous_mask : 64'd0;
-    wire [63:0] current_part = current_hit ? write_mask : 64'd0;
+    wire [63:0] current_part = (update_hit ? update_mask : 64'd0) | (queue_hit ? queue_mask : 64'd0);
+    wire [63:0] current_data = (update_hit ? update_data & update_mask : 64'd0)
+                             | (queue_hit ? queue_data & queue_mask : 64'd0);
     wire [63:0] bypass_mask = previous_part | current_part;
-    wire [63:0] bypass_data = (write_data & current_part) | (previous_data & previous_part & ~current_part);
+    wire [63:0] bypass_data = current_data | (previous_data & previous_part & ~current_part);
 
     assign merged_word = (memory_word & ~bypass_mask) | bypass_data;
 
