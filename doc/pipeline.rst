@@ -69,8 +69,8 @@ issued in a cycle is in the memory from the next cycle on.
      - retire queue head
    * - F+1.0
      - read descriptor or queue entry ready (stage 2), queue entry enqueued,
-       active flag of s written and pending flag cleared at the end, skip
-       counted, rate stage 2
+       active flag of s written if the decision moved the slot and pending
+       flag cleared at the end, skip counted, rate stage 2
      - update written, cell written to the buffer if accepted
      - update computed and registered
      - first link's update
@@ -147,8 +147,10 @@ a retry issue in F.1 and a re-read of the output register's own cell, and both
 are covered by the check.
 
 The decision in F.2 takes the first row of the following table that applies.
-It uses the faults and link faults registered in F.2, and the active flag read
-in F.1, moved as the fault rule moves it in F.2.
+It uses the faults and link faults registered in F.2, and the active flag as
+the edge that ends F.1 leaves it, moved as the fault rule moves it in F.2. The
+decision writes the flag only when it moves the slot. Otherwise only the fault
+rule moves it, in every cycle.
 
 .. list-table:: Turn decision
    :header-rows: 1
@@ -175,13 +177,17 @@ in F.1, moved as the fault rule moves it in F.2.
    * - next cell present on neither plane, ``outside`` set on a healthy plane
      - start of acquisition with anchor, accumulator cleared, rate adjustment
        kept
+   * - next cell present on neither plane, ``starved`` at least 8, ``late``
+       set on a healthy plane
+     - start of acquisition without anchor, accumulator cleared, rate
+       adjustment kept
    * - otherwise
      - plane switch, then a read if the cell is present on the new active
        plane, or a skip if it is not, when the slot has a credit or its
        pending flag. The rate loop steps.
 
 The rate loop steps only when at least one plane is healthy and its
-``high_seq`` is not behind ``next_seq``.
+``high_seq`` lies 0 to 3 ahead of ``next_seq``.
 
 The configuration access of ``cfg_slot`` = s, with ``cfg_req`` high in F.1,
 is taken in F.1. A write replaces bits 22:0 of the word that the turn uses,
@@ -253,22 +259,24 @@ order of entry. Up to two entries are enqueued at one edge.
      - Fields written in both planes
    * - retire of a taken cell q
      - the cycle after the one in which it is taken
-     - ``next_seq`` = q + 1, ``present[q[1:0]]`` = 0
+     - ``next_seq`` = q + 1, ``present[q[1:0]]`` = 0, ``starved`` = 0
    * - retire of a cell q that the selected plane lacks
      - the data cycle (phase 2)
      - as above
    * - skip of a missing sequence q
      - F+1.0 of the turn
-     - as above
+     - ``next_seq`` = q + 1, ``present[q[1:0]]`` = 0, ``starved`` = the value
+       read at the turn plus one, up to 15
    * - start of acquisition
      - F+1.0 of the turn
-     - ``acquire`` = 1, ``reported`` = 0, ``outside`` = 0, ``present`` = 0,
-       ``anchored`` = 1 for a start by ``outside`` and 0 for a start by an
-       enable
+     - ``acquire`` = 1, ``reported`` = 0, ``outside`` = 0, ``late`` = 0,
+       ``present`` = 0, ``starved`` = 0, ``anchored`` = 1 for a start by
+       ``outside`` and 0 for a start by an enable or a restart
    * - end of acquisition
      - F+1.0 of the turn
-     - ``next_seq`` = N, ``acquire`` = 0, ``reported`` = 0, ``present[e]`` = 0
-       for every entry e whose discard bit is set on that plane
+     - ``next_seq`` = N, ``acquire`` = 0, ``reported`` = 0, ``starved`` = 0,
+       ``present[e]`` = 0 for every entry e whose discard bit is set on that
+       plane
 
 The queue has four entries. Count, at every edge, the items that can still
 become an entry: the queue entries, the output register, the taken register,

@@ -425,7 +425,13 @@ next sequence, and the two copies are always written together.
    * - 56
      - ``anchored``
      - the acquisition was started by ``outside`` and keeps ``next_seq`` as its anchor (same in both planes)
-   * - 63:57
+   * - 57
+     - ``late``
+     - the last arrival on this plane while the slot was not acquiring lay behind the window
+   * - 61:58
+     - ``starved``
+     - credited turns skipped in a row since the slot last played a cell, up to 15 (same in both planes)
+   * - 63:62
      - reserved
      - written as zero
 
@@ -506,20 +512,28 @@ same cycle as the update and in the second link's case one cycle after it.
 While the slot is not acquiring, a cell with sequence q is accepted if
 (q - next_seq) mod 2^16 is 0 to 3. An accepted cell sets ``present[q[1:0]]``,
 raises ``high_seq`` to q if q is later (within the window), records the link
-and the latency, and clears ``outside``. A cell outside the window is dropped
-and counted for its link. It sets ``outside`` only if it lies ahead of the
-window, with (q - next_seq) mod 2^16 from 4 to 2^15 - 1. A cell behind the
-window is a late copy of a cell already played or skipped, and it leaves
-``outside`` unchanged, because an acquisition started by it could restart the
-slot behind cells already played.
+and the latency, and clears ``outside`` and ``late``. A cell outside the
+window is dropped and counted for its link. It sets ``outside`` and clears
+``late`` if it lies ahead of the window, with (q - next_seq) mod 2^16 from 4
+to 2^15 - 1. A cell behind the window is normally a late copy of a cell
+already played or skipped. It sets ``late`` and leaves ``outside`` unchanged,
+because an acquisition started at once could restart the slot behind cells
+already played. The restart rule of the section on acquisition covers a
+source whose numbering steps back.
 
-While the slot is acquiring, a cell is accepted and written unless
-``anchored`` is set and (q - next_seq) mod 2^16 is 2^15 or more. Such a cell
-lies behind the anchor and is dropped and counted like a cell outside the
+While the slot is acquiring, a cell is accepted and written unless it lies
+behind the anchor (``anchored`` set and (q - next_seq) mod 2^16 at least
+2^15), or the plane has reported and the cell lies four or more behind its
+``high_seq`` ((high_seq - q) mod 2^16 from 4 to 2^15), where its entry belongs
+to a newer cell. Such a cell is dropped and counted like a cell outside the
 window. An accepted cell sets its present bit, sets ``reported`` and records
 the link and the latency. It sets ``high_seq`` to q if the plane had not
 reported yet, or if (q - high_seq) mod 2^16 is below 2^15, so that a copy
-delivered late by the plane's other link never moves ``high_seq`` back.
+delivered late by the plane's other link never moves ``high_seq`` back. A
+cell that raises ``high_seq`` clears the present bits of the sequences that it
+passes over (all three other entries when it lies four or more ahead). Each
+entry e of an acquiring plane therefore holds the newest sequence up to
+``high_seq`` that ends in e, or nothing.
 A cell with the idle flag never reaches the top.
 
 Two links of one plane may deliver cells of the same slot. Both are handled in
@@ -562,7 +576,8 @@ At the turn, in this order:
 4. If the slot has a credit or its pending flag, the next cell is played. If it
    is present on the active plane, a read is issued in the turn's read phase.
    If it is present on neither plane, the sequence is skipped and counted as a
-   slip. Either way the pending flag is cleared. A credit is spent (the
+   slip, and ``starved`` counts the skip (every other retire clears it). Either
+   way the pending flag is cleared. A credit is spent (the
    accumulator loses one) unless the pending flag paid for the cell.
 
 A read carries the slot, the sequence, both planes' present bits as found at
@@ -608,22 +623,26 @@ of the spread. The arrival phase
 of the newest cells moves P by up to one cell between turns, and the loop
 averages it out.
 
-While one plane is not healthy, or its ``high_seq`` is behind ``next_seq``,
-the healthy plane's ``high_seq`` stands in for the mean, corrected by half
+While one plane is not healthy, or its ``high_seq`` does not lie 0 to 3 ahead
+of ``next_seq``, the healthy plane's ``high_seq`` stands in for the mean, corrected by half
 the last latency difference of the two planes, limited to ±4,095 ns, converted
 to cells (latency in tod units of 1 ns, 411.52 ns to a cell). The error is P
 less the slot's target. The rate target is the error times 2^11 LSB per cell,
 limited to the slot's rate limit. The rate adjustment moves towards the rate
 target by at most the slew limit in each turn. It is held while neither plane
-is healthy and while the slot acquires. Each output cell carries its slot's
-rate adjustment, as read at its turn, on ``out_rate_adj``.
+is healthy and while the slot acquires. Outside acquisition ``high_seq`` is
+raised only within the window, so a value more than 3 ahead of ``next_seq``
+is stale (a plane that never carried the slot, or stopped carrying it) and
+counts like a plane that is behind, in P and in the rule for when the rate
+adjustment steps. Each output cell carries its slot's rate adjustment, as read
+at its turn, on ``out_rate_adj``.
 
 Acquisition
 ~~~~~~~~~~~
 
-A slot acquires after a core reset, when it is enabled, and when at its turn
+A slot acquires after a core reset, when it is enabled, when at its turn
 nothing is present on either plane while ``outside`` is set on a healthy
-plane. While it acquires the accumulator is held, no cell is played and no
+plane, and when it restarts as described below. While it acquires the accumulator is held, no cell is played and no
 slip is counted. The turn ends acquisition once both planes have reported,
 or once one has reported and eight turns have passed (the accumulator counts
 them). It computes the start point
@@ -648,8 +667,19 @@ While it runs, a cell behind the anchor is dropped as the section on arrivals
 states. At its end ``next_seq`` is never set behind the anchor. If the integer
 part of X lies behind the anchor, (X - anchor) mod 2^16 being 2^15 or more,
 ``next_seq`` stays at the anchor and the accumulator restarts at zero. An
-acquisition after a core reset or an enable clears ``anchored`` and has no
-anchor.
+acquisition after a core reset, an enable or a restart clears ``anchored`` and
+has no anchor.
+
+A source whose numbering steps back, as after a reset upstream, delivers only
+cells behind the window, and the slot skips at every credited turn. The slot
+restarts when at its turn nothing is present on either plane, ``starved`` is 8
+or more, and ``late`` is set on a healthy plane. Eight skips take at least
+eight turns (2.9 us) after the last cell played, while a copy lags its first
+copy by at most the plane skew of 0.8 us, so no copy of a cell already played
+arrives once the restart's acquisition begins. The restart then starts an
+acquisition without anchor and the accumulator at zero. A slot whose source
+steps back therefore plays the new numbering again within 24 of its turns
+after the first cell behind the window arrives.
 
 Plane faults and the switchover bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

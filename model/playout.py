@@ -17,6 +17,8 @@ CORE_PERIOD_NS = 1 / 1.0625
 CELL_PERIOD_NS = 512 / 1.24416
 RATE_GAIN = 1 << 11
 ACQUIRE_TURNS = 8
+STARVED_TURNS = 8
+STARVED_MAX = 15
 SWEEP_CYCLES = 128
 CORE_RESET_CYCLES = 144
 
@@ -49,6 +51,8 @@ class PlaneWord:
     outside: bool = False
     latency: int = 0
     anchored: bool = False
+    late: bool = False
+    starved: int = 0
 
 
 @dataclass
@@ -102,9 +106,20 @@ class Slot:
             if word.anchored and offset(seq, next_seq) < 0:
                 self.outside[2 * plane + link] += 1
                 return False
-            word.present[seq % ENTRIES] = True
-            if not word.reported or offset(seq, word.high_seq) >= 0:
+            behind = (word.high_seq - seq) % SEQ_MOD
+            if word.reported and ENTRIES <= behind <= SEQ_MOD // 2:
+                self.outside[2 * plane + link] += 1
+                return False
+
+            # entries of the sequences passed over are cleared, so that each
+            # entry holds the newest sequence up to high_seq that ends in it
+            ahead = (seq - word.high_seq) % SEQ_MOD
+            if not word.reported or ahead < SEQ_MOD // 2:
+                for entry in range(ENTRIES):
+                    if not word.reported or 0 < (seq - entry) % ENTRIES < ahead:
+                        word.present[entry] = False
                 word.high_seq = seq
+            word.present[seq % ENTRIES] = True
             word.reported = True
             word.link = link
             word.latency = min(latency, SEQ_MOD - 1)
@@ -113,6 +128,9 @@ class Slot:
             # only a cell ahead of the window sets outside, a late copy does not
             if offset(seq, next_seq) > 0:
                 word.outside = True
+                word.late = False
+            else:
+                word.late = True
             self.outside[2 * plane + link] += 1
             return False
         word.present[seq % ENTRIES] = True
@@ -121,6 +139,7 @@ class Slot:
         word.link = link
         word.latency = min(latency, SEQ_MOD - 1)
         word.outside = False
+        word.late = False
         return True
 
     # plane health and presence
@@ -138,8 +157,9 @@ class Slot:
         next_seq = self.planes[0].next_seq
         usable = []
         for plane in range(PLANES):
-            behind = offset(self.planes[plane].high_seq, next_seq) < 0
-            usable.append(self.healthy(plane, plane_fault, link_fault) and not behind)
+            # outside acquisition high_seq more than three ahead is stale
+            current = in_window(self.planes[plane].high_seq, next_seq)
+            usable.append(self.healthy(plane, plane_fault, link_fault) and current)
         high = [offset(self.planes[p].high_seq, next_seq) for p in range(PLANES)]
         if all(usable):
             twice = high[0] + high[1] + 1
@@ -166,7 +186,11 @@ class Slot:
         for word in self.planes:
             word.acquire = True
             word.reported = False
+            word.outside = False
+            word.present = [False] * ENTRIES
             word.anchored = anchored
+            word.late = False
+            word.starved = 0
         self.config.accumulator = 0
 
     def acquire_turn(self):
@@ -198,6 +222,7 @@ class Slot:
             word.next_seq = next_seq
             word.acquire = False
             word.reported = False
+            word.starved = 0
         config.accumulator = fraction
         return Turn("acquired", seq=next_seq)
 
@@ -212,9 +237,18 @@ class Slot:
         healthy = [self.healthy(p, plane_fault, link_fault) for p in range(PLANES)]
         found = [self.present(p, plane_fault) for p in range(PLANES)]
         watched = any(self.planes[p].outside and healthy[p] for p in range(PLANES))
-        if not any(found) and watched and not busy:
-            self.start_acquisition(anchored=True)
-            return Turn("acquire")
+        late = any(self.planes[p].late and healthy[p] for p in range(PLANES))
+        starved = self.planes[0].starved >= STARVED_TURNS
+        if not any(found) and not busy and retry is None:
+            if watched:
+                self.start_acquisition(anchored=True)
+                return Turn("acquire")
+
+            # a source that stepped back sends only cells behind the window,
+            # and after eight skipped turns no late copy of a played cell is left
+            if starved and late:
+                self.start_acquisition(anchored=False)
+                return Turn("acquire")
 
         rate_read = config.rate_adjust
         total = config.accumulator + NOMINAL + rate_read
@@ -248,7 +282,7 @@ class Slot:
             read = Read(self.number, seq, tuple(found), self.active, rate_read)
             return Turn("read", seq, self.active, rate_read, position, read)
 
-        self.retire(seq)
+        self.retire(seq, min(self.planes[0].starved + 1, STARVED_MAX))
         self.slips += 1
         return Turn("skip", seq, self.active, rate_read, position)
 
@@ -263,11 +297,12 @@ class Slot:
             return None
         return plane
 
-    def retire(self, seq):
+    def retire(self, seq, starved=0):
         for word in self.planes:
             if word.next_seq == seq:
                 word.next_seq = (seq + 1) % SEQ_MOD
                 word.present[seq % ENTRIES] = False
+                word.starved = starved
 
     def fault_rise(self, plane_fault, plane):
         if self.active == plane and not plane_fault[1 - plane]:

@@ -4,8 +4,8 @@ import os
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from playout import (ACQUIRE_TURNS, CELL_PERIOD_NS, NOMINAL, ONE, Slot, SlotConfig, SlotRun,
-                     in_window, input_cycles_per_kcell, link_load, output_cycles_per_kcell)
+from playout import (ACQUIRE_TURNS, CELL_PERIOD_NS, NOMINAL, ONE, SEQ_MOD, Slot, SlotConfig, SlotRun,
+                     in_window, input_cycles_per_kcell, link_load, offset, output_cycles_per_kcell)
 
 NO_FAULT = (False, False)
 NO_LINK_FAULT = [False] * 4
@@ -79,6 +79,50 @@ def test_acquisition():
     slot.arrive(0, 500, 0, 200)
     assert slot.turn(NO_FAULT, NO_LINK_FAULT).action == "acquire"
     assert slot.planes[0].acquire and slot.planes[1].acquire and slot.slips == 0
+
+
+def test_acquisition_with_a_lost_cell():
+    slot = Slot(0)
+    slot.config.enable = False
+    assert slot.turn(NO_FAULT, NO_LINK_FAULT).action == "disabled"
+    slot.config.enable = True
+    slot.start_acquisition()
+
+    # plane B alone, 32144 lost
+    stored = {}
+    deliveries = [[32139], [32140], [32141], [32142], [32143], [], [32145], []]
+    for turn, cells in enumerate(deliveries):
+        for seq in cells:
+            if slot.arrive(1, seq, 0, 900):
+                stored[seq % 4] = seq
+        result = slot.turn(NO_FAULT, NO_LINK_FAULT)
+        expected = "acquired" if turn == ACQUIRE_TURNS - 1 else "acquiring"
+        assert result.action == expected, (turn, result)
+    assert result.seq == 32144, result
+    if slot.arrive(1, 32146, 0, 900):
+        stored[32146 % 4] = 32146
+
+    outcome = []
+    for turn in range(3):
+        result = slot.turn(NO_FAULT, NO_LINK_FAULT)
+        if result.action == "skip":
+            outcome.append((result.seq, None))
+        elif result.action == "read":
+            plane = slot.select(result.read, NO_FAULT)
+            assert plane == 1 and stored[result.seq % 4] == result.seq, (result.seq, stored)
+            slot.retire(result.seq)
+            outcome.append((result.seq, plane))
+    assert outcome == [(32144, None), (32145, 1), (32146, 1)], outcome
+    assert slot.slips == 1
+
+    # a cell four or more behind high_seq is dropped, one to three behind is kept
+    slot = Slot(0)
+    assert slot.arrive(0, 20, 1, 200) and slot.arrive(0, 23, 1, 200)
+    assert slot.planes[0].present == [True, False, False, True]
+    assert slot.arrive(0, 21, 1, 200) and slot.planes[0].high_seq == 23
+    assert not slot.arrive(0, 19, 1, 200) and slot.outside == [0, 1, 0, 0]
+    assert slot.planes[0].present == [True, True, False, True]
+    assert slot.arrive(0, 30, 1, 200) and slot.planes[0].present == [False, False, True, False]
 
 
 def test_playout_and_slips():
@@ -204,11 +248,25 @@ def test_rate_loop():
     assert config.rate_adjust == 80
 
 
-def first_play_only(run):
-    skips = [entry for entry in run.played[1:] if entry[2] is None]
-    sequences = [entry[1] for entry in run.played]
-    in_order = sequences == list(range(sequences[0], sequences[0] + len(sequences)))
+def test_rate_loop_stale_plane():
+    # plane B healthy but silent, so its high_seq stays at 0 from the reset
+    lost = {(1, (56704 + k) % SEQ_MOD) for k in range(400)}
+    run = SlotRun(skew_ns=0.0, turns=240, first_seq=56704, lost=lost).run()
+    assert run.slot.planes[1].high_seq == 0 and not run.slot.planes[1].reported
+    assert run.played[0][1] == 56708, run.played[0]
+    assert len(run.played) >= 200 and first_play_only(run)
+    assert max(abs(rate) for rate in run.rates) <= 860, max(abs(rate) for rate in run.rates)
+
+
+def plays_in_order(played):
+    skips = [entry for entry in played[1:] if entry[2] is None]
+    sequences = [entry[1] for entry in played]
+    in_order = sequences == [(sequences[0] + k) % SEQ_MOD for k in range(len(sequences))]
     return not skips and in_order
+
+
+def first_play_only(run):
+    return plays_in_order(run.played)
 
 
 def test_skew_runs():
@@ -231,6 +289,30 @@ def test_skew_runs():
     # at no skew acquisition ends on the first cell and the first play slips
     run = SlotRun(skew_ns=0.0, turns=100, first_seq=40000).run()
     assert run.played[0] == (run.played[0][0], 39999, None) and run.slot.slips == 1
+
+
+def test_restart_after_step_back():
+    # both planes step back by 12 sequences at 40200
+    step = 40200
+    run = SlotRun(skew_ns=400.0, turns=600, first_seq=40000)
+    stepped_ns = min(time_ns for time_ns, plane, seq, latency in run.events if seq == step)
+    run.events = [(time_ns, plane, seq - 12 if seq >= step else seq, latency)
+                  for time_ns, plane, seq, latency in run.events]
+    run.run()
+
+    before = [entry for entry in run.played if entry[0] < stepped_ns]
+    after = [entry for entry in run.played if entry[0] >= stepped_ns]
+    assert plays_in_order(before)
+
+    # the new numbering is played once a read lies behind the entry before it
+    restarted = [k for k in range(1, len(after))
+                 if after[k][2] is not None and offset(after[k][1], after[k - 1][1]) <= 0]
+    assert restarted, "the slot never plays the new numbering"
+    resumed = after[restarted[0]:]
+    turns = (resumed[0][0] - stepped_ns) / run.turn_ns
+    assert turns <= 24, turns
+    assert plays_in_order(resumed) and len(resumed) > 300
+    assert not run.slot.planes[0].anchored
 
 
 def test_plane_fault_run():

@@ -4,8 +4,9 @@ THREADS := 4
 RUMUR_FLAGS := --set-capacity 2000000000 --pack-state off --value-type int16_t --threads $(THREADS)
 
 models := slot_protocol slot_protocol_deadlock state_pipeline state_pipeline_others state_pipeline_drain
-planted_models := slot_protocol_planted slot_protocol_deadlock_planted state_pipeline_planted \
-                  state_pipeline_taken_planted state_pipeline_depth_planted state_pipeline_drain_planted
+planted_models := slot_protocol_planted slot_protocol_deadlock_planted slot_protocol_passed_planted \
+                  slot_protocol_restart_planted state_pipeline_planted state_pipeline_taken_planted \
+                  state_pipeline_depth_planted state_pipeline_drain_planted state_pipeline_flag_planted
 
 .PRECIOUS: $(BUILD)/%.m
 .PHONY: all planted $(models) $(planted_models)
@@ -26,9 +27,8 @@ $(BUILD)/%.m: %.m
 	mkdir -p $(BUILD)
 	cp $< $@
 
-# deadlock with the faults held from any state on, and the source four ahead
-# instead of five because holding doubles the states
-hold := s/^  HOLD_FAULTS: false;/  HOLD_FAULTS: true;/; s/^  AHEAD: 5;/  AHEAD: 4;/
+# deadlock with the faults held from any state on
+hold := s/^  HOLD_FAULTS: false;/  HOLD_FAULTS: true;/
 
 $(BUILD)/slot_protocol_deadlock.m: slot_protocol.m
 	mkdir -p $(BUILD)
@@ -60,6 +60,17 @@ $(BUILD)/slot_protocol_deadlock_planted.m: slot_protocol.m
 	mkdir -p $(BUILD)
 	sed '$(hold); s/^    if reporters() = 2 | reporters() = 1 & eight_turns then/    if reporters() = 2 then/' $< > $@
 
+# passed entries kept while acquiring, with the source six ahead, because the
+# fault needs a plane to hold a cell while the cell five after it arrives
+$(BUILD)/slot_protocol_passed_planted.m: slot_protocol.m
+	mkdir -p $(BUILD)
+	sed 's/^  CLEAR_PASSED: true;/  CLEAR_PASSED: false;/; s/^  AHEAD: 5;/  AHEAD: 6;/' $< > $@
+
+# restart while a copy of a taken cell is in flight
+$(BUILD)/slot_protocol_restart_planted.m: slot_protocol.m
+	mkdir -p $(BUILD)
+	sed 's/^  WAIT_LATE_COPIES: true;/  WAIT_LATE_COPIES: false;/' $< > $@
+
 $(BUILD)/state_pipeline_planted.m: state_pipeline.m
 	mkdir -p $(BUILD)
 	sed 's/^  MATCH_QUEUE: true;/  MATCH_QUEUE: false;/' $< > $@
@@ -75,6 +86,11 @@ $(BUILD)/state_pipeline_depth_planted.m: state_pipeline.m
 $(BUILD)/state_pipeline_drain_planted.m: state_pipeline.m
 	mkdir -p $(BUILD)
 	sed '$(drain); s/^  HELD_ISSUE: true;/  HELD_ISSUE: false;/' $< > $@
+
+# decision from the active flag read in F.1, without that cycle's fault move
+$(BUILD)/state_pipeline_flag_planted.m: state_pipeline.m
+	mkdir -p $(BUILD)
+	sed 's/^  MOVE_AT_MERGE: true;/  MOVE_AT_MERGE: false;/' $< > $@
 
 $(planted_models): %: $(BUILD)/%
 	timeout $(LIMIT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 ; echo "exit $$?" >> $(BUILD)/$*.log

@@ -8,6 +8,9 @@ const
   TARGET: 2;
   QUEUE_DEPTH: 2;
   MATCH_OUTPUT: true;
+  CLEAR_PASSED: true;
+  RESTART: true;
+  WAIT_LATE_COPIES: true;
   SINGLE_FAULT: true;
   HOLD_FAULTS: false;
 
@@ -48,6 +51,7 @@ type
     operation: operation_t;
     seq: seq_t;
     discard: array [plane_t] of array [entry_t] of boolean;
+    anchor: boolean;
   end;
 
 var
@@ -103,6 +107,12 @@ end;
 function entry_of(q: seq_t): entry_t;
 begin
   return q % WINDOW;
+end;
+
+-- the newest sequence up to high that ends in entry e
+function implied(high: seq_t; e: entry_t): seq_t;
+begin
+  return distance(high, distance(high, e) % WINDOW);
 end;
 
 function other(p: plane_t): plane_t;
@@ -217,9 +227,14 @@ begin
   endif;
 end;
 
--- rotate every sequence by a multiple of the window, clear what no rule reads
+-- rotate every sequence so that the last cell taken is 0, and the entries
+-- with them, and clear what no rule reads
 procedure canonicalize();
-var amount: seq_t;
+var
+  amount: seq_t;
+  turn_by: entry_t;
+  bits: array [entry_t] of boolean;
+  cells: array [entry_t] of seq_t;
 begin
   for p: plane_t do
     for e: entry_t do
@@ -234,9 +249,14 @@ begin
   if !acquiring() then
     eight_turns := false;
     anchored := false;
+  elsif !anchored then
+    -- an acquisition without anchor never reads next_seq
+    for p: plane_t do
+      next_seq[p] := last_out;
+    endfor;
   endif;
 
-  amount := last_out - last_out % WINDOW;
+  amount := last_out;
   if amount != 0 then
     shift(source, amount);
     shift(last_out, amount);
@@ -253,6 +273,30 @@ begin
     shift(output.data, amount);
     for i: queue_t do
       shift(queue[i].seq, amount);
+    endfor;
+  endif;
+
+  turn_by := amount % WINDOW;
+  if turn_by != 0 then
+    for p: plane_t do
+      bits := present[p];
+      cells := buffer[p];
+      for e: entry_t do
+        present[p][e] := bits[(e + turn_by) % WINDOW];
+        if isundefined(cells[(e + turn_by) % WINDOW]) then
+          undefine buffer[p][e];
+        else
+          buffer[p][e] := cells[(e + turn_by) % WINDOW];
+        endif;
+      endfor;
+      for i: queue_t do
+        if i < queued then
+          bits := queue[i].discard[p];
+          for e: entry_t do
+            queue[i].discard[p][e] := bits[(e + turn_by) % WINDOW];
+          endfor;
+        endif;
+      endfor;
     endfor;
   endif;
 end;
@@ -412,6 +456,9 @@ begin
 
   if acquire[p] & anchored & !ahead(q, next_seq[p]) then
     -- late copy while the slot acquires from its own stream
+  elsif acquire[p] & reported[p] & CLEAR_PASSED
+        & distance(high_seq[p], q) >= WINDOW & distance(high_seq[p], q) <= MODULUS / 2 then
+    -- four or more behind the newest cell of the plane
   elsif acquire[p] | distance(q, next_seq[p]) < WINDOW then
     if !isundefined(buffer[p][e]) & buffer[p][e] != q then
       if referenced(e) then
@@ -422,12 +469,19 @@ begin
       endif;
     endif;
     buffer[p][e] := q;
-    present[p][e] := true;
     link_fault[p] := false;
     if acquire[p] then
       if !reported[p] | ahead(q, high_seq[p]) then
+        -- entries of the sequences passed over
+        for e2: entry_t do
+          if CLEAR_PASSED & e2 != e
+             & (!reported[p] | distance(q, e2) % WINDOW < distance(q, high_seq[p])) then
+            present[p][e2] := false;
+          endif;
+        endfor;
         high_seq[p] := q;
       endif;
+      present[p][e] := true;
       reported[p] := true;
 
       -- a waiting end of acquisition keeps the entry only inside its window
@@ -437,6 +491,7 @@ begin
         endif;
       endfor;
     else
+      present[p][e] := true;
       outside[p] := false;
     endif;
   elsif ahead(q, next_seq[p]) then
@@ -446,10 +501,36 @@ begin
 end;
 endruleset;
 
--- turn of the slot, credit and a stolen read phase chosen freely
-ruleset credit: boolean; stolen: boolean do
+-- a copy of a cell already taken is still in flight
+function late_copy_in_flight(): boolean;
+var q: seq_t;
+begin
+  for p: plane_t do
+    for k: flight_t do
+      q := distance(source, k + 1);
+      if flight[p][k] & (q = last_out | !ahead(q, last_out)) then
+        return true;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- the restart needs eight skipped turns and a late arrival on a healthy
+-- plane. The model has no time, so any turn that finds nothing present may
+-- restart once no copy of a taken cell is in flight, as eight turns ensure.
+function restart_possible(): boolean;
+begin
+  return RESTART
+       & !(MATCH_OUTPUT & output.holder = OWN | queued > 0) & retry.holder != OWN & !acquiring()
+       & !anything_present() & !exists p: plane_t do outside[p] & healthy(p) endexists
+       & (!WAIT_LATE_COPIES | !late_copy_in_flight());
+end;
+
+-- turn of the slot, credit, a stolen read phase and a restart chosen freely
+ruleset credit: boolean; stolen: boolean; restart: boolean do
 rule "turn"
-  !read.valid & !reread
+  !read.valid & !reread & (!restart | restart_possible())
 ==>
 var
   q: seq_t;
@@ -487,7 +568,7 @@ begin
           if present[p][e2] then
             if !reported[p] then
               queue[queued-1].discard[p][e2] := true;
-            elsif distance(distance(high_seq[p], distance(high_seq[p], e2) % WINDOW), n) >= WINDOW then
+            elsif distance(implied(high_seq[p], e2), n) >= WINDOW then
               queue[queued-1].discard[p][e2] := true;
             endif;
           endif;
@@ -497,6 +578,14 @@ begin
 
   elsif !anything_present() & exists p: plane_t do outside[p] & healthy(p) endexists then
     enqueue(ACQUIRE_START, 0);
+    undefine queue[queued-1].seq;
+    queue[queued-1].anchor := true;
+
+  -- restart after a step back of the source, without anchor
+  elsif restart then
+    enqueue(ACQUIRE_START, 0);
+    undefine queue[queued-1].seq;
+    queue[queued-1].anchor := false;
 
   else
     q := next_sequence();
@@ -662,7 +751,7 @@ begin
       present[p][entry_of(head.seq)] := false;
     endfor;
   case ACQUIRE_START:
-    anchored := true;
+    anchored := head.anchor;
     for p: plane_t do
       acquire[p] := true;
       reported[p] := false;
@@ -732,3 +821,11 @@ begin
   finish();
 end;
 
+-- while acquiring, entry e holds the newest cell up to high_seq that ends in e
+invariant "acquisition entries hold the newest cells"
+  forall p: plane_t do
+    forall e: entry_t do
+      !(acquire[p] & present[p][e])
+      | reported[p] & !isundefined(buffer[p][e]) & buffer[p][e] = implied(high_seq[p], e)
+    endforall
+  endforall;

@@ -10,6 +10,7 @@ const
   MATCH_QUEUE: true;
   MATCH_TAKEN: true;
   HELD_ISSUE: true;
+  MOVE_AT_MERGE: true;
   FAULTY_PLANES: 1;
   PLANE_B_TRAFFIC: false;
   SLOT1_AHEAD: 1;
@@ -71,6 +72,7 @@ type
     present: bits_t;
     switched: boolean;
     active: plane_t;
+    plane: plane_t;
     clear_pending: boolean;
   end;
 
@@ -691,6 +693,9 @@ begin
     if decision.switched then
       active[decision.slot] := decision.active;
     endif;
+    if decision.kind = READ & active[decision.slot] != decision.plane then
+      error "plane choice: turn read from a plane other than the active flag";
+    endif;
     if decision.clear_pending then
       pending[decision.slot] := false;
     endif;
@@ -733,9 +738,13 @@ begin
     w[p] := update_of(arrival[p][1]);
   endfor;
 
-  -- merge and match check of this frame's turn
+  -- merge and match check of this frame's turn, with the active flag as
+  -- this cycle's fault move leaves it
   s := turn.slot;
   turn.active := active[s];
+  if MOVE_AT_MERGE & moved(turn.active) then
+    turn.active := other(turn.active);
+  endif;
   if s = OTHER then
     turn.matched := false;
     turn.pending := false;
@@ -887,6 +896,7 @@ begin
       endif;
       if found[now] then
         decision.kind := READ;
+        decision.plane := now;
         decision.present := found;
       elsif found[0] | found[1] then
         error "turn: a cell that is seen is skipped";
