@@ -39,7 +39,8 @@
   logic [16:0] risk_seq [2][SLOTS][64];
 
   // sequences skipped on both planes from one cell of a slot on, as if the
-  // fabric had lost them before the planes split
+  // fabric had lost them before the planes split. A size of 2^15 or more
+  // steps the numbering back, so that some sequences are sent twice.
   int unsigned jump_from [SLOTS];
   logic [15:0] jump_size [SLOTS];
 
@@ -51,6 +52,19 @@
     bit hold;
   } chosen_cell_t;
   chosen_cell_t chosen_cells [$];
+
+  // slots that a plane does not carry, its cells replaced by idle cells
+  bit slot_off [2][SLOTS];
+
+  // cells that a run sends itself on one link, in order of their due time,
+  // ahead of the link's own traffic
+  typedef struct {
+    int slot;
+    logic [15:0] seq;
+    real due_ns;
+  } sent_cell_t;
+  sent_cell_t own_cells [4][$];
+  logic [22:0] own_cells_sent [$];
 
   // a held cell leaves its link once the run sets its release time
   bit held_valid [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -144,6 +158,20 @@
     mark_risk(plane, slot, seq);
   endtask
 
+  // a cell of this slot and sequence leaves link n at due_ns, and the other
+  // plane's copy counts as lost
+  task automatic send_cell(input int n, input int slot, input logic [15:0] seq, input real due_ns);
+    own_cells[n].push_back('{slot, seq, due_ns});
+    mark_risk(1 - n / 2, slot, seq);
+  endtask
+
+  function automatic bit own_cell_sent(input int slot, input logic [15:0] seq);
+    foreach (own_cells_sent[k])
+      if (own_cells_sent[k] == {7'(slot), seq})
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic logic [639:0] idle_cell();
     logic [639:0] cell_bits;
     cell_bits = build_cell(1'b1, 0, 16'd0, 32'd0, 512'd0);
@@ -171,8 +199,8 @@
     return 1'b0;
   endfunction
 
-  // next cell of link n: a held cell whose time has come, the oldest cell
-  // due, or an idle cell
+  // next cell of link n: a held cell whose time has come, the run's own cell
+  // that is due, the oldest cell due, or an idle cell
   function automatic logic [639:0] next_link_cell(input int n);
     int plane;
     int slot;
@@ -181,11 +209,21 @@
     bit corrupt;
     real origin;
     logic [639:0] cell_bits;
+    sent_cell_t own;
     plane = n / 2;
     if (held_valid[n] && $realtime >= held_release_ns[n]) begin
       held_valid[n] = 1'b0;
       held_sent[n]++;
       return held_bits[n];
+    end
+    if (own_cells[n].size() > 0 && own_cells[n][0].due_ns <= $realtime) begin
+      own = own_cells[n].pop_front();
+      own_cells_sent.push_back({7'(own.slot), own.seq});
+      send_time = 32'($rtoi(own.due_ns - plane_delay_ns[plane]));
+      wire_ns[n][own.slot] = $realtime;
+      wire_seq[n][own.slot] = own.seq;
+      wire_send_time[n][own.slot] = send_time;
+      return build_cell(1'b0, own.slot, own.seq, send_time, payload_of(plane, own.slot, own.seq));
     end
     origin = origin_ns(n, next_index[n]);
     if (traffic_on && origin + plane_delay_ns[plane] <= $realtime) begin
@@ -199,8 +237,10 @@
       wire_ns[n][slot] = $realtime;
       wire_seq[n][slot] = seq;
       wire_send_time[n][slot] = send_time;
-      if (link_impaired(n))
+      if (link_impaired(n) || slot_off[plane][slot])
         mark_risk(plane, slot, seq);
+      if (slot_off[plane][slot])
+        return idle_cell();
       foreach (chosen_cells[k])
         if (chosen_cells[k].plane == plane && chosen_cells[k].slot == slot && chosen_cells[k].seq == seq) begin
           if (chosen_cells[k].hold) begin
@@ -256,6 +296,8 @@
       seq_base[s] = random_sequence ? 16'($urandom) : 16'(s * 7);
       jump_from[s] = 32'hFFFFFFFF;
       jump_size[s] = 16'd0;
+      slot_off[0][s] = 1'b0;
+      slot_off[1][s] = 1'b0;
       for (int k = 0; k < 64; k++) begin
         risk_seq[0][s][k] = 17'd0;
         risk_seq[1][s][k] = 17'd0;
@@ -264,8 +306,11 @@
     plane_delay_ns[0] = 300.0 + (skew_ns < 0.0 ? -skew_ns : 0.0);
     plane_delay_ns[1] = 300.0 + (skew_ns > 0.0 ? skew_ns : 0.0);
     traffic_start_ns = $realtime - 300.0;
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < 4; n++) begin
       next_index[n] = 0;
+      own_cells[n].delete();
+    end
+    own_cells_sent.delete();
     traffic_on = 1'b1;
   endtask
 

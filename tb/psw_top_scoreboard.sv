@@ -20,6 +20,10 @@
   bit strict_gaps = 1'b1;
   longint rate_sum = 0;
   longint rate_count = 0;
+  int rate_peak [SLOTS];
+
+  // the oldest sequence that a slot may still play, bit 16 set while it holds
+  logic [16:0] play_floor [SLOTS];
 
   // the plane that one chosen cell was taken from, -1 until it is taken
   int watch_slot = -1;
@@ -59,6 +63,8 @@
     for (int s = 0; s < SLOTS; s++) begin
       have_last[s] = 1'b0;
       last_plane[s] = -1;
+      rate_peak[s] = 0;
+      play_floor[s] = 17'd0;
     end
   endtask
 
@@ -106,7 +112,17 @@
       if (count > sent)
         sent = count;
     end
+    if (own_cell_sent(slot, seq))
+      return 1'b1;
     number = int'(16'(seq - seq_base[slot]));
+
+    // after a step back a sequence may stand for a cell before the step or after it
+    if (jump_size[slot][15]) begin
+      if (number < int'(jump_from[slot]) && number < int'(sent))
+        return 1'b1;
+      number = int'(16'(seq - seq_base[slot] - jump_size[slot]));
+      return number >= int'(jump_from[slot]) && number < int'(sent);
+    end
     if (jump_size[slot] != 16'd0 && number >= int'(jump_from[slot])) begin
       if (number < int'(jump_from[slot]) + int'(jump_size[slot]))
         return 1'b0;
@@ -146,6 +162,11 @@
       fail($sformatf("slot %0d sequence 0x%04x was never sent", slot, seq));
     if (disabled_from[slot] >= 0 && shown_since > disabled_from[slot] + TURN_CYCLES + 8)
       fail($sformatf("slot %0d played after it was disabled", slot));
+    if (play_floor[slot][16] && 16'(seq - play_floor[slot][15:0]) >= 16'h8000) begin
+      fail($sformatf("slot %0d sequence 0x%04x played, behind 0x%04x, the first sequence that its acquisition can play",
+                     slot, seq, play_floor[slot][15:0]));
+      return;
+    end
 
     // switchover bound while the fault lasts, and no way back afterwards unless the survivor lacks a cell
     if (forbidden_plane == plane && cycle >= forbidden_from) begin
@@ -162,6 +183,8 @@
     // rate adjustment
     rate = int'($signed(out_rate_adj));
     magnitude = rate < 0 ? -rate : rate;
+    if (magnitude > rate_peak[slot])
+      rate_peak[slot] = magnitude;
     rate_sum += rate;
     rate_count++;
     if (magnitude > rate_limit_lsb[slot] && !(have_last[slot] && magnitude <= (last_rate[slot] < 0 ? -last_rate[slot] : last_rate[slot])))

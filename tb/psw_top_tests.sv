@@ -1250,6 +1250,358 @@
                      last_seq[slot], anchor + 16'(JUMP)));
   endtask
 
+  // calendar from the output register: a turn's cell loads at the edge that
+  // ends F+1.2 of the turn, six edges after the edge that begins its F.0
+  longint calendar_edge = 0;
+
+  task automatic find_calendar();
+    longint seen;
+    seen = shown_since;
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (shown_since == seen);
+    calendar_edge = shown_since - 6 - 3 * longint'(out_slot);
+  endtask
+
+  // edge that begins F.0 of the slot's first turn after the given edge
+  function automatic longint turn_edge(input int slot, input longint after);
+    longint start;
+    start = calendar_edge + 3 * slot;
+    while (start > after)
+      start -= TURN_CYCLES;
+    while (start <= after)
+      start += TURN_CYCLES;
+    return start;
+  endfunction
+
+  function automatic real edge_ns(input longint number);
+    return (number - 0.5) * core_period_ns;
+  endfunction
+
+  task automatic wait_edge(input longint number);
+    while (cycle < number) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic wait_played(input int slot, input real bound_ns);
+    real limit_ns;
+    limit_ns = $realtime + bound_ns;
+    while (!have_last[slot] && $realtime < limit_ns)
+      @(posedge core_clk);
+    if (!have_last[slot])
+      fail($sformatf("slot %0d not played within %0.0f ns", slot, bound_ns));
+  endtask
+
+  // each playout case starts from a power-up or a core reset, with the links
+  // idle while the reset lasts
+  task automatic restart(input real skew);
+    skew_ns = skew;
+    ready_mode = 0;
+    if (!core_rst_n) begin
+      power_up();
+    end else begin
+      traffic_on = 1'b0;
+      wait_ns(500.0);
+      core_reset_pulse(0.3, CORE_RESET_CYCLES);
+      expect_register(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID after a core reset");
+    end
+    forbidden_plane = -1;
+    watch_slot = -1;
+    start_traffic(skew, 1'b0);
+  endtask
+
+  // the slot is disabled and enabled again, and the run sends its cells
+  // itself from then on. The enable's acknowledge follows the turn that takes
+  // it by far less than a turn, so that turn is the last one before it.
+  task automatic restart_acquisition(input int slot, output longint start_edge);
+    reg_write_word(slot_config_address(slot), slot_config_word(1'b0, 2, 16, 250));
+    disabled_from[slot] = cycle;
+    slot_off[0][slot] = 1'b1;
+    slot_off[1][slot] = 1'b1;
+    wait_ns(1000.0);
+    reg_write_word(slot_config_address(slot), slot_config_word(1'b1, 2, 16, 250));
+    start_edge = turn_edge(slot, cycle - TURN_CYCLES);
+    disabled_from[slot] = -1;
+    have_last[slot] = 1'b0;
+  endtask
+
+  // slot 15 acquires on plane B alone while plane B loses one sequence, then
+  // acquires again while plane B's other link delivers a copy four behind
+  // the newest cell. The eighth turn of each acquisition ends it half a cell
+  // period after an arrival, so its start point is that sequence less one.
+  localparam int GAP_SLOT = 15;
+  localparam logic [15:0] GAP_FIRST = 16'd32139;
+  localparam logic [15:0] GAP_LOST = 16'd32144;
+  localparam logic [15:0] COPY_FIRST = 16'd32170;
+
+  // from a cell's due time on the link to its arrival phase in the top, about
+  localparam real TRANSIT_NS = 30.0;
+
+  task automatic acquire_gap_case();
+    longint start_edge;
+    longint outputs;
+    real end_ns;
+    real limit_ns;
+    logic [15:0] seq;
+    counters_t earlier;
+    counters_t later;
+    restart(200.0);
+    wait_played(GAP_SLOT, acquisition_bound_ns(skew_ns));
+    if (!have_last[GAP_SLOT])
+      return;
+    wait_ns(1000.0);
+    find_calendar();
+
+    // one cell a period in order but for the lost one, the sixth cell half a
+    // period ahead of the eighth turn
+    read_counters(earlier);
+    restart_acquisition(GAP_SLOT, start_edge);
+    outputs = slot_outputs[GAP_SLOT];
+    end_ns = edge_ns(start_edge + 8 * TURN_CYCLES) - TRANSIT_NS;
+    seq = GAP_FIRST;
+    for (int k = 0; k < 16; k++) begin
+      send_cell(2, GAP_SLOT, seq, end_ns + (k - 5.5) * CELL_NS);
+      seq += (seq == GAP_LOST - 16'd1) ? 16'd2 : 16'd1;
+    end
+    for (seq = GAP_FIRST; seq != GAP_LOST + 16'd1; seq++) begin
+      mark_risk(0, GAP_SLOT, seq);
+      mark_risk(1, GAP_SLOT, seq);
+    end
+    play_floor[GAP_SLOT] = {1'b1, GAP_LOST};
+
+    limit_ns = end_ns + 10.0 * CELL_NS;
+    while (slot_outputs[GAP_SLOT] < outputs + 4 && $realtime < limit_ns)
+      @(posedge core_clk);
+    if (slot_outputs[GAP_SLOT] < outputs + 4)
+      fail($sformatf("slot %0d played %0d cells after its acquisition on plane B, 4 expected", GAP_SLOT,
+                     slot_outputs[GAP_SLOT] - outputs));
+    read_counters(later);
+    if (field_delta(later.slips, earlier.slips, 1'b0) != 1)
+      fail($sformatf("%0d slips across the acquisition of slot %0d, 1 expected for the lost sequence 0x%04x",
+                     field_delta(later.slips, earlier.slips, 1'b0), GAP_SLOT, GAP_LOST));
+
+    // six cells in the six periods before the eighth turn, the copy from
+    // link 3 half a period ahead of that turn, the rest from half a period after it
+    while (own_cells[2].size() > 0)
+      @(posedge core_clk);
+    read_counters(earlier);
+    restart_acquisition(GAP_SLOT, start_edge);
+    outputs = slot_outputs[GAP_SLOT];
+    end_ns = edge_ns(start_edge + 8 * TURN_CYCLES) - TRANSIT_NS;
+    for (int k = 0; k < 14; k++)
+      send_cell(2, GAP_SLOT, COPY_FIRST + 16'(k), end_ns + (k < 6 ? k - 6.0 : k - 5.5) * CELL_NS);
+    send_cell(3, GAP_SLOT, COPY_FIRST + 16'd1, end_ns - 0.5 * CELL_NS);
+    for (seq = COPY_FIRST; seq != COPY_FIRST + 16'd4; seq++)
+      mark_risk(1, GAP_SLOT, seq);
+    play_floor[GAP_SLOT] = {1'b1, COPY_FIRST + 16'd4};
+
+    limit_ns = end_ns + 10.0 * CELL_NS;
+    while (slot_outputs[GAP_SLOT] < outputs + 5 && $realtime < limit_ns)
+      @(posedge core_clk);
+    if (slot_outputs[GAP_SLOT] < outputs + 5)
+      fail($sformatf("slot %0d played %0d cells after its second acquisition, 5 expected", GAP_SLOT,
+                     slot_outputs[GAP_SLOT] - outputs));
+    read_counters(later);
+    if (field_delta(later.drops[3], earlier.drops[3], 1'b1) != 1)
+      fail($sformatf("link 3 dropped %0d cells by the window for a copy four behind plane B's newest cell of slot %0d, 1 expected",
+                     field_delta(later.drops[3], earlier.drops[3], 1'b1), GAP_SLOT));
+    if (field_delta(later.slips, earlier.slips, 1'b0) != 0)
+      fail($sformatf("%0d slips across the second acquisition of slot %0d", field_delta(later.slips, earlier.slips, 1'b0),
+                     GAP_SLOT));
+    play_floor[GAP_SLOT] = 17'd0;
+  endtask
+
+  // slot 73 plays from plane B alone, and plane B faults for one cycle,
+  // registered in F.1 of a turn that plays a cell
+  localparam int FAULT_SLOT = 73;
+  localparam logic [15:0] FAULT_BASE = 16'd28788;
+
+  task automatic fault_in_turn_case();
+    longint turn;
+    longint outputs;
+    bit idle_turn;
+    logic [15:0] seq;
+    logic [31:0] status;
+    counters_t earlier;
+    counters_t later;
+    restart(200.0);
+    seq_base[FAULT_SLOT] = FAULT_BASE;
+    slot_off[0][FAULT_SLOT] = 1'b1;
+    wait_played(FAULT_SLOT, acquisition_bound_ns(skew_ns) + 8.0 * TURN_CYCLES * core_period_ns);
+    if (!have_last[FAULT_SLOT])
+      return;
+    wait_ns(2000.0);
+    reg_read(slot_status_address(FAULT_SLOT), status);
+    if (!status[16])
+      fail($sformatf("slot %0d plays from plane A, though only plane B carries it", FAULT_SLOT));
+    read_counters(earlier);
+    find_calendar();
+
+    // a turn without a credit leaves the accumulator at 7/8 or more, so each
+    // of the next seven turns has a credit
+    turn = turn_edge(FAULT_SLOT, cycle);
+    idle_turn = 1'b0;
+    for (int k = 0; k < 12 && !idle_turn; k++) begin
+      outputs = slot_outputs[FAULT_SLOT];
+      wait_edge(turn + 8);
+      idle_turn = slot_outputs[FAULT_SLOT] == outputs;
+      turn += TURN_CYCLES;
+    end
+    if (!idle_turn) begin
+      fail($sformatf("slot %0d played at each of 12 turns", FAULT_SLOT));
+      return;
+    end
+    seq = last_seq[FAULT_SLOT] + 16'd1;
+    watch_slot = FAULT_SLOT;
+    watch_seq = seq;
+    watch_plane = -1;
+
+    // plane_fault is registered at the edge that begins F.1 and cleared at the next
+    wait_edge(turn - 1);
+    set_plane_fault(2'b10);
+    set_plane_fault(2'b00);
+    forbidden_plane = -1;
+    wait_edge(turn + TURN_CYCLES + 8);
+    read_counters(later);
+    $display("slot %0d sequence 0x%04x at its turn from edge %0d, plane B faulted in F.1", FAULT_SLOT, seq, turn);
+    if (watch_plane != 1)
+      fail($sformatf("slot %0d sequence 0x%04x, present on plane B at a turn with a credit, %0s across a one-cycle fault of plane B in F.1 of that turn",
+                     FAULT_SLOT, seq, watch_plane < 0 ? "was not played" : "came from plane A"));
+    if (field_delta(later.slips, earlier.slips, 1'b0) != 0)
+      fail($sformatf("%0d slips across a one-cycle fault of plane B in F.1 of the turn of slot %0d",
+                     field_delta(later.slips, earlier.slips, 1'b0), FAULT_SLOT));
+    watch_slot = -1;
+  endtask
+
+  // slot 102 on plane A alone from a core reset, so plane B's high_seq of the
+  // slot stays zero, 8828 ahead of its sequences. The peak of the rate
+  // adjustment after an acquisition on one plane depends strongly on the
+  // phase of the first arrival against the turn that ends it, so the first
+  // cell arrives a fixed time ahead of a turn. That turn lies eight turns or
+  // more after the reset, so that it ends the acquisition.
+  localparam int STALE_SLOT = 102;
+  localparam logic [15:0] STALE_FIRST = 16'd56708;
+  localparam int STALE_CELLS = 200;
+  localparam int STALE_RATE = 860;
+  localparam real STALE_LEAD_NS = 60.0;
+
+  task automatic stale_plane_case();
+    real first_ns;
+    real limit_ns;
+    logic [31:0] slips_before;
+    logic [31:0] slips_after;
+    restart(200.0);
+    slot_off[0][STALE_SLOT] = 1'b1;
+    slot_off[1][STALE_SLOT] = 1'b1;
+    find_calendar();
+    first_ns = edge_ns(turn_edge(STALE_SLOT, cycle + 8 * TURN_CYCLES)) - STALE_LEAD_NS - TRANSIT_NS;
+    for (int k = 0; k < STALE_CELLS + 20; k++)
+      send_cell(0, STALE_SLOT, STALE_FIRST + 16'(k), first_ns + k * CELL_NS);
+    wait_played(STALE_SLOT, first_ns - $realtime + 6.0 * TURN_CYCLES * core_period_ns);
+    if (!have_last[STALE_SLOT])
+      return;
+    wait_ns(500.0);
+    reg_read(ADDRESS_SLIPS, slips_before);
+
+    limit_ns = $realtime + (STALE_CELLS + 10) * CELL_NS;
+    while (slot_outputs[STALE_SLOT] < STALE_CELLS && rate_peak[STALE_SLOT] <= STALE_RATE && $realtime < limit_ns)
+      @(posedge core_clk);
+    $display("FIGURE stale_plane_rate_peak %0d", rate_peak[STALE_SLOT]);
+    if (rate_peak[STALE_SLOT] > STALE_RATE)
+      fail($sformatf("slot %0d out_rate_adj reached %0d within %0d cells on plane A alone, at most %0d expected",
+                     STALE_SLOT, rate_peak[STALE_SLOT], slot_outputs[STALE_SLOT], STALE_RATE));
+    else if (slot_outputs[STALE_SLOT] < STALE_CELLS)
+      fail($sformatf("slot %0d played %0d cells, %0d expected", STALE_SLOT, slot_outputs[STALE_SLOT], STALE_CELLS));
+    reg_read(ADDRESS_SLIPS, slips_after);
+    if (field_delta(slips_after, slips_before, 1'b0) != 0)
+      fail($sformatf("%0d slips while slot %0d played on plane A alone", field_delta(slips_after, slips_before, 1'b0),
+                     STALE_SLOT));
+  endtask
+
+  // slot 67 plays from both planes, and its source numbers the cells after
+  // 53111 from 53100 on. The slot must play the new numbering again by itself.
+  localparam int STEP_SLOT = 67;
+  localparam int STEP_CELL = 24;
+  localparam logic [15:0] STEP_LAST = 16'd53111;
+  localparam int STEP_BACK = 12;
+  localparam int STEP_TURNS = 24;
+
+  task automatic step_back_case();
+    real limit_ns;
+    longint step_edge;
+    longint outputs;
+    longint deadline;
+    longint played_turn;
+    int turns;
+    bit restarted;
+    restart(200.0);
+    seq_base[STEP_SLOT] = STEP_LAST + 16'd1 - 16'(STEP_CELL);
+    jump_from[STEP_SLOT] = STEP_CELL;
+    jump_size[STEP_SLOT] = -16'(STEP_BACK);
+    wait_played(STEP_SLOT, acquisition_bound_ns(skew_ns));
+    if (!have_last[STEP_SLOT])
+      return;
+
+    // the step leaves the wire, and the last cell before it is played
+    step_edge = -1;
+    restarted = 1'b0;
+    limit_ns = $realtime + (STEP_CELL + 4) * CELL_NS;
+    while ((step_edge < 0 || !restarted) && $realtime < limit_ns) begin
+      @(posedge core_clk);
+      #0.1;
+      if (step_edge < 0 && (cells_sent(1, STEP_SLOT) > STEP_CELL || cells_sent(3, STEP_SLOT) > STEP_CELL)) begin
+        step_edge = cycle;
+
+        // the new numbering up to where a restart's acquisition can begin
+        for (int k = 0; k < STEP_TURNS; k++) begin
+          mark_risk(0, STEP_SLOT, STEP_LAST + 16'd1 - 16'(STEP_BACK) + 16'(k));
+          mark_risk(1, STEP_SLOT, STEP_LAST + 16'd1 - 16'(STEP_BACK) + 16'(k));
+        end
+      end
+      if (!restarted && have_last[STEP_SLOT] && last_seq[STEP_SLOT] == STEP_LAST) begin
+        have_last[STEP_SLOT] = 1'b0;
+        restarted = 1'b1;
+        outputs = slot_outputs[STEP_SLOT];
+      end
+    end
+    if (!restarted) begin
+      fail($sformatf("slot %0d did not play sequence 0x%04x before its numbering stepped back", STEP_SLOT, STEP_LAST));
+      return;
+    end
+
+    // turns are counted from the edge after the step left the wire, a little
+    // ahead of its arrival. The scoreboard holds the new numbering to once and in order.
+    deadline = step_edge + STEP_TURNS * TURN_CYCLES + 8;
+    wait (slot_outputs[STEP_SLOT] > outputs || cycle >= deadline);
+    if (slot_outputs[STEP_SLOT] == outputs) begin
+      fail($sformatf("slot %0d played no cell within %0d of its turns after its numbering stepped back from 0x%04x to 0x%04x",
+                     STEP_SLOT, STEP_TURNS, STEP_LAST, STEP_LAST + 16'd1 - 16'(STEP_BACK)));
+      return;
+    end
+    played_turn = first_output_cycle[STEP_SLOT] - 6;
+    turns = int'((played_turn - step_edge - 1) / TURN_CYCLES) + 1;
+    $display("FIGURE step_back_turns %0d", turns);
+    if (turns > STEP_TURNS)
+      fail($sformatf("slot %0d played sequence 0x%04x at its turn %0d after its numbering stepped back, %0d allowed",
+                     STEP_SLOT, last_seq[STEP_SLOT], turns, STEP_TURNS));
+    outputs = slot_outputs[STEP_SLOT];
+    wait_edge(played_turn + 12 * TURN_CYCLES + 8);
+    if (slot_outputs[STEP_SLOT] - outputs < 9)
+      fail($sformatf("slot %0d played %0d cells in the 12 turns after its first cell of the new numbering",
+                     STEP_SLOT, slot_outputs[STEP_SLOT] - outputs));
+  endtask
+
+  // playout cases, each from its own core reset
+  task automatic test_playout();
+    acquire_gap_case();
+    fault_in_turn_case();
+    stale_plane_case();
+    step_back_case();
+  endtask
+
   // the acquisition bound is checked by other runs, so this one only waits
   // until both slots play
   task automatic test_protocol();
@@ -1264,6 +1616,7 @@
     wait_ns(500.0);
     link_fault_keeps_cell();
     late_copy_and_reacquisition();
+    test_playout();
   endtask
 
   task automatic run_test();
@@ -1281,6 +1634,11 @@
       "registers": test_registers();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
+      "playout": test_playout();
+      "acquire_gap": acquire_gap_case();
+      "fault_in_turn": fault_in_turn_case();
+      "stale_plane": stale_plane_case();
+      "step_back": step_back_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
