@@ -12,11 +12,12 @@ set tree_group_buffer BUFx8_ASAP7_75t_SL
 set tree_delay_buffer BUFx4_ASAP7_75t_SL
 set tree_balance_tolerance 11.0
 
-# In shift each partition's rx_clk pin is held from 3 to 26 ps after its
-# core_clk pin. The partition's own shift sign-off clocks both pins at once,
-# so an earlier rx_clk costs hold inside it, and a later one only the top's
-# rx_data hold. The window is wider than one delay buffer, so the rounds
-# settle in it.
+# In shift each partition's rx registers are held from 3 to 26 ps after its
+# own core registers (pin arrival plus the view's clock latency). Earlier rx
+# registers cost hold on the partition's rx to core paths, and aligning the
+# pins instead put the rx registers some 95 ps after the core mean, over the
+# 100 ps scan clock skew. The window is wider than one delay buffer, so the
+# rounds settle in it.
 set tree_shift_window {3.0 26.0}
 
 # a regfile's two clock pins load its buffer with 50 fF

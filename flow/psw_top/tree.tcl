@@ -804,17 +804,18 @@ proc window_count {lead low high stage} {
 
 # In shift, the reg mux and each recovered mux take scan_clk from a net of
 # the core tree, chosen so that the reg tree's leaves meet the core
-# registers' mean arrival and each partition's rx_clk pin falls in the
-# shift window after its own core_clk pin. Both paths are then wire and
+# registers' mean arrival and each partition's rx registers fall in the
+# shift window after its own core registers. Both paths are then wire and
 # buffers alike, so the alignment holds at every corner.
 proc align_shift_trees {} {
-  global tree_shift_sinks tree_groups tree_tap_buffer tree_stage tree_balance_tolerance tree_shift_window
+  global tree_shift_sinks tree_groups tree_tap_buffer tree_stage tree_balance_tolerance tree_shift_window link_lib
   set block [ord::get_db_block]
   set partition_pins {}
+  set core_latency [partition_clock_latency $link_lib core_clk]
   foreach index {0 1 2 3} {
     set mux "u_clock_root.g_rx\\\[$index\\\].u_rx_mux.u_mux"
     set pin [[$block findInst u_link$index] findITerm rx_clk]
-    dict set tree_shift_sinks $mux [list [list $pin] 0.0]
+    dict set tree_shift_sinks $mux [list [list $pin] [partition_clock_latency $link_lib rx_clk]]
     dict set partition_pins $mux [[$block findInst u_link$index] findITerm core_clk]
   }
   lassign $tree_shift_window window_low window_high
@@ -849,7 +850,7 @@ proc align_shift_trees {} {
     lassign $shallow sinks offset
     set group [list {} $sinks $offset]
     set target [expr {[dict exists $partition_pins $mux]
-      ? [arrival [dict get $partition_pins $mux]] + ($window_low + $window_high) / 2.0 : $core_target}]
+      ? [arrival [dict get $partition_pins $mux]] + $core_latency + ($window_low + $window_high) / 2.0 : $core_target}]
     set input [[$block findInst $mux] findITerm B1]
     set wanted [expr {$target - ([group_arrival $group] - [arrival $input])}]
     lassign [iterm_center $input] mux_x mux_y
@@ -881,7 +882,7 @@ proc align_shift_trees {} {
     for {set round 0} {$round < 3} {incr round} {
       set error [expr {[group_arrival $group] - $target}]
       if {[dict exists $partition_pins $mux]} {
-        set count [window_count [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]]}] \
+        set count [window_count [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]] - $core_latency}] \
           $window_low $window_high $tree_stage]
       } else {
         set count [expr {abs($error) <= $tree_balance_tolerance ? 0 : int(round(-$error / $tree_stage))}]
@@ -898,9 +899,9 @@ proc align_shift_trees {} {
       estimate_parasitics -placement
     }
     if {[dict exists $partition_pins $mux]} {
-      puts [format "tree: %s takes scan_clk from %s through %d buffers, its partition pin %.1f ps after core_clk in shift" \
+      puts [format "tree: %s takes scan_clk from %s through %d buffers, its rx registers %.1f ps after its core registers in shift" \
         $mux [$net getName] [expr {[llength $chain] + 1}] \
-        [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]]}]]
+        [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]] - $core_latency}]]
     } else {
       puts [format "tree: %s takes scan_clk from %s through %d buffers, its leaves %.1f ps from the core registers in shift" \
         $mux [$net getName] [expr {[llength $chain] + 1}] [expr {[group_arrival $group] - $target}]]
@@ -1093,10 +1094,12 @@ proc report_groups_brief {} {
 
 # The shallow trees in shift again, on the later estimate: each shift
 # buffer's chain grows or shrinks until the reg tree's leaves meet the core
-# registers' mean arrival and each rx_clk pin is back in its window.
+# registers' mean arrival and each partition's rx registers are back in
+# their window.
 proc realign_shift_trees {tag begin update {rounds 2}} {
-  global tree_groups tree_balance_tolerance tree_shift_window
+  global tree_groups tree_balance_tolerance tree_shift_window link_lib
   set block [ord::get_db_block]
+  set core_latency [partition_clock_latency $link_lib core_clk]
   lassign $tree_shift_window window_low window_high
   set shallow {}
   set partition_pins {}
@@ -1104,7 +1107,8 @@ proc realign_shift_trees {tag begin update {rounds 2}} {
   dict set shallow u_clock_root.u_reg_mux.u_mux [list {} [leaf_sinks [iterm_net $reg_mux Y]] 0.0]
   foreach index {0 1 2 3} {
     set mux "u_clock_root.g_rx\[$index\].u_rx_mux.u_mux"
-    dict set shallow $mux [list {} [list [[$block findInst u_link$index] findITerm rx_clk]] 0.0]
+    dict set shallow $mux [list {} [list [[$block findInst u_link$index] findITerm rx_clk]] \
+      [partition_clock_latency $link_lib rx_clk]]
     dict set partition_pins $mux [[$block findInst u_link$index] findITerm core_clk]
   }
 
@@ -1122,9 +1126,9 @@ proc realign_shift_trees {tag begin update {rounds 2}} {
     set edits {}
     dict for {mux group} $shallow {
       if {[dict exists $partition_pins $mux]} {
-        set lead [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]]}]
+        set lead [expr {[group_arrival $group] - [arrival [dict get $partition_pins $mux]] - $core_latency}]
         set count [window_count $lead $window_low $window_high $stage]
-        puts [format "tree: round %d, %s partition pin %.1f ps after core_clk in shift" $round $mux $lead]
+        puts [format "tree: round %d, %s rx registers %.1f ps after its core registers in shift" $round $mux $lead]
       } else {
         set error [expr {[group_arrival $group] - $target}]
         set count [expr {abs($error) <= $tree_balance_tolerance ? 0 : int(round(-$error / $stage))}]
