@@ -222,10 +222,14 @@ Cases found by the protocol models
      - serious
      - Only a cell ahead of the window sets ``outside``. An acquisition that
        it starts keeps ``next_seq`` as an anchor, drops cells behind it and
-       never ends behind it.
-     - Murphi model ``slot_protocol``; top bench ``test=protocol`` (slot 21:
-       a late copy sets no ``outside``, a later jump starts an anchored
-       acquisition, and a copy from behind the anchor is dropped)
+       never ends behind it. A cell behind the window sets ``late``, which
+       restarts the slot without anchor only after eight skipped credited
+       turns, longer than a late copy can lag.
+     - Murphi model ``slot_protocol`` (restart only once no copy of a played
+       cell is in flight); top bench ``test=protocol`` (slot 21: a late copy
+       sets no ``outside``, a later jump starts an anchored acquisition, and
+       a copy from behind the anchor is dropped; ``step_back``: a source
+       whose numbering steps back 12 plays again within 24 turns)
    * - M-3
      - ``high_seq`` moved backwards during acquisition when a plane's two
        links reordered cells.

@@ -1330,12 +1330,15 @@
 
   // slot 15 acquires on plane B alone while plane B loses one sequence, then
   // acquires again while plane B's other link delivers a copy four behind
-  // the newest cell. The eighth turn of each acquisition ends it half a cell
-  // period after an arrival, so its start point is that sequence less one.
+  // the newest cell, and then once on each plane while the plane's other
+  // link delivers a copy of the newest cell. The eighth turn of each
+  // acquisition ends it half a cell period after an arrival, so its start
+  // point is that sequence less one.
   localparam int GAP_SLOT = 15;
   localparam logic [15:0] GAP_FIRST = 16'd32139;
   localparam logic [15:0] GAP_LOST = 16'd32144;
   localparam logic [15:0] COPY_FIRST = 16'd32170;
+  localparam logic [15:0] NEWEST_FIRST = 16'd32200;
 
   // from a cell's due time on the link to its arrival phase in the top, about
   localparam real TRANSIT_NS = 30.0;
@@ -1383,34 +1386,55 @@
       fail($sformatf("%0d slips across the acquisition of slot %0d, 1 expected for the lost sequence 0x%04x",
                      field_delta(later.slips, earlier.slips, 1'b0), GAP_SLOT, GAP_LOST));
 
-    // six cells in the six periods before the eighth turn, the copy from
-    // link 3 half a period ahead of that turn, the rest from half a period after it
-    while (own_cells[2].size() > 0)
+    play_floor[GAP_SLOT] = 17'd0;
+    copy_acquisition(2, COPY_FIRST, 1, 1);
+    copy_acquisition(2, NEWEST_FIRST, 5, 0);
+    copy_acquisition(0, NEWEST_FIRST + 16'd30, 5, 0);
+  endtask
+
+  // an acquisition of slot 15 on the plane of the given link alone: six cells
+  // in the six periods before the eighth turn, a copy of one of them from the
+  // plane's other link half a period ahead of that turn, the rest from half
+  // a period after it. A copy four behind the newest cell is dropped by the
+  // window; a copy of the newest cell raises nothing and so clears no entry.
+  // Either way the four cells from the start point on are played.
+  task automatic copy_acquisition(input int link, input logic [15:0] first, input int copy, input int drops);
+    longint start_edge;
+    longint outputs;
+    real end_ns;
+    real limit_ns;
+    logic [15:0] seq;
+    counters_t earlier;
+    counters_t later;
+    int plane;
+    string what;
+    plane = link / 2;
+    what = $sformatf("the acquisition of slot %0d on plane %s with a copy of 0x%04x from link %0d", GAP_SLOT,
+                     plane == 0 ? "A" : "B", first + 16'(copy), link + 1);
+    while (own_cells[link].size() > 0 || own_cells[link + 1].size() > 0)
       @(posedge core_clk);
     read_counters(earlier);
     restart_acquisition(GAP_SLOT, start_edge);
     outputs = slot_outputs[GAP_SLOT];
     end_ns = edge_ns(start_edge + 8 * TURN_CYCLES) - TRANSIT_NS;
     for (int k = 0; k < 14; k++)
-      send_cell(2, GAP_SLOT, COPY_FIRST + 16'(k), end_ns + (k < 6 ? k - 6.0 : k - 5.5) * CELL_NS);
-    send_cell(3, GAP_SLOT, COPY_FIRST + 16'd1, end_ns - 0.5 * CELL_NS);
-    for (seq = COPY_FIRST; seq != COPY_FIRST + 16'd4; seq++)
-      mark_risk(1, GAP_SLOT, seq);
-    play_floor[GAP_SLOT] = {1'b1, COPY_FIRST + 16'd4};
+      send_cell(link, GAP_SLOT, first + 16'(k), end_ns + (k < 6 ? k - 6.0 : k - 5.5) * CELL_NS);
+    send_cell(link + 1, GAP_SLOT, first + 16'(copy), end_ns - 0.5 * CELL_NS);
+    for (seq = first; seq != first + 16'd4; seq++)
+      mark_risk(plane, GAP_SLOT, seq);
+    play_floor[GAP_SLOT] = {1'b1, first + 16'd4};
 
     limit_ns = end_ns + 10.0 * CELL_NS;
     while (slot_outputs[GAP_SLOT] < outputs + 5 && $realtime < limit_ns)
       @(posedge core_clk);
     if (slot_outputs[GAP_SLOT] < outputs + 5)
-      fail($sformatf("slot %0d played %0d cells after its second acquisition, 5 expected", GAP_SLOT,
-                     slot_outputs[GAP_SLOT] - outputs));
+      fail($sformatf("%0d cells played after %s, 5 expected", slot_outputs[GAP_SLOT] - outputs, what));
     read_counters(later);
-    if (field_delta(later.drops[3], earlier.drops[3], 1'b1) != 1)
-      fail($sformatf("link 3 dropped %0d cells by the window for a copy four behind plane B's newest cell of slot %0d, 1 expected",
-                     field_delta(later.drops[3], earlier.drops[3], 1'b1), GAP_SLOT));
+    if (field_delta(later.drops[link + 1], earlier.drops[link + 1], 1'b1) != drops)
+      fail($sformatf("%0d cells dropped by the window in %s, %0d expected",
+                     field_delta(later.drops[link + 1], earlier.drops[link + 1], 1'b1), what, drops));
     if (field_delta(later.slips, earlier.slips, 1'b0) != 0)
-      fail($sformatf("%0d slips across the second acquisition of slot %0d", field_delta(later.slips, earlier.slips, 1'b0),
-                     GAP_SLOT));
+      fail($sformatf("%0d slips across %s", field_delta(later.slips, earlier.slips, 1'b0), what));
     play_floor[GAP_SLOT] = 17'd0;
   endtask
 
