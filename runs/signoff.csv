@@ -82,6 +82,8 @@ psw_top,bench_slot96_high_b_ahead,1
 psw_top,bench_slot96_present_a,4
 psw_top,bench_slot96_present_b,1
 psw_top,bench_slot_status_write_ack_cycles,5
+psw_top,bench_stale_plane_rate_peak,164
+psw_top,bench_step_back_turns,15
 psw_top,bench_switch_to_a_outside_link0,0
 psw_top,bench_switch_to_a_outside_link1,0
 psw_top,bench_switch_to_a_outside_link2,0
@@ -109,16 +111,16 @@ psw_top,bench_workload_slips,0
 psw_top,bench_workload_switches,0
 psw_top,bench_wrapped_latency_a,44749
 psw_top,bench_wrapped_latency_b,44949
-psw_top,cell_area_um2,4880.41
+psw_top,cell_area_um2,4954.5
 psw_top,core_area_um2,73231.3
 psw_top,die_area_um2,74588.9
 psw_top,excepted_endpoints,277
 psw_top,exceptions,19
-psw_top,hold_slack_ns,0.00504
+psw_top,hold_slack_ns,0.005377
 psw_top,max_delays_ns,12.1458
 psw_top,period_ns,0.94118
-psw_top,power_mw,182.94
-psw_top,setup_slack_ns,0.008105
-psw_top,synth_cells,26848
-psw_top,timed_endpoints,27844
-psw_top,wire_length_um,706676
+psw_top,power_mw,183.493
+psw_top,setup_slack_ns,0.007869
+psw_top,synth_cells,26123
+psw_top,timed_endpoints,27920
+psw_top,wire_length_um,715569
