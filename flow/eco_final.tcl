@@ -3,11 +3,13 @@
 # that followed judged the changed clock nets on the placement estimate: on
 # run top-017 its hold repair reached +15.0 ps at the fast corner on that
 # estimate and -11.5 ps once routed. This round changes no tree above the
-# leaves, so what it repairs it judges on extracted clocks, and only the data
-# nets it changes, and a few leaf clock nets, are estimated.
+# leaves but a net over the slew limit, so what it repairs it judges on
+# extracted clocks, and only the data nets it changes, and a few clock nets,
+# are estimated.
 #
 # In order: a clock pin over the slew limit moves to a nearby leaf net that
-# arrives with it; slew and capacitance; setup by sizing and buffering;
+# arrives with it; a tree net above the leaves over the slew limit gets a
+# repeater; slew and capacitance; setup by sizing and buffering;
 # endpoints that still miss setup get their clock a buffer later where the
 # paths they launch leave the room; hold in the functional mode; delay cells
 # for hold misses that exist only in shift; then legalization, routing of the
@@ -249,6 +251,79 @@ proc buffer_far_sink {pin x y} {
   return 1
 }
 
+# A net of the tree above the leaves whose far inputs read over the slew
+# limit on the extraction gets a repeater of its driver's kind halfway
+# between the driver and the centre of its loads, which takes all the
+# loads, and both nets are routed again. On run release-1.1e the net from
+# clkreach_9_0 to two leaf buffers of u_write_b.first_clock, 50 um apart
+# across the channel, was routed in 148 um down past the partition u_link2
+# and over it on M7, and its inputs read 74.7 ps at SS (70.9 ps at TT)
+# against the 60 ps that the constraints hold every clock pin to.
+proc repeat_slow_tree_nets {} {
+  global eco_clock_slew
+  set block [ord::get_db_block]
+  set repeated 0
+  set done {}
+  foreach item [worst_clock_tree_inputs 20] {
+    lassign $item slew name net_name
+    if {$slew <= $eco_clock_slew || [dict exists $done $net_name]} continue
+    dict set done $net_name 1
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [$net getBTerms] ne ""} {
+      puts "eco: tree net $net_name over the slew limit ($name $slew ps) has no driver cell, left"
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found_load x y
+      if {!$found || !$found_load} {
+        error "eco: no location on tree net $net_name"
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set pins {}
+    foreach load $loads {
+      set pin_name [[$load getInst] getName]/[[$load getMTerm] getName]
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $pin_name]]
+      }
+      if {[llength $pin] != 1} {
+        error "eco: the timer has no pin $pin_name"
+      }
+      lappend pins $pin
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set label eco2_tree_[incr repeated]
+    insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $label -net_name $label
+    set inst [$block findInst [pin_driver_cell [lindex $pins 0]]]
+    $inst setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    $inst setPlacementStatus PLACED
+    update_estimate
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts [format "eco: tree net %s, %d loads up to %.1f ps, behind %s (%s), now up to %.1f ps on the estimate" \
+      $net_name [llength $loads] $slew [$inst getName] $master $worst]
+  }
+  return $repeated
+}
+
 # the least setup slack on the paths that the registers of some clock pins
 # launch
 proc launch_room {clock_pins} {
@@ -384,8 +459,9 @@ proc cell_delay_min {name} {
   return [tcl::mathfunc::min {*}$delays]
 }
 
-# clock pins over the slew limit
+# clock pins over the slew limit, and nets of the tree above them
 lassign [relieve_clock_slew] clock_moved clock_buffered clock_left
+set tree_repeated [repeat_slow_tree_nets]
 
 # slew and capacitance, with the margin in percent of the limits; a load
 # pin that still reads over the slew limit on its extracted wire is split
@@ -445,6 +521,7 @@ eco_session flow/eco_final.tcl shift $output $build/6_4_eco.spef after
 
 record_changes $block $routed_cells $rerouted $drc_report $start [list \
   "clock pins moved to a nearer leaf net: $clock_moved, given a buffer of their own: $clock_buffered, left over the slew limit: $clock_left" \
+  "tree nets over the slew limit given a repeater halfway: $tree_repeated" \
   "load pins over the slew limit given a buffer halfway from their driver: $slew_split" \
   "endpoints given a later clock: $skewed" \
   "delay cells for shift hold: $shift_cells"]

@@ -90,7 +90,8 @@ $(TOP)/6_3_eco.odb: $(TOP)/stamps/eco
 	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/eco.tcl,6_3_eco)
 
 # a second round on the first one's routing and extraction, which edits no
-# tree above the leaves; its record is reports/6_4_eco.txt
+# tree above the leaves but a net over the slew limit; its record is
+# reports/6_4_eco.txt
 $(TOP)/6_4_eco.odb: $(TOP)/stamps/eco_final
 	$(call top_stage,env $(TOP_ENV) CORNERS="SS FF" $(OPENROAD) flow/eco_final.tcl,6_4_eco)
 
