@@ -348,3 +348,23 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 2,686.3 (``psw_link``, as link-016), 4,884.5 (``psw_top``, 35,973 placed cells); hold cells 1,988 (4.20 %)
+   * - release-1.1d
+     - f8d56bd (``psw_link``), then 802ad02, 50757fd and 4117ee4 (``psw_top``)
+     - both levels from an empty build folder in a clean clone, ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``; the top stopped twice on setup at placement or global route and restarted at the next commit
+     - ``psw_link`` SIGNOFF PASS; ``psw_top`` SIGNOFF FAIL on the record check alone (synthesized cells); the own clock tree check fails the scan clock's skew in ``shift`` (141.5 ps at SS), every other own check passes (``runs/release-1.1d.rst``)
+     - +25.9 (``psw_link``), +7.8 (``psw_top``)
+     - 0
+     - +7.6 (``psw_link``), +5.2 (``psw_top``, FF)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3 (``psw_link``, as link-016), 4,958.8 (``psw_top``); hold cells 2,035 (4.23 %)
+   * - release-1.1e
+     - 085b917 (layout), 4a73cfb (sign-off)
+     - release-1.1d's clean clone and build folder, the top from its clock tree stage on: ``make handoff THREADS=14``, a sign-off run with ``--record``, then ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``
+     - SIGNOFF PASS at both levels with the release bars; the own clock slew check fails on two tree buffer inputs (74.7 ps at SS, limit 60), every other own check passes, the shift skew among them (``runs/release-1.1e.rst``)
+     - +25.9 (``psw_link``), +7.9 (``psw_top``)
+     - 0
+     - +7.6 (``psw_link``), +5.4 (``psw_top``, FF, both modes)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3 (``psw_link``, as link-016), 4,954.5 (``psw_top``, 35,446 placed cells); hold cells 2,022 (4.21 %)
