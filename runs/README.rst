@@ -368,3 +368,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 2,686.3 (``psw_link``, as link-016), 4,954.5 (``psw_top``, 35,446 placed cells); hold cells 2,022 (4.21 %)
+   * - release-1.1f
+     - f0eb1b8
+     - a clean clone at f0eb1b8 with a copy of release-1.1e's build folder, the top from its second ECO round on: ``make handoff THREADS=14``, then ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``
+     - SIGNOFF PASS at both levels with the release bars, every own check passes; ``make signoff`` exit status 0; release 1.1 (``runs/release-1.1f.rst``)
+     - +25.9 (``psw_link``), +7.9 (``psw_top``)
+     - 0
+     - +7.6 (``psw_link``), +5.4 (``psw_top``, FF, both modes)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3 (``psw_link``, as link-016), 4,954.7 (``psw_top``, 35,447 placed cells); hold cells 2,022 (4.21 %)
