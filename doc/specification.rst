@@ -673,13 +673,15 @@ has no anchor.
 A source whose numbering steps back, as after a reset upstream, delivers only
 cells behind the window, and the slot skips at every credited turn. The slot
 restarts when at its turn nothing is present on either plane, ``starved`` is 8
-or more, and ``late`` is set on a healthy plane. Eight skips take at least
-eight turns (2.9 us) after the last cell played, while a copy lags its first
-copy by at most the plane skew of 0.8 us, so no copy of a cell already played
-arrives once the restart's acquisition begins. The restart then starts an
-acquisition without anchor and the accumulator at zero. A slot whose source
-steps back therefore plays the new numbering again within 24 of its turns
-after the first cell behind the window arrives.
+or more, and ``late`` is set on a healthy plane. The block covers a plane
+skew of up to 0.8 us on its input. Eight skips take at least eight turns
+(2.9 us) after the last cell played, so within that skew no copy of a cell
+already played arrives once the restart's acquisition begins. A plane whose
+copies lag by more than eight turns counts as a source that stepped back, and
+its late copies of cells already played are then played again. The restart
+then starts an acquisition without anchor and the accumulator at zero. A slot
+whose source steps back therefore plays the new numbering again within 24 of
+its turns after the first cell behind the window arrives.
 
 Plane faults and the switchover bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
