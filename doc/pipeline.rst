@@ -269,7 +269,7 @@ order of entry. Up to two entries are enqueued at one edge.
        read at the turn plus one, up to 15
    * - start of acquisition
      - F+1.0 of the turn
-     - ``acquire`` = 1, ``reported`` = 0, ``outside`` = 0, ``late`` = 0,
+     - ``acquire`` = 1, ``reported`` = 0, ``carried`` = 0, ``outside`` = 0, ``late`` = 0,
        ``present`` = 0, ``starved`` = 0, ``anchored`` = 1 for a start by
        ``outside`` and 0 for a start by an enable or a restart
    * - end of acquisition

@@ -431,7 +431,10 @@ next sequence, and the two copies are always written together.
    * - 61:58
      - ``starved``
      - credited turns skipped in a row since the slot last played a cell, up to 15 (same in both planes)
-   * - 63:62
+   * - 62
+     - ``carried``
+     - this plane has accepted a cell of the slot since the slot's last acquisition began
+   * - 63
      - reserved
      - written as zero
 
@@ -512,7 +515,7 @@ same cycle as the update and in the second link's case one cycle after it.
 While the slot is not acquiring, a cell with sequence q is accepted if
 (q - next_seq) mod 2^16 is 0 to 3. An accepted cell sets ``present[q[1:0]]``,
 raises ``high_seq`` to q if q is later (within the window), records the link
-and the latency, and clears ``outside`` and ``late``. A cell outside the
+and the latency, sets ``carried``, and clears ``outside`` and ``late``. A cell outside the
 window is dropped and counted for its link. It sets ``outside`` and clears
 ``late`` if it lies ahead of the window, with (q - next_seq) mod 2^16 from 4
 to 2^15 - 1. A cell behind the window is normally a late copy of a cell
@@ -526,8 +529,8 @@ behind the anchor (``anchored`` set and (q - next_seq) mod 2^16 at least
 2^15), or the plane has reported and the cell lies four or more behind its
 ``high_seq`` ((high_seq - q) mod 2^16 from 4 to 2^15), where its entry belongs
 to a newer cell. Such a cell is dropped and counted like a cell outside the
-window. An accepted cell sets its present bit, sets ``reported`` and records
-the link and the latency. It sets ``high_seq`` to q if the plane had not
+window. An accepted cell sets its present bit, sets ``reported`` and
+``carried``, and records the link and the latency. It sets ``high_seq`` to q if the plane had not
 reported yet, or if (q - high_seq) mod 2^16 is below 2^15, so that a copy
 delivered late by the plane's other link never moves ``high_seq`` back. A
 cell that raises ``high_seq`` clears the present bits of the sequences that it
@@ -624,9 +627,12 @@ of the newest cells moves P by up to one cell between turns, and the loop
 averages it out.
 
 While one plane is not healthy, or its ``high_seq`` does not lie 0 to 3 ahead
-of ``next_seq``, the healthy plane's ``high_seq`` stands in for the mean, corrected by half
-the last latency difference of the two planes, limited to ±4,095 ns, converted
-to cells (latency in tod units of 1 ns, 411.52 ns to a cell). The error is P
+of ``next_seq``, the healthy plane's ``high_seq`` stands in for the mean. It is
+corrected by half the last latency difference of the two planes, limited to
+±4,095 ns, converted to cells (latency in tod units of 1 ns, 411.52 ns to a
+cell), if ``carried`` is set on both planes, and not corrected otherwise: a
+plane that has not carried the slot since its last acquisition began tells
+nothing of its latency. The error is P
 less the slot's target. The rate target is the error times 2^11 LSB per cell,
 limited to the slot's rate limit. The rate adjustment moves towards the rate
 target by at most the slew limit in each turn. It is held while neither plane

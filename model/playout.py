@@ -53,6 +53,7 @@ class PlaneWord:
     anchored: bool = False
     late: bool = False
     starved: int = 0
+    carried: bool = False
 
 
 @dataclass
@@ -121,6 +122,7 @@ class Slot:
                 word.high_seq = seq
             word.present[seq % ENTRIES] = True
             word.reported = True
+            word.carried = True
             word.link = link
             word.latency = min(latency, SEQ_MOD - 1)
             return True
@@ -138,6 +140,7 @@ class Slot:
             word.high_seq = seq
         word.link = link
         word.latency = min(latency, SEQ_MOD - 1)
+        word.carried = True
         word.outside = False
         word.late = False
         return True
@@ -167,7 +170,11 @@ class Slot:
         elif any(usable):
             good = usable.index(True)
             other = 1 - good
-            difference = self.planes[other].latency - self.planes[good].latency
+            # only planes that both carried the slot since its last
+            # acquisition began tell a latency difference
+            difference = 0
+            if all(word.carried for word in self.planes):
+                difference = self.planes[other].latency - self.planes[good].latency
             mean = high[good] + Fraction(1, 2) - Fraction(difference) / Fraction(CELL_PERIOD_NS) / 2
         else:
             return None
@@ -186,6 +193,7 @@ class Slot:
         for word in self.planes:
             word.acquire = True
             word.reported = False
+            word.carried = False
             word.outside = False
             word.present = [False] * ENTRIES
             word.anchored = anchored

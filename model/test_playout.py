@@ -258,6 +258,21 @@ def test_rate_loop_stale_plane():
     assert max(abs(rate) for rate in run.rates) <= 860, max(abs(rate) for rate in run.rates)
 
 
+def test_rate_loop_lone_plane():
+    # plane A alone carries the slot, with a latency of 3,690 ns, at target 1
+    # with the widest slew and a rate limit of 4095. Plane B never carries it,
+    # so its latency field keeps the reset's 0 and enters no correction.
+    first = 4200
+    lost = {(1, (first + k) % SEQ_MOD) for k in range(1400)}
+    config = SlotConfig(target=1, slew_limit=255, rate_limit=4095)
+    run = SlotRun(skew_ns=0.0, turns=1300, first_seq=first, lost=lost, config=config)
+    run.events = [(time_ns, plane, seq, 3690) for time_ns, plane, seq, latency in run.events]
+    run.run()
+    assert not run.slot.planes[1].carried and run.slot.planes[0].carried
+    assert len(run.played) >= 1100 and plays_in_order(run.played), run.slot.slips
+    assert max(abs(rate) for rate in run.rates) <= 4096, max(abs(rate) for rate in run.rates)
+
+
 def plays_in_order(played):
     skips = [entry for entry in played[1:] if entry[2] is None]
     sequences = [entry[1] for entry in played]

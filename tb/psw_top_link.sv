@@ -29,6 +29,9 @@
   int early_send_plane = 1;
   logic [31:0] early_send_ns = 32'd0;
 
+  // send time of the run's own cells moved back by this much more
+  real own_send_lead_ns = 0.0;
+
   // wire time of each link's newest data cell of a slot
   real wire_ns [4][SLOTS];
   logic [15:0] wire_seq [4][SLOTS];
@@ -219,7 +222,7 @@
     if (own_cells[n].size() > 0 && own_cells[n][0].due_ns <= $realtime) begin
       own = own_cells[n].pop_front();
       own_cells_sent.push_back({7'(own.slot), own.seq});
-      send_time = 32'($rtoi(own.due_ns - plane_delay_ns[plane]));
+      send_time = 32'($rtoi(own.due_ns - plane_delay_ns[plane] - own_send_lead_ns));
       wire_ns[n][own.slot] = $realtime;
       wire_seq[n][own.slot] = own.seq;
       wire_send_time[n][own.slot] = send_time;

@@ -1512,19 +1512,24 @@
   localparam int STALE_RATE = 860;
   localparam real STALE_LEAD_NS = 60.0;
 
-  task automatic stale_plane_case();
+  // the slot's own cells on link 0 alone from a core reset, until it plays
+  task automatic play_on_plane_a(input int slot, input logic [15:0] first, input int cells, input real skew);
     real first_ns;
+    restart(skew);
+    slot_off[0][slot] = 1'b1;
+    slot_off[1][slot] = 1'b1;
+    find_calendar();
+    first_ns = edge_ns(turn_edge(slot, cycle + 8 * TURN_CYCLES)) - STALE_LEAD_NS - TRANSIT_NS;
+    for (int k = 0; k < cells; k++)
+      send_cell(0, slot, first + 16'(k), first_ns + k * CELL_NS);
+    wait_played(slot, first_ns - $realtime + 6.0 * TURN_CYCLES * core_period_ns);
+  endtask
+
+  task automatic stale_plane_case();
     real limit_ns;
     logic [31:0] slips_before;
     logic [31:0] slips_after;
-    restart(200.0);
-    slot_off[0][STALE_SLOT] = 1'b1;
-    slot_off[1][STALE_SLOT] = 1'b1;
-    find_calendar();
-    first_ns = edge_ns(turn_edge(STALE_SLOT, cycle + 8 * TURN_CYCLES)) - STALE_LEAD_NS - TRANSIT_NS;
-    for (int k = 0; k < STALE_CELLS + 20; k++)
-      send_cell(0, STALE_SLOT, STALE_FIRST + 16'(k), first_ns + k * CELL_NS);
-    wait_played(STALE_SLOT, first_ns - $realtime + 6.0 * TURN_CYCLES * core_period_ns);
+    play_on_plane_a(STALE_SLOT, STALE_FIRST, STALE_CELLS + 20, 200.0);
     if (!have_last[STALE_SLOT])
       return;
     wait_ns(500.0);
@@ -1543,6 +1548,48 @@
     if (field_delta(slips_after, slips_before, 1'b0) != 0)
       fail($sformatf("%0d slips while slot %0d played on plane A alone", field_delta(slips_after, slips_before, 1'b0),
                      STALE_SLOT));
+  endtask
+
+  // slot 27 on plane A alone, with a latency of about 3,690 ns, while plane B
+  // carries other slots and never this one. Once it plays, it takes target 1,
+  // the widest slew limit and a rate limit of 4095. Plane B tells nothing
+  // about the slot, so the rate adjustment follows plane A alone: it stays
+  // within two cells of error, and no cell is lost in 800 cell periods.
+  localparam int LONE_SLOT = 27;
+  localparam logic [15:0] LONE_FIRST = 16'd4200;
+  localparam int LONE_CELLS = 800;
+  localparam int LONE_RATE = 4096;
+  localparam real LONE_SEND_LEAD_NS = 3360.0;
+
+  task automatic lone_plane_case();
+    real limit_ns;
+    logic [31:0] slips_before;
+    logic [31:0] slips_after;
+    longint outputs;
+    own_send_lead_ns = LONE_SEND_LEAD_NS;
+    play_on_plane_a(LONE_SLOT, LONE_FIRST, LONE_CELLS + 40, 0.0);
+    if (have_last[LONE_SLOT]) begin
+      reg_write_word(slot_config_address(LONE_SLOT), slot_config_word(1'b1, 1, 255, 4095));
+      reg_read(ADDRESS_SLIPS, slips_before);
+      rate_peak[LONE_SLOT] = 0;
+      outputs = slot_outputs[LONE_SLOT];
+      limit_ns = $realtime + (LONE_CELLS + 10) * CELL_NS;
+      while (slot_outputs[LONE_SLOT] - outputs < LONE_CELLS && $realtime < limit_ns)
+        @(posedge core_clk);
+      reg_read(ADDRESS_SLIPS, slips_after);
+      $display("FIGURE lone_plane_rate_peak %0d", rate_peak[LONE_SLOT]);
+      $display("FIGURE lone_plane_slips %0d", field_delta(slips_after, slips_before, 1'b0));
+      if (rate_peak[LONE_SLOT] > LONE_RATE)
+        fail($sformatf("slot %0d out_rate_adj reached %0d on plane A alone, at most %0d expected",
+                       LONE_SLOT, rate_peak[LONE_SLOT], LONE_RATE));
+      if (field_delta(slips_after, slips_before, 1'b0) != 0)
+        fail($sformatf("%0d slips while slot %0d played on plane A alone", field_delta(slips_after, slips_before, 1'b0),
+                       LONE_SLOT));
+      if (slot_outputs[LONE_SLOT] - outputs < LONE_CELLS)
+        fail($sformatf("slot %0d played %0d cells, %0d expected", LONE_SLOT, slot_outputs[LONE_SLOT] - outputs,
+                       LONE_CELLS));
+    end
+    own_send_lead_ns = 0.0;
   endtask
 
   // slot 67 plays from both planes, and its source numbers the cells after
@@ -1623,6 +1670,7 @@
     acquire_gap_case();
     fault_in_turn_case();
     stale_plane_case();
+    lone_plane_case();
     step_back_case();
   endtask
 
@@ -1662,6 +1710,7 @@
       "acquire_gap": acquire_gap_case();
       "fault_in_turn": fault_in_turn_case();
       "stale_plane": stale_plane_case();
+      "lone_plane": lone_plane_case();
       "step_back": step_back_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -459,8 +459,8 @@ module psw_playout (
     assign queue_data = {2'd0, queue_starved[0], 1'b0, head_anchored, 18'd0, head_start, 21'd0, queue_seq[0]};
     wire        head_flags = head_end | head_start;
 
-    assign queue_mask_a = {2'd0, 4'hf, head_start, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_a[0], 16'd0, {16{head_seq_write}}};
-    assign queue_mask_b = {2'd0, 4'hf, head_start, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_b[0], 16'd0, {16{head_seq_write}}};
+    assign queue_mask_a = {1'b0, head_start, 4'hf, head_start, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_a[0], 16'd0, {16{head_seq_write}}};
+    assign queue_mask_b = {1'b0, head_start, 4'hf, head_start, head_start, 16'd0, head_start, head_flags, head_flags, 1'b0, queue_discard_b[0], 16'd0, {16{head_seq_write}}};
 
     // turn match
     reg     queue_match;

@@ -233,8 +233,10 @@ module psw_schedule (
         stage2_outside_a <= state_word_a[39];
         stage2_outside_b <= state_word_b[39];
         stage2_anchored <= state_word_a[56];
-        stage2_latency_a <= state_word_a[55:40];
-        stage2_latency_b <= state_word_b[55:40];
+        // the latency difference only while both planes have carried the
+        // slot since its last acquisition began, and zero otherwise
+        stage2_latency_a <= (state_word_a[62] & state_word_b[62]) ? state_word_a[55:40] : 16'd0;
+        stage2_latency_b <= (state_word_a[62] & state_word_b[62]) ? state_word_b[55:40] : 16'd0;
         stage2_starved <= state_word_a[61:58];
         stage2_late_a <= state_word_a[57];
         stage2_late_b <= state_word_b[57];

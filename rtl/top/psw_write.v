@@ -215,6 +215,7 @@ module psw_write (
         new_data[39] = ahead;
         new_data[55:40] = check_latency;
         new_data[57] = ~acquiring & behind;
+        new_data[62] = 1'b1;   // carried since the last acquisition began
 
         new_mask = 64'd0;
         new_mask[31:16] = {16{accept & raise_high}};
@@ -224,6 +225,7 @@ module psw_write (
         new_mask[39] = accept | ahead;
         new_mask[55:40] = {16{accept}};
         new_mask[57] = accept | ~acquiring;
+        new_mask[62] = accept;
     end
 
     // update, written in the cycle after the check
