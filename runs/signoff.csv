@@ -41,6 +41,8 @@ psw_top,bench_links_outside_link3,0
 psw_top,bench_links_slips,0
 psw_top,bench_links_switches,72
 psw_top,bench_local_write_ack_cycles,6
+psw_top,bench_lone_plane_rate_peak,2384
+psw_top,bench_lone_plane_slips,0
 psw_top,bench_long_stalls_outside_link0,77
 psw_top,bench_long_stalls_outside_link1,74
 psw_top,bench_long_stalls_outside_link2,77
@@ -82,7 +84,7 @@ psw_top,bench_slot96_high_b_ahead,1
 psw_top,bench_slot96_present_a,4
 psw_top,bench_slot96_present_b,1
 psw_top,bench_slot_status_write_ack_cycles,5
-psw_top,bench_stale_plane_rate_peak,164
+psw_top,bench_stale_plane_rate_peak,668
 psw_top,bench_step_back_turns,15
 psw_top,bench_switch_to_a_outside_link0,0
 psw_top,bench_switch_to_a_outside_link1,0

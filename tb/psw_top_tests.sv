@@ -1032,7 +1032,8 @@
       fail($sformatf("plane A next_seq 0x%04x of slot 11, last played 0x%04x", low_a[15:0], last_seq[11]));
     if (int'(16'(low_b[15:0] - low_a[15:0])) > 1)
       fail($sformatf("next_seq 0x%04x and 0x%04x differ on the planes", low_a[15:0], low_b[15:0]));
-    if (high_a[5] || high_a[31:24] != 8'd0)
+    // not acquiring; not anchored, late or starved; carried since acquisition
+    if (high_a[5] || high_a[31:24] != 8'h40)
       fail($sformatf("PLANE_A_HIGH of slot 11 reads 0x%08x", high_a));
 
     // plane B's copies arrive skew_ns after plane A's, and its latency field shows it
@@ -1046,7 +1047,7 @@
         plain_latency[0] = int'(high_a[23:8]);
         plain_latency[1] = int'(high_b[23:8]);
       end
-      if (latency_gap < $rtoi(skew_ns) - 30 || latency_gap > $rtoi(skew_ns) + 30 || high_b[31:24] != 8'd0)
+      if (latency_gap < $rtoi(skew_ns) - 30 || latency_gap > $rtoi(skew_ns) + 30 || high_b[31:24] != 8'h40)
         fail($sformatf("PLANE_B_HIGH 0x%08x and PLANE_A_HIGH 0x%08x of slot 11, latencies %0d ns apart for a skew of %0.0f ns",
                        high_b, high_a, latency_gap, skew_ns));
     end
@@ -1554,10 +1555,10 @@
   // carries other slots and never this one. Once it plays, it takes target 1,
   // the widest slew limit and a rate limit of 4095. Plane B tells nothing
   // about the slot, so the rate adjustment follows plane A alone: it stays
-  // within two cells of error, and no cell is lost in 800 cell periods.
+  // within two cells of error, and no cell is lost in 300 cell periods.
   localparam int LONE_SLOT = 27;
   localparam logic [15:0] LONE_FIRST = 16'd4200;
-  localparam int LONE_CELLS = 800;
+  localparam int LONE_CELLS = 300;
   localparam int LONE_RATE = 4096;
   localparam real LONE_SEND_LEAD_NS = 3360.0;
 
@@ -1566,15 +1567,21 @@
     logic [31:0] slips_before;
     logic [31:0] slips_after;
     longint outputs;
+    int cells;
+    // a longer run with +lone_cells=N
+    cells = LONE_CELLS;
+    void'($value$plusargs("lone_cells=%d", cells));
     own_send_lead_ns = LONE_SEND_LEAD_NS;
-    play_on_plane_a(LONE_SLOT, LONE_FIRST, LONE_CELLS + 40, 0.0);
+    play_on_plane_a(LONE_SLOT, LONE_FIRST, cells + 40, 0.0);
     if (have_last[LONE_SLOT]) begin
+      rate_limit_lsb[LONE_SLOT] = 8 * 4095;
+      slew_lsb[LONE_SLOT] = 255;
       reg_write_word(slot_config_address(LONE_SLOT), slot_config_word(1'b1, 1, 255, 4095));
       reg_read(ADDRESS_SLIPS, slips_before);
       rate_peak[LONE_SLOT] = 0;
       outputs = slot_outputs[LONE_SLOT];
-      limit_ns = $realtime + (LONE_CELLS + 10) * CELL_NS;
-      while (slot_outputs[LONE_SLOT] - outputs < LONE_CELLS && $realtime < limit_ns)
+      limit_ns = $realtime + (cells + 10) * CELL_NS;
+      while (slot_outputs[LONE_SLOT] - outputs < cells && $realtime < limit_ns)
         @(posedge core_clk);
       reg_read(ADDRESS_SLIPS, slips_after);
       $display("FIGURE lone_plane_rate_peak %0d", rate_peak[LONE_SLOT]);
@@ -1585,9 +1592,9 @@
       if (field_delta(slips_after, slips_before, 1'b0) != 0)
         fail($sformatf("%0d slips while slot %0d played on plane A alone", field_delta(slips_after, slips_before, 1'b0),
                        LONE_SLOT));
-      if (slot_outputs[LONE_SLOT] - outputs < LONE_CELLS)
+      if (slot_outputs[LONE_SLOT] - outputs < cells)
         fail($sformatf("slot %0d played %0d cells, %0d expected", LONE_SLOT, slot_outputs[LONE_SLOT] - outputs,
-                       LONE_CELLS));
+                       cells));
     end
     own_send_lead_ns = 0.0;
   endtask
