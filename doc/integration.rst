@@ -4,8 +4,8 @@ Chuuk-PSW integration notes
 ``psw_top`` is placed in the chip as one hard block. It contains the playout
 logic, eleven SRAM macros and four copies of the hardened link partition
 ``psw_link``, and runs its core clock at 1.0625 GHz in ASAP7. Layout and
-timing figures are from the release run release-1.1f (release commit
-f0eb1b8), signed off with the release bars (SIGNOFF PASS at both levels),
+timing figures are from the release run release-1.2 (release commit
+8a61a9f), signed off with the release bars (SIGNOFF PASS at both levels),
 from which the hand-off views come (README, status). The partition's layout
 in that run is byte for byte run link-016's. A table or figure that names an
 earlier run (top-015, top-019, top-020, link-014) is from that run and was
@@ -220,7 +220,7 @@ the block's registers, using the insertion delays below. Every input is assumed 
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Every input pin of
 the timing model carries a 320 ps transition limit, which the chip's nets into
 the block must meet. At SS, TT and FF the port registers of ``core_clk`` lie
-within 9.0, 8.1 and 7.5 ps of their mean (run release-1.1f, limit 47 ps).
+within 18.1, 16.7 and 16.1 ps of their mean (run release-1.2, limit 47 ps).
 
 In ``func`` the remaining ports carry no clocked budget. ``scan_in`` and
 ``scan_out`` are bounded to 941.18 ps, ``core_rst_n`` and ``reg_rst_n`` to
@@ -241,10 +241,10 @@ tree.
 clocks clock no register of the top. Their tree is the root mux and a short
 wire to the partition's ``rx_clk`` pin, so their arcs end at that pin and
 leave out the partition's own tree. At the partitions' flip-flops the
-project's clock tree check gives a recovered insertion of 244.8 to 245.5 ps
-and a core insertion of 504.4 to 520.9 ps at SS (run release-1.1f), against
+project's clock tree check gives a recovered insertion of 244.4 to 245.1 ps
+and a core insertion of 519.5 to 532.8 ps at SS (run release-1.2), against
 the specification's 350 ps and 595 ps, and a core skew across both levels
-of 64.0, 55.3 and 51.2 ps at SS, TT and FF against 100 ps.
+of 90.1, 76.0 and 71.0 ps at SS, TT and FF against 100 ps.
 
 Resets
 ------
@@ -412,40 +412,40 @@ it between the levels. The drops of the two levels add.
    * - ``psw_link``
      - 0.6 %
      - 0.24 %
-     - release-1.1f
+     - release-1.2
    * - ``psw_top``
      - 2.4 %
      - 1.74 % on VDD, 1.80 % on VSS
-     - release-1.1f
+     - release-1.2
 
 Hold account
 ------------
 
 The cells added for hold and the worst hold slack of each corner and mode are
 given in the hold account tables "Hold account of ``psw_top``" and "Hold
-account of ``psw_link``" (run release-1.1f). The spare cells are counted
+account of ``psw_link``" (run release-1.2). The spare cells are counted
 apart, outside the standard-cell area. Their totals are:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``psw_top`` (run release-1.1f)
-     - ``psw_link`` (run release-1.1f)
+     - ``psw_top`` (run release-1.2)
+     - ``psw_link`` (run release-1.2)
    * - Cells added for hold
-     - 2,022 (205.97 um²)
+     - 2,074 (210.84 um²)
      - 641 (46.73 um²)
    * - Against the standard-cell area
-     - 4.21 % of 4,896.36 um² (budget 10 %)
+     - 4.33 % of 4,870.77 um² (budget 10 %)
      - 1.75 % of 2,666.06 um² (budget 8 %)
    * - Spare cells, apart
      - 520 (58.38 um²)
      - 180 (20.21 um²)
    * - Worst hold slack in ``func`` at SS, TT and FF
-     - +40.7, +24.0 and +5.4 ps
+     - +24.8, +12.9 and +4.7 ps
      - +47.6, +26.3 and +12.0 ps
    * - Worst hold slack in ``shift`` at SS, TT and FF
-     - +33.3, +16.4 and +5.4 ps
+     - +23.1, +12.9 and +4.7 ps
      - +47.6, +23.2 and +7.6 ps
 
 Hand-off contents
@@ -564,7 +564,7 @@ clock uncertainty or exception of its own, at input transitions of 5, 20,
 40, 80, 160 and 320 ps. Each check is then a table over
 ``constrained_pin_transition``. Timed the same way without derates, every
 check must reproduce the tool's own value within 0.5 ps, or the views fail
-(0.00 ps at every check of both levels in all nine view runs of release-1.1f). The chip
+(0.00 ps at every check of both levels in all nine view runs of release-1.2). The chip
 adds its own clock uncertainty. Every input pin carries a 320 ps
 transition limit, the last point of the tables.
 
@@ -588,19 +588,19 @@ corner. At SS and FF their own delays are derated by 10 % in its place. The
 following figures rest on that view and are estimates:
 
 - Every timing path to or from an SRAM pin at SS and FF, among them the read
-  path from a plane buffer to the output register (+48.3 ps at SS) and the
-  write path into the plane buffers (+328.7 ps at SS), both of run
-  release-1.1f.
+  path from a plane buffer to the output register (+82.3 ps at SS) and the
+  write path into the plane buffers (+307.2 ps at SS), both of run
+  release-1.2.
 - The memories' hold checks and the hold cells on their inputs.
-- The SRAMs' power, 160.8 mW of the block's 183.5 mW at TT on the workload
-  (run release-1.1f).
+- The SRAMs' power, 160.8 mW of the block's 183.3 mW at TT on the workload
+  (run release-1.2).
 
 The following rest on abstract views and are estimates as well:
 
 - The top's timing in sign-off, which sees each partition by its timing
-  model. On run release-1.1f flat timing gives the same worst setup (+7.9
-  ps at SS) and worst hold (+5.4 ps at FF in both modes) as the sign-off
-  command. Paths inside a partition, which its views do not hold, are seen
+  model. On run release-1.2 flat timing gives a worst setup of +6.2 ps at
+  SS against the sign-off command's +5.8 ps, and the same worst hold (+4.7
+  ps at FF in both modes). Paths inside a partition, which its views do not hold, are seen
   only by flat timing: on release-1.1c one from a recovered-clock register
   to a core register read -1.0 ps of hold at FF in ``shift``, before each
   partition's recovered-clock registers were aimed at its own core
@@ -638,7 +638,7 @@ taken together (``rxN_clk``, ``rxN_data``).
 
 .. include:: model_check_psw_top.rst
 
-In run release-1.1f every port class is within the 10 ps tolerance in both
+In run release-1.2 every port class is within the 10 ps tolerance in both
 modes at SS, TT and FF, and no port is over it (273 lines of the check
 passed, none failed). The worst difference of each kind of port, from the
 tables above:
@@ -647,15 +647,16 @@ tables above:
   ``cell_*``, ``plane_fault``, ``reg_*`` and the rest): within 1.8 ps in
   both modes (``out_data`` and ``reg_rdata`` clock-to-output);
 - the ports into and out of the partitions on ``core_clk`` (``scan_in``,
-  ``scan_out``, ``scan_en``, ``core_rst_n``): within 2.5 ps
+  ``scan_out``, ``scan_en``, ``core_rst_n``): within 2.7 ps
   (``scan_out``);
 - the ports on the recovered clocks (``rxN_data``, ``rxN_lock``,
   ``rxN_rst_n`` and the recovered-clock chains' ``scan_in``, ``scan_en``
   and ``scan_out``): within 3.9 ps, the late model's input setup at SS
   reading 3.8 to 3.9 ps optimistic, the early model's hold within 1.9 ps
-  and its earliest output within 3.2 ps (``scan_out``);
-- in ``shift``, on ``scan_clk``: within 3.8 ps (``rxN_data``, ``rxN_lock``,
-  ``rxN_rst_n`` and ``scan_in`` setup at SS).
+  and its earliest output within 3.3 ps (``scan_out``);
+- in ``shift``, on ``scan_clk``: within 3.9 ps (``rxN_data``, ``rxN_lock``,
+  ``rxN_rst_n`` and ``scan_in`` setup at SS, ``scan_out``'s earliest
+  output at 3.3 ps).
 
 Release 1.0's models were up to 47.9 ps optimistic at the scan and reset
 inputs and up to 58.8 ps off at the outputs' earliest arrival, and on

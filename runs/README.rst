@@ -378,3 +378,13 @@ that decided something is kept beside this table.
      - 0
      - 0 router, 0 deck
      - 2,686.3 (``psw_link``, as link-016), 4,954.7 (``psw_top``, 35,447 placed cells); hold cells 2,022 (4.21 %)
+   * - release-1.2
+     - 397f9c7 (layout), 8a61a9f (sign-off)
+     - a clean clone with the partition's stages copied from release-1.1f's build folder, the top from synthesis on: ``make signoff THREADS=14 SIGNOFF_ARGS="--release -j 14"``, the clone moved from 397f9c7 to 8a61a9f (bench, documents and record only) during the top's detailed route
+     - SIGNOFF PASS at both levels with the release bars, every own check passes; ``make signoff`` exit status 0; release 1.2 (``runs/release-1.2.rst``)
+     - +25.9 (``psw_link``), +5.8 (``psw_top``)
+     - 0
+     - +7.6 (``psw_link``), +4.7 (``psw_top``, FF, both modes)
+     - 0
+     - 0 router, 0 deck
+     - 2,686.3 (``psw_link``, as link-016), 4,929.1 (``psw_top``, 35,460 placed cells); hold cells 2,074 (4.33 %)
