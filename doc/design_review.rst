@@ -30,7 +30,7 @@ First review
        refined by the accumulator, to a target of two entries. The healthy
        plane's fill, corrected by the latency difference while both planes
        carry the slot, stands in while one plane is out.
-     - top ``test=switch +skew_ns=800`` and ``test=switch +skew_ns=-800`` (switch each way and back, hitless), ``test=workload``, ``test=protocol`` (lone plane case: one plane never carries the slot, no cell lost)
+     - top ``test=switch +skew_ns=800`` and ``test=switch +skew_ns=-800`` (switch each way and back, hitless; a one-cell step of the target moves the mean rate adjustment by 2^11 LSB with both planes usable and on the early plane alone), ``test=workload``, ``test=protocol`` (lone plane case: one plane never carries the slot, no cell lost)
    * - DR-2
      - After reset the next sequence is 0 while cells arrive near 40,000,
        so every cell is dropped and a slip is counted at every turn.

@@ -61,6 +61,12 @@ psw_top,bench_random_stalls_outside_link3,0
 psw_top,bench_random_stalls_slips,0
 psw_top,bench_random_stalls_switches,0
 psw_top,bench_rate_adj_mean,156
+psw_top,bench_rate_step_both_planes_target1,2731
+psw_top,bench_rate_step_both_planes_target2,607
+psw_top,bench_rate_step_plane_a_alone_target1,2737
+psw_top,bench_rate_step_plane_a_alone_target2,722
+psw_top,bench_rate_step_plane_b_alone_target1,2820
+psw_top,bench_rate_step_plane_b_alone_target2,722
 psw_top,bench_reacquired_at,15
 psw_top,bench_reg_reset_ack_cycle,11
 psw_top,bench_reverts_to_plane0,0

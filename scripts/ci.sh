@@ -33,6 +33,11 @@ step link_bench signoff run signoff/psw_link.toml --only lock,design,bench,cover
 # top: bench, coverage and mutants on the RTL
 step top_bench signoff run signoff/psw_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 
+# four-state simulation of the RTL of both levels from reset: no control
+# output and no register read unknown; and with a reset left out it fails
+step four_state make four-state
+step four_state_faults make test-four-state
+
 # partition flow through placement, its constraints and floorplan checks
 step link_flow make ci-link
 step floorplan_check_faults make test-check-floorplan

@@ -22,6 +22,10 @@
   longint rate_count = 0;
   int rate_peak [SLOTS];
 
+  // out_rate_adj of each slot summed over the cells taken since a run cleared the sums
+  longint slot_rate_sum [SLOTS];
+  int slot_rate_count [SLOTS];
+
   // the oldest sequence that a slot may still play, bit 16 set while it holds
   logic [16:0] play_floor [SLOTS];
 
@@ -187,6 +191,8 @@
       rate_peak[slot] = magnitude;
     rate_sum += rate;
     rate_count++;
+    slot_rate_sum[slot] += rate;
+    slot_rate_count[slot]++;
     if (magnitude > rate_limit_lsb[slot] && !(have_last[slot] && magnitude <= (last_rate[slot] < 0 ? -last_rate[slot] : last_rate[slot])))
       fail($sformatf("slot %0d rate adjustment %0d beyond its limit %0d", slot, rate, rate_limit_lsb[slot]));
 

@@ -184,6 +184,56 @@
         fail($sformatf("link %0d counted errors", n));
   endtask
 
+  // the rate loop against a step of its target. The rate target is the
+  // position error times 2^11 LSB per cell, and a rate adjustment of 2^11 LSB
+  // moves the position by only 2^-13 cell a turn, so one cell less of target
+  // raises the rate adjustment by 2^11 LSB, within the nine turns that a slew
+  // limit of 255 needs. The mean position lies within one cell of the
+  // target, so the mean rate adjustment at the target stays within 2^11 LSB
+  // of zero. The slot then goes back to target 2, keeping the wider limits.
+  localparam int RATE_STEP_SLOT = 40;
+  localparam int RATE_STEP_SLEW = 255;
+  localparam int RATE_STEP_LIMIT = 4095;
+  localparam int RATE_STEP_SETTLE_TURNS = 10;
+  localparam int RATE_STEP_MEAN_TURNS = 16;
+  localparam int RATE_STEP_LSB = 2048;
+  localparam int RATE_STEP_MARGIN = 1024;
+
+  // mean out_rate_adj of a slot over the next RATE_STEP_MEAN_TURNS turns
+  task automatic mean_rate(input int slot, output real mean);
+    slot_rate_sum[slot] = 0;
+    slot_rate_count[slot] = 0;
+    wait_ns(RATE_STEP_MEAN_TURNS * TURN_CYCLES * core_period_ns);
+    if (slot_rate_count[slot] < RATE_STEP_MEAN_TURNS / 2) begin
+      fail($sformatf("slot %0d played %0d cells in %0d turns", slot, slot_rate_count[slot], RATE_STEP_MEAN_TURNS));
+      mean = 0.0;
+    end else begin
+      mean = real'(slot_rate_sum[slot]) / real'(slot_rate_count[slot]);
+    end
+  endtask
+
+  task automatic target_step(input int slot, input string when);
+    real level [2];
+    real rise;
+    rate_limit_lsb[slot] = 8 * RATE_STEP_LIMIT;
+    slew_lsb[slot] = RATE_STEP_SLEW;
+    for (int k = 0; k < 2; k++) begin
+      reg_write_word(slot_config_address(slot), slot_config_word(1'b1, 2 - k, RATE_STEP_SLEW, RATE_STEP_LIMIT));
+      wait_ns(RATE_STEP_SETTLE_TURNS * TURN_CYCLES * core_period_ns);
+      mean_rate(slot, level[k]);
+    end
+    reg_write_word(slot_config_address(slot), slot_config_word(1'b1, 2, RATE_STEP_SLEW, RATE_STEP_LIMIT));
+    rise = level[1] - level[0];
+    $display("FIGURE rate_step_%s_target2 %0.0f", when, level[0]);
+    $display("FIGURE rate_step_%s_target1 %0.0f", when, level[1]);
+    if (level[0] > RATE_STEP_LSB || level[0] < -RATE_STEP_LSB)
+      fail($sformatf("slot %0d with %s: mean out_rate_adj %0.0f at target 2, beyond the %0d LSB of one cell of error",
+                     slot, when, level[0], RATE_STEP_LSB));
+    if (rise < RATE_STEP_LSB - RATE_STEP_MARGIN || rise > RATE_STEP_LSB + RATE_STEP_MARGIN)
+      fail($sformatf("slot %0d with %s: target 2 to 1 moved the mean out_rate_adj by %0.0f, %0d +- %0d expected",
+                     slot, when, rise, RATE_STEP_LSB, RATE_STEP_MARGIN));
+  endtask
+
   // plane A, then plane B faulted, with the given skew
   task automatic test_switch();
     counters_t earlier;
@@ -196,10 +246,17 @@
     start_run(skew_ns, 1'b0);
     wait_ns(2000.0);
     read_counters(earlier);
+
+    // the rate loop's target step with both planes usable, and on the early
+    // plane alone while the late one is faulted: with 800 ns of skew the
+    // early plane's high_seq lies 2 or 3 ahead of next_seq
+    target_step(RATE_STEP_SLOT, "both_planes");
     reverts = 0;
     moved = slots_on(0);
     set_plane_fault(2'b01);
     wait_ns(4000.0);
+    if (skew_ns < 0.0)
+      target_step(RATE_STEP_SLOT + 1, "plane_b_alone");
     set_plane_fault(2'b00);
     wait_ns(2500.0);
     read_counters(middle);
@@ -209,6 +266,8 @@
     moved = slots_on(1);
     set_plane_fault(2'b10);
     wait_ns(4000.0);
+    if (skew_ns > 0.0)
+      target_step(RATE_STEP_SLOT + 1, "plane_a_alone");
     set_plane_fault(2'b00);
     wait_ns(2500.0);
     read_counters(later);

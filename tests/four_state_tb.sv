@@ -276,7 +276,10 @@ module four_state_tb;
     wait (reg_checking);
     reg_read(12'h004);
     reg_read(12'h008);
-    reg_read(12'h028);
+
+    // every link counter: LINK_ERRORS of links 0 to 3, then LINK_DROPS
+    for (int address = 12'h010; address <= 12'h02C; address += 4)
+      reg_read(12'(address));
     reg_read(12'h804 + 12'd56);
     reg_read(12'hC00 + 12'd800);
     reg_read(12'h404 + 12'd16);
